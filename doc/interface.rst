@@ -1,0 +1,245 @@
+..
+   ==========================================================================
+   interface.rst : ports and registers of the decoder top
+   ==========================================================================
+
+==============================
+Congaree-LDPC Interface
+==============================
+
+1 Ports
+=======
+
+The decoder top ``ldpc_top`` has the ports below.
+Every input is sampled, and every output changes, at a rising edge of its
+clock.
+A cycle of a clock is the interval between two of its rising edges, and a
+signal in cycle c is the value sampled at the edge that ends cycle c.
+
+.. table:: Top ports
+
+   ==================  ====  ========  ===========================================
+   Port                Dir   Clock     Function
+   ==================  ====  ========  ===========================================
+   clk                 in              Core clock, 943 ps
+   rst_n               in              Core reset, active low, asynchronous input
+   reg_clk             in              Register clock, 10 ns
+   reg_rst_n           in              Register reset, active low, asynchronous input
+   llr_valid           in    clk       Beat valid
+   llr_first           in    clk       Beat 0 of a block
+   llr_data[47:0]      in    clk       Eight channel LLRs
+   dec_valid           out   clk       Decoded word valid
+   dec_first           out   clk       Word 0 of a block
+   dec_data[31:0]      out   clk       32 hard decisions
+   reg_req             in    reg_clk   Register request
+   reg_write           in    reg_clk   1 for a write
+   reg_addr[7:0]       in    reg_clk   Register address
+   reg_wdata[31:0]     in    reg_clk   Write data
+   reg_ack             out   reg_clk   Acknowledge, one cycle
+   reg_rdata[31:0]     out   reg_clk   Read data, valid with reg_ack
+   scan_en             in              Scan enable, 0 in the functional mode
+   scan_in[50:0]       in              Scan chain inputs
+   scan_out[50:0]      out             Scan chain outputs
+   ==================  ====  ========  ===========================================
+
+2 LLR Stream
+============
+
+2.1 Beats
+---------
+
+A beat is a cycle with ``llr_valid`` at 1.
+A block is 256 beats, and ``llr_first`` is 1 on its beat 0 and 0 on the
+others.
+Beats may be separated by any number of idle cycles.
+Bits 6 i + 5 to 6 i of beat b carry the LLR of column 8 b + i (i = 0 to 7),
+in 6-bit two's complement.
+A positive LLR favours bit 0.
+The value -32 is taken as -31.
+``llr_first`` and ``llr_data`` are ignored in a cycle with ``llr_valid`` at 0.
+
+2.2 Blocks
+----------
+
+.. table:: Outcome of a beat
+
+   ===============================================  =============================
+   Case                                             Outcome
+   ===============================================  =============================
+   ``llr_first`` at 1                               Beat 0 of a new block
+   ``llr_first`` at 1 with a block partly loaded    The partial block is dropped
+                                                    and counted in TRUNCATED
+   ``llr_first`` at 0 with no block loading         Ignored
+   Beat 255 of a block                              The block is complete
+   ===============================================  =============================
+
+A complete block is accepted when it is the first since the core reset, or
+when its last beat comes 320 cycles or more after the last beat of the last
+accepted block.
+The PCS contract keeps the last beats of consecutive blocks at least 320
+cycles apart, and the PHY's 320 ns frame gives 339.
+A complete block that breaks the contract is dropped, counted in OVERRUN,
+and produces no output.
+A dropped block does not move the reference point of the 320-cycle rule.
+
+3 Decoded Output
+================
+
+Each accepted block gives 64 words in 64 consecutive cycles with
+``dec_valid`` at 1, in the order of acceptance.
+``dec_first`` is 1 on word 0 only.
+Bit i of word w is the hard decision of column 32 w + i (1 for a negative
+posterior).
+With ``dec_valid`` at 0, ``dec_first`` and ``dec_data`` are 0.
+The outputs of two blocks never overlap.
+
+Word 0 of a block is on the port 670 to 673 cycles after the cycle of its
+last beat, the spread being the rotation phase.
+This is within the 700 cycles given to the PCS.
+The word delivered is the block's posterior after six iterations or, when
+early stop is enabled and the word read by pass n (n = 1 to 5) satisfies
+all 384 checks, that word, after n - 1 iterations.
+Early stop does not move the output.
+There is no stall and no back-pressure.
+
+4 Register Port
+===============
+
+4.1 Transfers
+-------------
+
+The port is on ``reg_clk``.
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and, for a
+write, ``reg_wdata``, and holds them until it samples ``reg_ack`` at 1.
+``reg_ack`` is 1 for exactly one cycle, the cycle after the first in which
+``reg_req`` is sampled at 1 while ``reg_ack`` is 0.
+A write takes effect at the edge that ends that request cycle.
+``reg_rdata`` carries the read data in the cycle of ``reg_ack`` and is 0 in
+every other cycle and for writes.
+The host lowers ``reg_req`` in the cycle after ``reg_ack``, or keeps it at 1
+to request the next transfer, which is then acknowledged two cycles after
+the first.
+``reg_ack`` is never 1 while the register logic is in reset (section 5).
+
+4.2 Register map
+----------------
+
+Addresses not in the table read 0, and writes to them, or to read-only
+registers, are acknowledged and ignored.
+Unlisted bits read 0.
+
+.. table:: Registers
+
+   =======  ========  ====  ===========  =========================================
+   Address  Name      Type  Reset        Fields
+   =======  ========  ====  ===========  =========================================
+   0x00     ID        RO    0x4C445043   Identifier
+   0x01     CTRL      RW    0x00000041   [0] STOP_EN, [7:4] THRESH, [9:8] OFFSET
+   0x02     BLOCKS    RO    0            [15:0] DONE, [31:16] FAILED
+   0x03     DROPS     RO    0            [15:0] OVERRUN, [31:16] TRUNCATED
+   0x04     LAST      RO    0x00000100   [2:0] ITER, [3] FAILED, [4] STOPPED,
+                                         [8] CORE_RESET
+   =======  ========  ====  ===========  =========================================
+
+.. table:: Fields
+
+   ===========  ===============================================================
+   Field        Meaning
+   ===========  ===============================================================
+   STOP_EN      1 enables early stop
+   THRESH       Threshold T of the split-row rule, 0 to 15
+   OFFSET       Offset subtracted from corrected magnitudes, 0 to 3
+   DONE         Blocks output since the core reset, modulo 65,536
+   FAILED       Of those, blocks whose delivered word fails a check
+   OVERRUN      Blocks dropped by the 320-cycle rule, modulo 65,536
+   TRUNCATED    Blocks dropped by ``llr_first``, modulo 65,536
+   ITER         Iterations behind the last delivered word, 0 to 6
+   LAST.FAILED  1 when the last delivered word fails a check
+   STOPPED      1 when the last block stopped early
+   CORE_RESET   1 while the core is in reset, as seen by the register domain
+   ===========  ===============================================================
+
+The counters and LAST are updated once per block, at most 150 cycles after
+the block's last decoded word.
+BLOCKS, DROPS and LAST are copies in the register domain, renewed at most
+40 reg_clk cycles after a change in the core.
+A read returns one consistent copy of a register, either the old or the new
+value of every field.
+
+4.3 Field application
+---------------------
+
+CTRL is held in the register domain and sent to the core continuously.
+A block uses the CTRL value that the core holds at its start.
+A write acknowledged 40 reg_clk cycles or more before a block's last beat
+applies to that block.
+A write closer to the last beat applies to that block or to the next one.
+A change of CTRL never affects a block that has started.
+
+5 Resets
+========
+
+Each reset acts in its own clock domain only.
+
+.. table:: Resets
+
+   ===========  ==================================================================
+   Reset        Effect
+   ===========  ==================================================================
+   rst_n        Drops all beats and blocks in flight, clears the counters and
+                LAST, and ends any output; the loader then waits for
+                ``llr_first``. CTRL and the register port are not affected.
+   reg_rst_n    Returns CTRL to its reset value; the core applies it from the
+                next block that starts after the reset. The copies of the
+                status read 0 until renewed. Decoding is not affected.
+   ===========  ==================================================================
+
+A reset input is sampled at each rising edge of its clock.
+If it is first sampled low at edge e, the logic behind it is in reset from
+edge e + 2, and outputs in its domain take their reset values by the end of
+the cycle that begins at e + 2.
+If it is first sampled high at edge e, the logic leaves reset at edge e + 1.
+A beat or a request in the cycle that begins at edge e + 1 is accepted, and
+one in any earlier cycle is ignored.
+
+While the core is in reset the register port works as usual.
+A CTRL write is kept and applied from the next block start.
+Reads of BLOCKS, DROPS and LAST return their reset values, with CORE_RESET
+at 1, within 10 reg_clk cycles after the core reset begins.
+No beat is accepted while the core is in reset, and ``reg_ack`` is never 1
+while the register logic is in reset.
+
+6 Meeting Requests
+==================
+
+.. table:: Requests on one address or resource
+
+   ==============================================  =================================
+   Case                                            Outcome
+   ==============================================  =================================
+   CTRL written while a block starts               The block takes the old or the
+                                                   new value, never a mix (4.3)
+   Status read while the core updates it           Old or new copy, never a mix
+   Held ``reg_req``                                One transfer every two cycles
+   ``llr_first`` at 1 on beat 255 position         Beat 0 of a new block; the old
+                                                   block is truncated
+   Last beat 319 cycles after an accepted one      Dropped (OVERRUN)
+   Last beat exactly 320 cycles after              Accepted
+   Core reset during output                        Output ends, block not counted
+   Core reset during a register access             Access completes normally
+   Register reset during a register access         No acknowledge; the host
+                                                   repeats the request
+   ==============================================  =================================
+
+7 Scan
+======
+
+In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz.
+Chain c of partition p runs from ``scan_in[6 p + c]`` to
+``scan_out[6 p + c]``.
+Chains 48 and 49 hold the top's own ``clk`` flops and chain 50 its
+``reg_clk`` flops.
+Every chain holds at most 2,000 flops.
+A chain may invert its data, because the kit's scan flop has only an
+inverted output.
+In the functional mode ``scan_en`` is 0 and the scan outputs are don't-care.

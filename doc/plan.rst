@@ -1,0 +1,590 @@
+..
+   ==========================================================================
+   plan.rst : Congaree-LDPC decoder specification
+   ==========================================================================
+
+==================================
+Congaree-LDPC Decoder Specification
+==================================
+
+1 Design
+========
+
+Congaree-LDPC is one of the eight decoders of an octal-port 10GBASE-T PHY.
+It decodes the (2048,1723) LDPC code of 10GBASE-T (IEEE 802.3, Clause 55)
+with split-row threshold min-sum, one 2,048-bit block every 320 core cycles,
+six iterations per block.
+The core clock is 943 ps (1.06 GHz) at the SS corner (0.63 V, 100 C) of the
+ASAP7 kit.
+
+The decoder is one hardened partition, ``ldpc_part``, placed eight times as
+``u_part0`` to ``u_part7`` inside the top level ``ldpc_top``.
+The top holds the LLR loader, the flag exchange, the syndrome combiner, the
+hard-decision collector, iteration control and the register port.
+Each partition stores its check state in ten ``fakeram7_64x28`` macros and
+its channel LLRs in three more.
+No netlist at any level contains the withdrawn 64x256 macro.
+
+The ports and registers are specified in the interface document
+(``doc/interface.rst``).
+This document gives the code, the algorithm, the schedule, the memory map,
+clocking, floorplan and power grid.
+
+2 Code
+======
+
+2.1 Construction
+----------------
+
+The parity-check matrix H has 384 rows and 2,048 columns.
+It is an array of 6 x 32 sub-matrices of 64 x 64, each a permutation matrix,
+so every row has weight 32 and every column weight 6.
+It is built from the two-information-symbol Reed-Solomon construction that
+the standard refers to (the (32,2,31) RS code over GF(2^6)).
+The construction needs the choices in the table below.
+
+.. table:: Construction choices
+
+   ==================  =====================================================
+   Item                Choice
+   ==================  =====================================================
+   Field               GF(64) with p(x) = x^6 + x + 1, alpha = x
+   Element encoding    6-bit polynomial basis, bit k is the coefficient of x^k
+   Column block j      Evaluation point x_j = alpha^j, j = 0 to 31
+   Layer i (coset)     a_0 = 0, a_i = alpha^(i-1) for i = 1 to 5
+   Row (i, beta)       Row 64 i + beta, beta a field element by its 6-bit code
+   Column position     Position 0 is the element 0, position e+1 is alpha^e
+   Entry               H[64 i + beta][64 j + k] = 1 when a_i + beta x_j is
+                       the element at position k
+   ==================  =====================================================
+
+Two rows of different layers, or of one layer, meet in at most one column,
+because two distinct lines a + beta x agree in at most one point.
+H therefore has no 4-cycles.
+
+The generator ``model/gen_code.py`` builds H and checks row weight 32, column
+weight 6, the permutation structure of every sub-matrix, GF(2) rank 325
+(so the code has 2,048 - 325 = 1,723 information bits) and the absence of
+4-cycles.
+It writes the generated table ``model/code_table.json``.
+Whether these choices give the matrix that the standard publishes, column
+for column, is not checked here, because the standard's matrix is not
+available to the project (section 11).
+
+2.2 Partitioning
+----------------
+
+Partition p (0 to 7) owns column blocks p, p+8, p+16 and p+24, so each row
+has exactly four edges in every partition.
+Its local block m (0 to 3) is column block j = p + 8 m.
+The partition reads p on ``part_id[2:0]``, tied at the top, and derives from
+it every constant that differs between partitions.
+
+2.3 Storage order
+-----------------
+
+Within a partition, column k of block j is stored at address t, a 6-bit
+field element:
+
+* t = 0 for position k = 0
+* t = alpha^((k - 1 - j) mod 63) for k = 1 to 63
+
+Row (i, beta) then meets block j at address t = c(i,j) XOR beta, where
+c(i,j) = alpha^(-j) a_i is a constant (0 in layer 0).
+A row group holds the 16 rows beta = 16 g + l (lane l = 0 to 15) of one
+layer, so in every block the group reads one bank of 16 addresses
+(bank = c(i,j)[5:4] XOR g) in the order l XOR c(i,j)[3:0].
+The read and write networks are therefore a bank select and a 4-bit XOR
+permutation, driven by constants of ``part_id`` and the layer.
+
+The LLR loader and the hard-decision output convert between column position
+and address.
+The conversion is a rotation by j in the exponent and a fixed log table,
+both inside the partition.
+
+3 Algorithm
+===========
+
+3.1 Formats
+-----------
+
+.. table:: Number formats
+
+   ============  ===========================================================
+   Quantity      Format
+   ============  ===========================================================
+   Channel LLR   6-bit two's complement, -32 is taken as -31
+   Posterior P   8-bit two's complement, range -121 to 121
+   Message R     5-bit sign-magnitude, magnitude 0 to 15
+   Q             Sign-magnitude after limiting P - R to -15 to 15
+   Delta         6-bit two's complement, R_new - R_old, -30 to 30
+   ============  ===========================================================
+
+A positive LLR favours bit 0.
+The hard decision of a column is 1 when its posterior is negative.
+A zero value has sign 0.
+
+3.2 Iteration
+-------------
+
+Each iteration is one flooding pass over the 384 rows in 24 row groups.
+For each row and each of its 32 edges:
+
+1. Q = limit(P_old - R_old, 15), where R_old is the row's message to the
+   column from the previous pass (0 in pass 1).
+2. Each partition finds over its four edges min1 (smallest magnitude), min2
+   (second smallest, equal to min1 on a tie), idx (the block m of min1, the
+   lowest m on a tie) and the XOR of the four signs.
+3. It sends the flag min1 <= T and its sign parity.
+4. It receives the OR of the other seven partitions' flags and the XOR of
+   their parities.
+   If the received flag is 1, min1c = min(min1, T) and min2c = min(min2, T);
+   otherwise min1c = min1 and min2c = min2.
+5. mag1 = max(min1c - OFFSET, 0) and mag2 = max(min2c - OFFSET, 0).
+6. The row sign is the XOR of all 32 edge signs.
+   R_new on edge m has sign (row sign XOR sign of Q_m) and magnitude mag2
+   when m = idx, otherwise mag1.
+7. The next posterior of a column is its LLR plus the six new messages of
+   the column.
+
+T (0 to 15) and OFFSET (0 to 3) are register fields.
+Their reset values, T = 4 and OFFSET = 0, come from the error-rate run of
+section 10.
+
+3.3 Accumulation
+----------------
+
+Each slot has two posterior arrays.
+A pass reads one (P_old) and builds the next posterior in the other.
+The next posterior is formed by delta update: the first message of the pass
+that lands on a column writes P_old + (R_new - R_old) into the building
+array, and each later landing adds its own delta.
+After the six landings the building array holds P_old + sum(R_new - R_old),
+which equals LLR + sum(R_new) because P_old = LLR + sum(R_old).
+No partial sum leaves -121 to 121.
+The initial sweep writes the LLRs into the first array, so P_0 = LLR, and
+pass 1 takes R_old = 0.
+The channel LLRs are therefore read from the LLR buffer once, at the sweep,
+and an LLR never meets a message on a column in the same cycle.
+
+3.4 Early stop
+--------------
+
+A pass checks the hard decisions of the array that it reads.
+Each partition sends, for every row, the XOR of the hard decisions of its
+four columns, and the top ORs the XOR of the eight over all 384 rows.
+If the word read by pass n (n = 1 to 5) satisfies every check and early stop
+is enabled, the block stops.
+The word delivered is then the one that pass n read, after n - 1 iterations,
+and the rest of the slot's window is idle.
+The verdict of pass 6 sets nothing: a block that runs to the end delivers
+the word after six iterations.
+
+The status of every block comes from a check of the word delivered.
+After the hard-decision register is loaded, each partition checks the
+register's 384 row parities, 16 a step, and the top combines them (section
+4.6).
+A block fails when any row of its delivered word fails.
+
+4 Schedule
+==========
+
+4.1 Slots and rotation
+----------------------
+
+Two blocks are in the iteration loop at once, in slots A and B.
+The top counts core cycles modulo 4.
+A block in slot A starts in a cycle of phase 0, a block in slot B in a cycle
+of phase 1, and the slots take turns in order of acceptance.
+The check-state store serves the rotation read A, read B, write A, write B.
+Each slot advances one row group every four cycles, so one pass takes
+24 x 4 = 96 cycles.
+
+4.2 Window
+----------
+
+The window of a block in its slot is 640 cycles: a 64-cycle sweep of the LLR
+buffer into one posterior array, then six passes of 96 cycles.
+Times below count from S, the cycle in which ``ctl_start`` is high at the
+partition's port.
+
+.. table:: Window of a block, in cycles from S
+
+   ==================================  ======================================
+   Event                               Cycle
+   ==================================  ======================================
+   LLR buffer word w read (sweep)      S + 2 + w, w = 0 to 63
+   Sweep word w in the posterior       from S + 4 + w
+   Store read of group k               tau_k = S + 68 + 4 k, k = 0 to 143
+   Posterior read of group k           tau_k + 1
+   Flags, parities, syndromes out      tau_k + 3 (cycle t of the flag path)
+   Exchange results in                 tau_k + 5 (at the partition's port)
+   Store write of group k              tau_k + 6
+   Landing of group k                  captured at the end of tau_k + 7
+   Hard-decision register loaded       captured at the end of S + 648
+   First hard-decision request         S + 648
+   Delivered-word check, step s        syndromes out at S + 653 + 4 s
+   ==================================  ======================================
+
+Pass n holds groups k = 24 (n - 1) to 24 n - 1.
+Odd passes take the layers in the order 0 to 5, even passes 5 to 0, and
+every layer takes its groups in the order 0 to 3.
+Each pass therefore ends with the layer with which the next begins, in the
+same group order.
+Every group is read again exactly 16 cycles after its previous read, while
+its store write (tau + 6) and its landing (tau + 7) are complete within 8
+cycles.
+
+4.3 Store rotation
+------------------
+
+The store is single-port.
+In slot A, tau_k falls in phase 0 and the write in phase 2.
+In slot B, tau_k falls in phase 1 and the write in phase 3.
+The store therefore sees read A, read B, write A, write B in every four
+cycles.
+Registered data reaches the check units two cycles after the address is at
+the macro pins, three after the row-group address is formed.
+
+4.4 Flag path
+-------------
+
+The flag path has four registers.
+
+.. table:: Flag path
+
+   ======  =================================================================
+   Cycle   Register
+   ======  =================================================================
+   t       Partition's flag register, driving ``xchg_flag``
+   t + 1   Exchange input register (top)
+   t + 2   Exchange output register (top), driving ``xchg_flag_in``
+   t + 3   Partition's input register
+   t + 4   Correction register (new check state and deltas)
+   ======  =================================================================
+
+The check units hold a group's local minima from t to t + 3, four cycles,
+and a slot's next group replaces them at t + 4.
+The ``xchg_`` ports are registered inside the partition only.
+The same path carries the sign parities and the syndrome bits.
+
+4.5 Early stop timing
+---------------------
+
+The syndrome bits of the last group of pass n reach the top's exchange input
+register at tau + 4 of that group, which is the cycle tau' of the first group
+of pass n + 1.
+The verdict is registered at tau' + 1, and ``ctl_stop`` is at the
+partition's port at tau' + 2.
+The first landing of pass n + 1 is at tau' + 7, so a stop suppresses every
+landing of the pass, and the array that pass n read is still intact.
+A stop carries the block's tag, which the top gives with ``ctl_start``.
+A partition ignores a stop whose tag is not its slot's current tag.
+The gate of a stopped slot is cleared at the slot's next start.
+
+4.6 Hard decisions and delivered-word check
+-------------------------------------------
+
+The last landing of a window is captured at the end of S + 647.
+The hard-decision register takes the sign bits of the result array at the
+end of S + 648.
+The result array is the array that the last pass built or, after a stop,
+the array that the stopping pass read.
+Each slot keeps one bit naming it, and the slot's next block sweeps into the
+other array.
+The register holds its word for at least 320 cycles, until the other slot's
+next block loads it.
+
+The delivered-word check takes 24 steps.
+Step s covers layer s / 4 (integer part) and group s mod 4.
+Its 16 syndrome bits are on ``xchg_syn`` at S + 653 + 4 s, a phase that no
+slot's flags use.
+The top ORs the XOR of the eight partitions' bits and sets the block's
+status after step 23.
+
+4.7 Latency
+-----------
+
+The last beat of a block is at the top's port in cycle L.
+The top's input register, the ``load_`` registers and the partition's input
+register put its LLRs into the staging registers at L + 4.
+The partition writes the last 16 buffer words at L + 4 to L + 19, and the
+sweep may read the buffer from L + 20, so S is the first cycle of the slot's
+phase at or after L + 18.
+The first hard-decision request is at S + 648, and the first word is at the
+top's output register at S + 652.
+
+.. table:: Latency from the last LLR to the first decoded word
+
+   ===========================================  ==========
+   Step                                         Cycles
+   ===========================================  ==========
+   Load pipeline and buffer write               18
+   Rotation phase                               0 to 3
+   Window (sweep and six passes)                640
+   Last landing and hard-decision register      8
+   Hard-decision request and output registers   4
+   Total                                        670 to 673
+   ===========================================  ==========
+
+The limit given to the PCS is 700 cycles.
+The testbench measures the latency of every block.
+
+4.8 Block acceptance
+--------------------
+
+A block is accepted when its last beat arrives 320 cycles or more after the
+last beat of the last accepted block, or when it is the first block since
+the core reset.
+Otherwise it is dropped and counted.
+Blocks k and k + 2 are then at least 640 cycles apart, so a slot's window
+has always ended before its next block starts, because 640 is a multiple of
+4 and S is set by the same rule for both.
+
+5 Memories
+==========
+
+5.1 Check-state store
+---------------------
+
+The store is ten ``fakeram7_64x28`` macros read and written as one 280-bit
+word.
+Macro q holds bits 28 q + 27 to 28 q of the word.
+The address is {slot, layer[2:0], group[1:0]}, so 48 of the 64 words are
+used.
+Row lane l takes bits 16 l + 15 to 16 l.
+
+.. table:: Check state of one row (16 bits)
+
+   =======  =========  ========================================================
+   Bits     Field      Content
+   =======  =========  ========================================================
+   3:0      mag1       Corrected magnitude for edges other than idx
+   7:4      mag2       Corrected magnitude for edge idx
+   9:8      idx        Local block m of the local minimum
+   13:10    sign       Sign of Q on local block m = 0 to 3 (bit 10 + m)
+   14       row_sign   XOR of all 32 edge signs
+   15       spare      Written 0
+   =======  =========  ========================================================
+
+Bits 279 to 256 are written 0.
+The state is read for R_old in the next pass.
+Pass 1 of a block ignores it.
+
+5.2 LLR buffers
+---------------
+
+Three ``fakeram7_64x28`` macros hold channel LLRs, four a word.
+The top names the buffer that a block loads into, and the buffers rotate:
+one loads while two belong to the slots.
+Word address 16 m + u holds addresses t = 4 u to 4 u + 3 of local block m,
+lane x in bits 6 x + 5 to 6 x.
+Bits 27 to 24 are written 0.
+A buffer is read only by its block's sweep.
+An LLR buffer is enabled only in cycles that access it.
+
+5.3 Load staging
+----------------
+
+A partition receives each local block's 64 LLRs in eight consecutive beats
+of the block (beats 64 m + 8 p to 64 m + 8 p + 7).
+The staging registers hold the 64 LLRs by position.
+After the eighth beat the partition writes the 16 buffer words of that
+block in 16 cycles.
+A new eighth beat restarts the writes, so a block truncated by
+``llr_first`` leaves no partial word.
+The next local block of the same stream arrives 56 beats later.
+
+5.4 Posterior arrays
+--------------------
+
+Each slot has two arrays of 256 columns x 8 bits in flip-flops, 8,192 in all.
+Every array is clock-gated by quad (four addresses of one block), 256 gates
+a partition.
+A landing writes one bank (four quads) of every block.
+A sweep word writes one quad.
+
+6 Units
+=======
+
+6.1 Partition
+-------------
+
+.. table:: Partition units
+
+   =======================  =================================================
+   Unit                     Function
+   =======================  =================================================
+   Load staging             Takes its beats, holds 64 LLRs, writes buffer words
+   LLR buffers              Three macros, one loading and one for each slot
+   Sequencer                Sweep, passes, stop gate, result array, tags
+   Check-state store        Ten macros, rotation read A, read B, write A, write B
+   Read network             Bank select and XOR permutation, 64 x 8 bits
+   Check-node units         16, one row each: Q, local minima, flag, parity,
+                            correction, new state and deltas
+   Write network            XOR permutation of 64 deltas and bank enables
+   Column adders            One for each column and slot, delta update
+   Posterior arrays         2 slots x 2 arrays x 256 x 8 bits, gated by quad
+   Hard-decision register   256 bits in address order
+   Output rotation          Address order to column position, 32 bits a request
+   Delivered-word check     Bank select and XOR permutation of the register
+   =======================  =================================================
+
+6.2 Top
+-------
+
+.. table:: Top units
+
+   =======================  =================================================
+   Unit                     Function
+   =======================  =================================================
+   LLR loader               Input register, limiting, beat count, acceptance,
+                            buffer rotation, ``load_`` registers a partition
+   Iteration control        Slot schedule, starts, stops, tags, status
+   Flag exchange            Input and output registers, OR and XOR of others
+   Syndrome combiner        Pass verdicts and the delivered-word check
+   Hard-decision collector  Requests in column order, output registers
+   Register port            Request/acknowledge port, registers, crossings
+   Reset synchronizers      One for each clock domain
+   =======================  =================================================
+
+6.3 Sizing
+----------
+
+``ROWS_PER_CYCLE`` in the RTL package is 16.
+The store then needs ceil(16 x 16 / 28) = 10 macros.
+Within the accepted range of 12 to 24 only 16 fits this schedule.
+At 12 a pass takes 32 x 4 = 128 cycles, and 64 + 5 x 128 = 704 cycles
+exceeds the 640-cycle window, so a block gets four iterations.
+At 20 or 24 a group straddles two layers, and a column can take two
+messages in one cycle.
+
+7 Partition Ports
+=================
+
+Every ``load_``, ``ctl_`` and ``hd_`` port is registered on both sides of
+the boundary.
+The ``xchg_`` ports are registered in the partition only.
+``scan_en`` has no register.
+
+.. table:: Partition ports
+
+   ======================  ====  ===============================================
+   Port                    Dir   Function
+   ======================  ====  ===============================================
+   clk                     in    Core clock
+   rst_n                   in    Synchronous reset from the top, active low
+   part_id[2:0]            in    Partition index, tied at the top
+   load_valid              in    Beat valid
+   load_index[7:0]         in    Beat index within the block
+   load_buf[1:0]           in    LLR buffer that the block loads into
+   load_data[47:0]         in    Eight limited LLRs, LLR i in bits 6 i + 5 to 6 i
+   ctl_start               in    Block start for ``ctl_slot`` (cycle S)
+   ctl_slot                in    Slot of the start or stop (0 = A, 1 = B)
+   ctl_buf[1:0]            in    LLR buffer of the started block
+   ctl_tag                 in    Tag of the started block, or of the stop
+   ctl_thresh[3:0]         in    T for the started block
+   ctl_offset[1:0]         in    OFFSET for the started block
+   ctl_stop                in    Early stop of ``ctl_slot``'s current block
+   xchg_flag[15:0]         out   Threshold flag of each lane of the group
+   xchg_par[15:0]          out   Local sign parity of each lane
+   xchg_syn[15:0]          out   Local hard-decision parity of each lane
+   xchg_flag_in[15:0]      in    OR of the other partitions' flags
+   xchg_par_in[15:0]       in    XOR of the other partitions' parities
+   hd_req                  in    Hard-decision word request
+   hd_word[2:0]            in    Word {m, half} of the request
+   hd_data[31:0]           out   Positions 32 half to 32 half + 31 of block m
+   scan_en                 in    Scan enable
+   scan_in[5:0]            in    Scan chain inputs
+   scan_out[5:0]           out   Scan chain outputs
+   ======================  ====  ===============================================
+
+A beat is the partition's own when ``load_index[5:3]`` equals ``part_id``.
+Its local block is ``load_index[7:6]`` and its beat within the block
+``load_index[2:0]``.
+``hd_data`` is at the port two cycles after ``hd_req``.
+Lane l of an ``xchg_`` vector is row beta = 16 g + l of the group.
+
+8 Clocks, Resets, Modes and Test
+================================
+
+The core clock ``clk`` has a period of 943 ps.
+The register clock ``reg_clk`` runs at 100 MHz, asynchronous to the core.
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode.
+In the ``shift`` mode both clocks run at 100 MHz with ``scan_en`` at 1.
+
+Each reset enters through a two-stage synchronizer in its own domain and
+acts synchronously, because no ASAP7 scan flop has an asynchronous reset.
+The partition registers its ``rst_n`` once more.
+
+The register fields cross to the core, and the core status to the register
+domain, through one toggle handshake.
+The register side loads its transfer word with CTRL and flips its toggle.
+The core synchronizes the toggle, takes the word, loads its own transfer
+word with the status, and flips its toggle back.
+Each transfer word is stable while its toggle crosses.
+A second synchronizer brings the core's reset state into the register
+domain, where it clears the copy of the status.
+
+Every flop is scanned.
+Chains are separate by clock domain and hold at most 2,000 flops.
+A partition has six chains.
+The top has two chains of its own on ``clk`` and one on ``reg_clk``, after
+the 48 partition chains.
+Clock gates are ICGx1 cells behind a wrapper, with the test enable on
+``scan_en``.
+SRAMs, clock gates and synchronizers each sit behind a wrapper.
+
+9 Floorplan and Power Grid
+==========================
+
+9.1 Top
+-------
+
+The top outline is about 2:1.
+A band along the north edge holds the pins and the top logic, with the flag
+exchange at its centre.
+Below it the partitions stand in two rows of four, with channels of at most
+12 um.
+Every partition sits in R0 with its pins on its north edge.
+The upper row abuts the band, and the lower row reaches it on M7 over the
+upper row.
+All three interfaces sit on the north edge in the pin order of
+``constraints/pin_order.csv``, which the pin placement reads and which is
+kept fixed.
+
+9.2 Partition
+-------------
+
+The 13 macros stand in one column along the west edge, flipped so that their
+pins face east.
+The three LLR buffers are at the north end, near the load pins, and the ten
+store macros below them face the check units.
+The posterior arrays fill the east side.
+The outline is derived from the first synthesis in the run records.
+
+9.3 Power
+---------
+
+Partitions route on M1 to M6 and the top on M7.
+M8 and M9 carry power.
+A partition's grid has M1 rails and M5 and M6 straps, and its M6 straps are
+its supply pins.
+The top's M8 and M9 mesh reaches them through M7.
+Static IR drop is limited to 1.0% within the partition and 2.0% at the top,
+3% together.
+The sign-off adds 0.4 mW for each macro to the power of its Liberty view.
+
+10 Threshold Choice
+===================
+
+The threshold and offset come from an error-rate run of the model
+(``model/ber.py``), recorded in ``runs/ber.rst``.
+
+11 Open Points
+==============
+
+The generator's choices (section 2.1) are not compared with the matrix that
+the standard publishes, because no copy of it is on the machine.
+A column order, field polynomial or coset order that differs from the
+standard passes every listed check.
