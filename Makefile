@@ -1,0 +1,133 @@
+# ==========================================================================
+# Makefile : synthesis and layout of the partition and the top
+# ==========================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+PART = build/ldpc_part
+TOP  = build/ldpc_top
+
+# Cells barred everywhere: the kit's smallest sizes (routing congestion),
+# scan flops and clock gates (placed by the flow or the RTL only), and
+# flops without a scan twin, with a low-active clock or with asynchronous
+# controls.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+
+include tools/tools.mk
+
+# --------------------------------------------------------------------------
+# Sources
+# --------------------------------------------------------------------------
+
+WRAPPERS = rtl/ldpc_sram_64x28.sv rtl/ldpc_clock_gate.sv rtl/ldpc_sync.sv
+PART_RTL = rtl/ldpc_pkg.sv $(sort $(wildcard rtl/part_*.sv)) rtl/ldpc_part.sv $(WRAPPERS)
+TOP_RTL  = rtl/ldpc_pkg.sv $(sort $(wildcard rtl/top_*.sv)) rtl/ldpc_top.sv rtl/ldpc_part.sv $(WRAPPERS)
+
+SDC_SHARED = constraints/derates.sdc
+PART_SDC   = constraints/ldpc_part_func.sdc $(SDC_SHARED)
+TOP_SDC    = constraints/ldpc_top_func.sdc $(SDC_SHARED) constraints/pin_order.csv
+
+FLOW_COMMON = flow/common.tcl flow/scan.tcl flow/pins.tcl
+PART_FLOW   = $(FLOW_COMMON) flow/ldpc_part.cfg.tcl flow/macros_ldpc_part.tcl flow/pdn_part.tcl
+TOP_FLOW    = $(FLOW_COMMON) flow/ldpc_top.cfg.tcl flow/macros_ldpc_top.tcl flow/pdn_top.tcl
+
+PART_VIEWS = $(PART)/abstract/ldpc_part.lef \
+             $(foreach corner,slow typical fast,$(PART)/abstract/ldpc_part_$(corner).lib)
+
+# --------------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------------
+
+# $(call stage,stamp,inputs,outputs,command): runs the command unless the
+# stamp holds the sha256 of the command and of every input's content and
+# all outputs are there. Inputs may name files that later stages of the
+# same run write, since the sum is taken when the recipe runs.
+quoted = $(subst ','\'',$(1))
+
+define stage
+	@mkdir -p $(dir $(1))
+	@sum=$$({ printf '%s\n' '$(call quoted,$(4))'; cat $(2); } | sha256sum | cut -d' ' -f1); \
+	missing=0; for output in $(3); do [ -f $$output ] || missing=1; done; \
+	if [ $$missing = 0 ] && [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ]; then \
+	    echo "$(notdir $(1:.stamp=)): up to date"; \
+	else \
+	    echo "$(notdir $(1:.stamp=)): running"; rm -f $(1); start=$$(date +%s); \
+	    $(4); \
+	    echo "$(notdir $(1:.stamp=)): done in $$(( $$(date +%s) - start )) s"; \
+	    echo $$sum > $(1); \
+	fi
+endef
+
+.PHONY: all ci ci-flow part part-synth part-floorplan part-gplace part-place part-abstract \
+        top top-synth top-floorplan top-gplace top-place clean-part clean-top
+
+all: part top
+part: part-abstract
+top: top-place
+
+# Partition through global placement, the step that CI runs
+ci-flow: part-gplace
+
+# --------------------------------------------------------------------------
+# Partition
+# --------------------------------------------------------------------------
+
+part-synth:
+	$(call stage,$(PART)/synth.stamp,$(PART_RTL) $(PART_SDC) tools/synth.tcl tools/synth_stats.py, \
+	    $(PART)/synth.v $(PART)/synth.stats, \
+	    $(call synthesize,ldpc_part,$(PART_RTL),constraints/ldpc_part_func.sdc,$(PART)))
+
+part-floorplan: part-synth
+	$(call stage,$(PART)/2_floorplan.stamp,$(PART)/synth.v $(PART_SDC) $(PART_FLOW) flow/floorplan.tcl, \
+	    $(PART)/2_floorplan.odb, $(call layout,ldpc_part,$(PART),floorplan))
+
+part-gplace: part-floorplan
+	$(call stage,$(PART)/3_gplace.stamp,$(PART)/2_floorplan.odb $(PART_SDC) $(PART_FLOW) flow/gplace.tcl, \
+	    $(PART)/3_gplace.odb, $(call layout,ldpc_part,$(PART),gplace))
+
+part-place: part-gplace
+	$(call stage,$(PART)/3_place.stamp,$(PART)/3_gplace.odb $(PART_SDC) $(PART_FLOW) flow/place.tcl, \
+	    $(PART)/3_place.odb $(PART)/3_place.def, $(call layout,ldpc_part,$(PART),place))
+
+part-abstract: part-place
+	$(call stage,$(PART)/abstract.stamp,$(PART)/3_place.odb $(PART_SDC) $(PART_FLOW) flow/abstract.tcl, \
+	    $(PART_VIEWS), \
+	    $(call layout,ldpc_part,$(PART),abstract,slow) && \
+	    $(call layout,ldpc_part,$(PART),abstract,typical) && \
+	    $(call layout,ldpc_part,$(PART),abstract,fast))
+
+# --------------------------------------------------------------------------
+# Top, with the partition's placed views
+# --------------------------------------------------------------------------
+
+top-synth: part-abstract
+	$(call stage,$(TOP)/synth.stamp,$(TOP_RTL) $(TOP_SDC) $(PART)/abstract/ldpc_part_slow.lib \
+	    tools/synth.tcl tools/synth_stats.py, \
+	    $(TOP)/synth.v $(TOP)/synth.stats, \
+	    $(call synthesize,ldpc_top,$(TOP_RTL),constraints/ldpc_top_func.sdc,$(TOP),ldpc_part,$(PART)/abstract/ldpc_part_slow.lib))
+
+top-floorplan: top-synth
+	$(call stage,$(TOP)/2_floorplan.stamp,$(TOP)/synth.v $(PART_VIEWS) $(TOP_SDC) $(TOP_FLOW) flow/floorplan.tcl, \
+	    $(TOP)/2_floorplan.odb, $(call layout,ldpc_top,$(TOP),floorplan))
+
+top-gplace: top-floorplan
+	$(call stage,$(TOP)/3_gplace.stamp,$(TOP)/2_floorplan.odb $(PART_VIEWS) $(TOP_SDC) $(TOP_FLOW) flow/gplace.tcl, \
+	    $(TOP)/3_gplace.odb, $(call layout,ldpc_top,$(TOP),gplace))
+
+top-place: top-gplace
+	$(call stage,$(TOP)/3_place.stamp,$(TOP)/3_gplace.odb $(PART_VIEWS) $(TOP_SDC) $(TOP_FLOW) flow/place.tcl, \
+	    $(TOP)/3_place.odb $(TOP)/3_place.def, $(call layout,ldpc_top,$(TOP),place))
+
+# --------------------------------------------------------------------------
+# Housekeeping
+# --------------------------------------------------------------------------
+
+clean-part:
+	rm -rf $(PART)
+
+clean-top:
+	rm -rf $(TOP)

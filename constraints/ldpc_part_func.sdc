@@ -1,0 +1,65 @@
+# ==========================================================================
+# ldpc_part_func.sdc : partition constraints, functional mode
+# ==========================================================================
+
+# part_views is set to 1 by the step that writes the partition's timing
+# views: they carry no driving cell, because the top times the real driver.
+
+set period 943.0
+
+# --------------------------------------------------------------------------
+# Clock clk
+# --------------------------------------------------------------------------
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30.0 [get_clocks clk]
+set_clock_uncertainty -hold   8.0 [get_clocks clk]
+
+# --------------------------------------------------------------------------
+# Variation
+# --------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] derates.sdc]
+
+# The memory macro has a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x28]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x28]
+
+# --------------------------------------------------------------------------
+# Drivers and loads
+# --------------------------------------------------------------------------
+
+if {![info exists part_views] || !$part_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5.0 [all_outputs]
+
+# --------------------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------------------
+
+# Ports registered on both sides leave half the period outside. The
+# exchange ports are registered here only, and the top's exchange
+# registers leave 60% of the period outside.
+set half     [expr {0.5 * $period}]
+set exchange [expr {0.6 * $period}]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set registered_in [get_ports {rst_n part_id* load_* ctl_* hd_req hd_word* scan_en scan_in*}]
+set exchange_in   [get_ports {xchg_flag_in* xchg_par_in*}]
+set registered_out [get_ports {hd_data* scan_out*}]
+set exchange_out   [get_ports {xchg_flag[*] xchg_par[*] xchg_syn*}]
+
+# Load, control and hard-decision interfaces
+set_input_delay  {*}$outside -max $half $registered_in
+set_input_delay  {*}$outside -min 0.0   $registered_in
+set_output_delay {*}$outside -max $half $registered_out
+set_output_delay {*}$outside -min 0.0   $registered_out
+
+# Flag exchange
+set_input_delay  {*}$outside -max $exchange $exchange_in
+set_input_delay  {*}$outside -min 0.0       $exchange_in
+set_output_delay {*}$outside -max $exchange $exchange_out
+set_output_delay {*}$outside -min 0.0       $exchange_out

@@ -1,0 +1,64 @@
+# ==========================================================================
+# common.tcl : libraries, design and settings shared by every stage
+# ==========================================================================
+
+# The make flow gives LEVEL (ldpc_part or ldpc_top), BUILD (its build
+# folder) and CORNER (slow, typical or fast; slow by default).
+
+set level    $::env(LEVEL)
+set build    $::env(BUILD)
+set corner   [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set platform [file join $::env(FLOW_HOME) platforms asap7]
+set flow_dir [file dirname [info script]]
+
+source [file join $flow_dir $level.cfg.tcl]
+
+file mkdir [file join $build reports]
+
+# --------------------------------------------------------------------------
+# Libraries
+# --------------------------------------------------------------------------
+
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+set vt_libs {}
+foreach vt {LVT RVT SLVT} {
+    foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        lappend vt_libs [file join $platform lib NLDM asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_$stamp.lib.gz]
+    }
+    lappend vt_libs [file join $platform lib NLDM asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib]
+}
+
+set tech_lef  [file join $platform lef asap7_tech_1x_201209.lef]
+set cell_lefs [lmap vt {L R SL} {file join $platform lef asap7sc7p5t_28_${vt}_1x_220121a.lef}]
+set ram_lef   [file join $platform lef fakeram7_64x28.lef]
+set ram_lib   [file join $platform lib NLDM fakeram7_64x28.lib]
+
+proc read_libraries {} {
+    global tech_lef cell_lefs ram_lef ram_lib vt_libs block_lefs block_libs
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    read_lef $ram_lef
+    foreach lef $block_lefs { read_lef $lef }
+    foreach lib $vt_libs { read_liberty $lib }
+    read_liberty $ram_lib
+    foreach lib $block_libs { read_liberty $lib }
+}
+
+proc read_parasitic_settings {} {
+    global platform
+    source [file join $platform setRC.tcl]
+}
+
+# --------------------------------------------------------------------------
+# Stage reports
+# --------------------------------------------------------------------------
+
+proc report_stage {stage} {
+    global build
+    set file [file join $build reports $stage.timing.rpt]
+    report_worst_slack -max -digits 1 > $file
+    report_tns -digits 1 >> $file
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 >> $file
+    report_design_area > [file join $build reports $stage.area.rpt]
+}

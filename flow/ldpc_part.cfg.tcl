@@ -1,0 +1,78 @@
+# ==========================================================================
+# ldpc_part.cfg.tcl : partition layout settings by stage
+# ==========================================================================
+
+set top_module ldpc_part
+set block_lefs {}
+set block_libs {}
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+# Outline from the first synthesis at 50% utilization (runs/ records the
+# derivation). Sizes in um, on the site grid (0.054 x 0.270).
+set die_width    145.800
+set die_height   126.090
+set core_margin  {0.540 0.540 0.540 0.540}
+
+set site         asap7sc7p5t
+set tap_master   TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Macro column along the west edge, north to south, flipped so that the
+# pins on the macro's left edge face east. One macro every 24 rows.
+set macro_order  {u_llr0 u_llr1 u_llr2 u_store0 u_store1 u_store2 u_store3
+                  u_store4 u_store5 u_store6 u_store7 u_store8 u_store9}
+set macro_pitch  6.480
+set macro_orient MY
+
+# Rows are cut 1.08 um around each macro. East of the column a strip is
+# kept half empty for the hold buffers of the macro inputs, about five a
+# pin (37 pins, 13 macros, BUFx2 at 0.087 um2: 210 um2).
+set macro_halo        {1.080 0.270}
+set hold_strip_width  6.000
+set hold_strip_density 50
+
+# Signal pins on the north edge, grouped by interface from west to east,
+# each group over a share of the edge.
+set pin_layer M5
+set pin_groups {
+    load    {0.02 0.34} {load_valid load_index* load_buf* load_data*}
+    control {0.34 0.46} {clk rst_n part_id* ctl_*}
+    exchange {0.46 0.80} {xchg_*}
+    decision {0.80 0.93} {hd_req hd_word* hd_data*}
+    scan    {0.93 0.99} {scan_en scan_in* scan_out*}
+}
+
+# Routing layers
+set min_route_layer M1
+set max_route_layer M6
+
+# --------------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------------
+
+set pdn_script [file join [file dirname [info script]] pdn_part.tcl]
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+# Six chains on clk, each at most 2,000 flops
+set scan_enable     scan_en
+set scan_chains {
+    clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}
+        {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}
+}
+set scan_max_length 2000
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+set place_density 0.62
+set sdc_func  constraints/ldpc_part_func.sdc
+
+# Setup repair aims this far past zero, for the clock tree and wires to come
+set setup_margin 10.0

@@ -1,0 +1,43 @@
+# ==========================================================================
+# place.tcl : detailed placement with timing repair
+# ==========================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_libraries
+read_db [file join $build 3_gplace.odb]
+read_sdc $sdc_func
+read_parasitic_settings
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $min_route_layer-$max_route_layer
+
+# --------------------------------------------------------------------------
+# Electrical repair
+# --------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# --------------------------------------------------------------------------
+# Setup repair, ideal clocks
+# --------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+
+write_db  [file join $build 3_place.odb]
+write_def [file join $build 3_place.def]
+
+# --------------------------------------------------------------------------
+# Timing at the slow corner
+# --------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage 3_place
+set summary [open [file join $build reports 3_place.summary.rpt] w]
+puts $summary [format "worst setup slack  %8.1f ps" [worst_slack -max]]
+puts $summary [format "total negative     %8.1f ps" [total_negative_slack -max]]
+close $summary
