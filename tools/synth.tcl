@@ -1,0 +1,69 @@
+# ==========================================================================
+# synth.tcl : gatesyn synthesis of one level
+# ==========================================================================
+
+# Settings come from tools.mk through the environment:
+#   SYNTH_TOP        top module
+#   SYNTH_SOURCES    RTL files, package first
+#   SYNTH_LIBS       Liberty files, the macros' last
+#   SYNTH_DONT_USE   barred cell patterns
+#   SYNTH_SDC        functional constraints
+#   SYNTH_BLACKBOX   modules kept as boxes (the hardened partition)
+#   SYNTH_OUT        output folder
+#   SYNTH_THREADS    thread count
+
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)]} { return $::env($name) }
+    return $default
+}
+
+set top     [setting SYNTH_TOP]
+set out     [setting SYNTH_OUT]
+set threads [setting SYNTH_THREADS 8]
+file mkdir $out
+
+set_thread_count $threads
+
+# --------------------------------------------------------------------------
+# Libraries
+# --------------------------------------------------------------------------
+
+foreach lib [setting SYNTH_LIBS] {
+    read_liberty $lib
+}
+set_dont_use [setting SYNTH_DONT_USE]
+
+# --------------------------------------------------------------------------
+# Design rules, before the design is linked
+# --------------------------------------------------------------------------
+
+# Registers pair by name with the RTL, hold their true polarity and are not
+# joined, because the scan swap and the register checks after layout follow
+# them by name.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -keep_macros
+
+# --------------------------------------------------------------------------
+# RTL
+# --------------------------------------------------------------------------
+
+set boxes {}
+foreach box [setting SYNTH_BLACKBOX] {
+    lappend boxes -blackbox $box
+}
+read_rtl -top $top {*}$boxes {*}[setting SYNTH_SOURCES]
+link_design $top
+
+read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
+
+# --------------------------------------------------------------------------
+# Build
+# --------------------------------------------------------------------------
+
+synthesize -effort medium
+
+report_results
+write_netlist $out/synth.v
+write_register_record $out/synth.registers
+write_cell_counts -netlist $out/synth.v -top $top {*}[lmap lib [setting SYNTH_BOX_LIBS] {list -macro_lib $lib}] $out/synth.counts

@@ -1,0 +1,53 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# synth_stats.py : cell counts of a gatesyn netlist, by kind and Vt
+# ==========================================================================
+
+import re
+import sys
+
+
+def main(counts_path, log_path):
+    rows = []
+    for line in open(counts_path):
+        match = re.match(r"\s+(\d+)\s+([\d.]+)\s+(\S+)$", line)
+        if match and match.group(3) != "cells":
+            rows.append((match.group(3), int(match.group(1)), float(match.group(2))))
+    if not rows:
+        sys.exit(f"{counts_path}: no cell counts")
+
+    def total(select):
+        chosen = [row for row in rows if select(row[0])]
+        return sum(row[1] for row in chosen), sum(row[2] for row in chosen)
+
+    def is_macro(cell):
+        return not cell.endswith(("_L", "_R", "_SL"))
+
+    cells, area = total(lambda cell: True)
+    macros, macro_area = total(is_macro)
+    flops, flop_area = total(lambda cell: cell.startswith(("DFF", "SDF")))
+    gates, gate_area = total(lambda cell: cell.startswith("ICG"))
+    standard = cells - macros
+
+    print(f"{'kind':<24}{'cells':>10}{'area um2':>14}")
+    print(f"{'all':<24}{cells:>10}{area:>14.1f}")
+    print(f"{'standard cells':<24}{standard:>10}{area - macro_area:>14.1f}")
+    print(f"{'flops':<24}{flops:>10}{flop_area:>14.1f}")
+    print(f"{'clock gates':<24}{gates:>10}{gate_area:>14.1f}")
+    print(f"{'macros and blocks':<24}{macros:>10}{macro_area:>14.1f}")
+    for suffix, name in (("_L", "LVT"), ("_R", "RVT"), ("_SL", "SLVT")):
+        count, vt_area = total(lambda cell: cell.endswith(suffix))
+        share = 100.0 * count / standard if standard else 0.0
+        print(f"{name + ' share':<24}{count:>10}{vt_area:>14.1f}  {share:5.1f}%")
+
+    for cell, count, cell_area in sorted(rows):
+        if is_macro(cell) or cell.startswith(("DFF", "SDF", "ICG")):
+            print(f"  {cell:<30}{count:>8}{cell_area:>12.1f}")
+
+    for line in open(log_path):
+        if "[FLOW-040]" in line:
+            print(line.strip().split("] ", 1)[1])
+
+
+if __name__ == "__main__":
+    main(*sys.argv[1:3])
