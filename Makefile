@@ -10,6 +10,7 @@ PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 PART = build/ldpc_part
 TOP  = build/ldpc_top
+export PART_BUILD = $(PART)
 
 # Cells barred everywhere: the kit's smallest sizes (routing congestion),
 # scan flops and clock gates (placed by the flow or the RTL only), and
@@ -18,6 +19,10 @@ TOP  = build/ldpc_top
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 
 include tools/tools.mk
+
+# Pictures of a placed level, drawn by OpenROAD from the DEF
+picture = LEVEL=$(1) BUILD=$(2) QT_QPA_PLATFORM=offscreen \
+          openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(2)/logs/picture.log 2>&1
 
 # --------------------------------------------------------------------------
 # Sources
@@ -91,7 +96,8 @@ part-gplace: part-floorplan
 
 part-place: part-gplace
 	$(call stage,$(PART)/3_place.stamp,$(PART)/3_gplace.odb $(PART_SDC) $(PART_FLOW) flow/place.tcl, \
-	    $(PART)/3_place.odb $(PART)/3_place.def, $(call layout,ldpc_part,$(PART),place))
+	    $(PART)/3_place.odb $(PART)/3_place.def, \
+	    $(call layout,ldpc_part,$(PART),place) && $(call picture,ldpc_part,$(PART)))
 
 part-abstract: part-place
 	$(call stage,$(PART)/abstract.stamp,$(PART)/3_place.odb $(PART_SDC) $(PART_FLOW) flow/abstract.tcl, \
@@ -120,7 +126,8 @@ top-gplace: top-floorplan
 
 top-place: top-gplace
 	$(call stage,$(TOP)/3_place.stamp,$(TOP)/3_gplace.odb $(PART_VIEWS) $(TOP_SDC) $(TOP_FLOW) flow/place.tcl, \
-	    $(TOP)/3_place.odb $(TOP)/3_place.def, $(call layout,ldpc_top,$(TOP),place))
+	    $(TOP)/3_place.odb $(TOP)/3_place.def, \
+	    $(call layout,ldpc_top,$(TOP),place) && $(call picture,ldpc_top,$(TOP)))
 
 # --------------------------------------------------------------------------
 # Housekeeping

@@ -26,6 +26,14 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x28]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x28]
 
 # --------------------------------------------------------------------------
+# Mode
+# --------------------------------------------------------------------------
+
+# scan_en is 0 in the functional mode: the scan muxes pass functional data
+# and the clock gates their functional enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# --------------------------------------------------------------------------
 # Drivers and loads
 # --------------------------------------------------------------------------
 

@@ -21,6 +21,14 @@ set_clock_uncertainty -hold   8.0 [get_clocks {clk reg_clk}]
 source [file join [file dirname [info script]] derates.sdc]
 
 # --------------------------------------------------------------------------
+# Mode
+# --------------------------------------------------------------------------
+
+# scan_en is 0 in the functional mode: the scan muxes pass functional data
+# and the clock gates their functional enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# --------------------------------------------------------------------------
 # Drivers and loads
 # --------------------------------------------------------------------------
 
@@ -52,8 +60,7 @@ set_output_delay {*}$register -max 5000.0 $register_out
 set_output_delay {*}$register -min 0.0    $register_out
 
 # Scan ports at half the period of their chain's clock. Chain 50 is on
-# reg_clk. scan_en reaches both domains and counts on clk, with the
-# crossing bounds below.
+# reg_clk.
 set core_chains {}
 for {set chain 0} {$chain < 50} {incr chain} {
     lappend core_chains "scan_in\[$chain\]"

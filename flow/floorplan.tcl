@@ -17,6 +17,7 @@ set_dont_use $::env(DONT_USE)
 # Outline and rows
 # --------------------------------------------------------------------------
 
+lassign [level_outline] die_width die_height
 lassign $core_margin margin_left margin_bottom margin_right margin_top
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -36,7 +37,7 @@ source [file join $flow_dir macros_$level.tcl]
 
 lassign $macro_halo halo_x halo_y
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $halo_x -halo_width_y $halo_y
+    -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $row_min_width
 source $pdn_script
 
 # --------------------------------------------------------------------------

@@ -12,9 +12,11 @@ set block_libs {}
 
 # Outline from the first synthesis at 50% utilization (runs/ records the
 # derivation). Sizes in um, on the site grid (0.054 x 0.270).
-set die_width    145.800
-set die_height   126.090
 set core_margin  {0.540 0.540 0.540 0.540}
+
+proc level_outline {} {
+    list 145.800 126.090
+}
 
 set site         asap7sc7p5t
 set tap_master   TAPCELL_ASAP7_75t_R
@@ -31,6 +33,7 @@ set macro_orient MY
 # kept half empty for the hold buffers of the macro inputs, about five a
 # pin (37 pins, 13 macros, BUFx2 at 0.087 um2: 210 um2).
 set macro_halo        {1.080 0.270}
+set row_min_width     0.0
 set hold_strip_width  6.000
 set hold_strip_density 50
 
