@@ -66,4 +66,8 @@ synthesize -effort medium
 report_results
 write_netlist $out/synth.v
 write_register_record $out/synth.registers
-write_cell_counts -netlist $out/synth.v -top $top {*}[lmap lib [setting SYNTH_BOX_LIBS] {list -macro_lib $lib}] $out/synth.counts
+set box_libs {}
+foreach lib [setting SYNTH_BOX_LIBS] {
+    lappend box_libs -macro_lib $lib
+}
+write_cell_counts -netlist $out/synth.v -top $top {*}$box_libs $out/synth.counts
