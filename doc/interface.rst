@@ -48,6 +48,8 @@ signal in cycle c is the value sampled at the edge that ends cycle c.
 2.1 Beats
 ---------
 
+The stream is valid-only: there is no ready signal, and the decoder takes
+every beat.
 A beat is a cycle with ``llr_valid`` at 1.
 A block is 256 beats, and ``llr_first`` is 1 on its beat 0 and 0 on the
 others.
@@ -137,7 +139,7 @@ Unlisted bits read 0.
    0x01     CTRL      RW    0x00000041   [0] STOP_EN, [7:4] THRESH, [9:8] OFFSET
    0x02     BLOCKS    RO    0            [15:0] DONE, [31:16] FAILED
    0x03     DROPS     RO    0            [15:0] OVERRUN, [31:16] TRUNCATED
-   0x04     LAST      RO    0x00000100   [2:0] ITER, [3] FAILED, [4] STOPPED,
+   0x04     LAST      RO    0 (note)     [2:0] ITER, [3] FAILED, [4] STOPPED,
                                          [8] CORE_RESET
    =======  ========  ====  ===========  =========================================
 
@@ -159,8 +161,12 @@ Unlisted bits read 0.
    CORE_RESET   1 while the core is in reset, as seen by the register domain
    ===========  ===============================================================
 
+CORE_RESET is not reset by ``reg_rst_n``: it shows the core's reset state,
+synchronized into the register domain, at every cycle.
 The counters and LAST are updated once per block, at most 150 cycles after
 the block's last decoded word.
+OVERRUN and TRUNCATED are updated at most 10 cycles after the beat that
+drops the block.
 BLOCKS, DROPS and LAST are copies in the register domain, renewed at most
 40 reg_clk cycles after a change in the core.
 A read returns one consistent copy of a register, either the old or the new
@@ -173,6 +179,9 @@ CTRL is held in the register domain and sent to the core continuously.
 A block uses the CTRL value that the core holds at its start.
 A write acknowledged 40 reg_clk cycles or more before a block's last beat
 applies to that block.
+After a register reset, a block whose last beat comes 40 reg_clk cycles or
+more after the reset ends uses the reset value of CTRL; a block that starts
+during the reset or closer to its end may use the old or the reset value.
 A write closer to the last beat applies to that block or to the next one.
 A change of CTRL never affects a block that has started.
 
@@ -189,9 +198,9 @@ Each reset acts in its own clock domain only.
    rst_n        Drops all beats and blocks in flight, clears the counters and
                 LAST, and ends any output; the loader then waits for
                 ``llr_first``. CTRL and the register port are not affected.
-   reg_rst_n    Returns CTRL to its reset value; the core applies it from the
-                next block that starts after the reset. The copies of the
-                status read 0 until renewed. Decoding is not affected.
+   reg_rst_n    Returns CTRL to its reset value (section 4.3 gives the blocks
+                that use it). The copies of the status read 0 until renewed.
+                Decoding is not affected.
    ===========  ==================================================================
 
 A reset input is sampled at each rising edge of its clock.
@@ -205,7 +214,9 @@ one in any earlier cycle is ignored.
 While the core is in reset the register port works as usual.
 A CTRL write is kept and applied from the next block start.
 Reads of BLOCKS, DROPS and LAST return their reset values, with CORE_RESET
-at 1, within 10 reg_clk cycles after the core reset begins.
+at 1, from 10 reg_clk cycles after the core reset begins until the core has
+left reset, because the register domain holds its copies clear while it sees
+the core in reset.
 No beat is accepted while the core is in reset, and ``reg_ack`` is never 1
 while the register logic is in reset.
 
@@ -227,8 +238,11 @@ while the register logic is in reset.
    Last beat exactly 320 cycles after              Accepted
    Core reset during output                        Output ends, block not counted
    Core reset during a register access             Access completes normally
-   Register reset during a register access         No acknowledge; the host
-                                                   repeats the request
+   Register reset first sampled low at edge e      A request sampled at e + 1 or
+                                                   earlier is acknowledged, and a
+                                                   write it carries is undone by
+                                                   the reset at e + 2; from e + 2
+                                                   no request is acknowledged
    ==============================================  =================================
 
 7 Scan

@@ -231,9 +231,23 @@ Odd passes take the layers in the order 0 to 5, even passes 5 to 0, and
 every layer takes its groups in the order 0 to 3.
 Each pass therefore ends with the layer with which the next begins, in the
 same group order.
-Every group is read again exactly 16 cycles after its previous read, while
-its store write (tau + 6) and its landing (tau + 7) are complete within 8
-cycles.
+Every group of the shared layer is read again exactly 16 cycles after its
+previous read, and every other group later, while its store write (tau + 6)
+and its landing (tau + 7) are complete within 8 cycles.
+
+A slot is busy from S to S + 648, but its next block may start at S + 640.
+The last two groups of the old block (k = 142 and 143) are then still in the
+pipeline while the new block's start is registered.
+Every group therefore carries its own controls from its store read onwards:
+the slot's T and OFFSET, whether it is in pass 1, whether it is in the
+pass's first layer, the read and building arrays, and its block's tag.
+A start changes nothing for groups already issued.
+The stop gate and the result-array bit are kept for each tag, so the old
+block's last landings and its hard-decision load at S + 648 see the old
+block's gate and result, while the new block's sweep, which writes from
+S' + 4 into the array that the old pass 6 last read at S + 641, sees its own.
+The top keeps ITER and STOPPED for each tag until the block's status is
+set.
 
 4.3 Store rotation
 ------------------
@@ -245,6 +259,9 @@ The store therefore sees read A, read B, write A, write B in every four
 cycles.
 Registered data reaches the check units two cycles after the address is at
 the macro pins, three after the row-group address is formed.
+The macro's only timing view is typical (0.7 V, 25 C), with a clock-to-output
+time of 218 ps; the store read budget at SS rests on that view with the 10%
+derate, so it is an estimate.
 
 4.4 Flag path
 -------------
@@ -260,11 +277,14 @@ The flag path has four registers.
    t + 1   Exchange input register (top)
    t + 2   Exchange output register (top), driving ``xchg_flag_in``
    t + 3   Partition's input register
-   t + 4   Correction register (new check state and deltas)
+   t + 4   Correction register (deltas)
    ======  =================================================================
 
 The check units hold a group's local minima from t to t + 3, four cycles,
 and a slot's next group replaces them at t + 4.
+The new check state is not registered: in cycle t + 3 (tau + 6) the
+correction logic drives the store's write data from the partition's input
+register, so that the write falls in the slot's write phase.
 The ``xchg_`` ports are registered inside the partition only.
 The same path carries the sign parities and the syndrome bits.
 
@@ -292,8 +312,8 @@ The result array is the array that the last pass built or, after a stop,
 the array that the stopping pass read.
 Each slot keeps one bit naming it, and the slot's next block sweeps into the
 other array.
-The register holds its word for at least 320 cycles, until the other slot's
-next block loads it.
+The register holds its word for at least 317 cycles, until the other slot's
+next block loads it, and the word is needed for 98 cycles.
 
 The delivered-word check takes 24 steps.
 Step s covers layer s / 4 (integer part) and group s mod 4.
@@ -337,9 +357,10 @@ A block is accepted when its last beat arrives 320 cycles or more after the
 last beat of the last accepted block, or when it is the first block since
 the core reset.
 Otherwise it is dropped and counted.
-Blocks k and k + 2 are then at least 640 cycles apart, so a slot's window
-has always ended before its next block starts, because 640 is a multiple of
-4 and S is set by the same rule for both.
+The starts of blocks k and k + 2 are then at least 640 cycles apart,
+because 640 is a multiple of 4 and S is set by the same rule for both.
+Section 4.2 gives the overlap of the old block's last groups with the new
+block's start.
 
 5 Memories
 ==========
@@ -393,7 +414,8 @@ After the eighth beat the partition writes the 16 buffer words of that
 block in 16 cycles.
 A new eighth beat restarts the writes, so a block truncated by
 ``llr_first`` leaves no partial word.
-The next local block of the same stream arrives 56 beats later.
+The next local block of the same stream begins 57 beats after the eighth
+beat.
 
 5.4 Posterior arrays
 --------------------
@@ -455,7 +477,9 @@ A sweep word writes one quad.
 The store then needs ceil(16 x 16 / 28) = 10 macros.
 Within the accepted range of 12 to 24 only 16 fits this schedule.
 At 12 a pass takes 32 x 4 = 128 cycles, and 64 + 5 x 128 = 704 cycles
-exceeds the 640-cycle window, so a block gets four iterations.
+exceeds the 640-cycle window, so a block gets four iterations, not the five
+that the requirements expect; a group would also straddle two layers,
+because 64 is not a multiple of 12.
 At 20 or 24 a group straddles two layers, and a column can take two
 messages in one cycle.
 
@@ -571,9 +595,13 @@ M8 and M9 carry power.
 A partition's grid has M1 rails and M5 and M6 straps, and its M6 straps are
 its supply pins.
 The top's M8 and M9 mesh reaches them through M7.
+In the band and the channels the top has its own M1 rails and M5 and M6
+straps, joined to the M8 and M9 mesh through M7.
 Static IR drop is limited to 1.0% within the partition and 2.0% at the top,
 3% together.
-The sign-off adds 0.4 mW for each macro to the power of its Liberty view.
+The sign-off adds 0.4 mW for each macro to the power of its Liberty view,
+which is typical only, so every power and drop figure with macros is an
+estimate.
 
 10 Threshold Choice
 ===================

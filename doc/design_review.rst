@@ -1,0 +1,218 @@
+..
+   ==========================================================================
+   design_review.rst : faults found in the plan and where they are covered
+   ==========================================================================
+
+=====================
+Design Review Record
+=====================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by readers who had no part in it
+and had only the requirements and the plan.
+Each finding below gives the failing case, its severity, the fix or the
+reason for none, and the test or run that covers it.
+Rows DR-1 to DR-12 come from that review.
+Rows RC-1 to RC-4 come from a second reading of the plan.
+Rows PF-n are faults found during the project's own work, and rows AR-n come
+from the review of the architecture changes in this specification.
+
+2 Findings
+==========
+
+The table lists every finding with its disposition.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - The next posterior cannot start from LLRs swept four a cycle: the
+       first layer of a pass lands on all 256 columns by about cycle 22,
+       while LLR word 63 is read only at cycle 63.
+     - Serious
+     - The posterior is built by delta update (specification 3.3): the
+       first landing of a pass writes P_old + delta, so the LLR is carried
+       in P_old and is read from its buffer only at the sweep.
+     - Bit-exact comparison of every word with the model in every bench
+       run; assertion of six landings per column per pass in the
+       partition.
+   * - DR-2
+     - With every partition port registered on both sides, a flag passes
+       five registers and the correction pairs it with the next group.
+     - Serious
+     - The ``xchg_`` ports are registered in the partition only; the
+       exchange's registers are the top side (specification 4.4).
+     - Assertion on the flag latency at the top; flat timing of each flag
+       hop at SS (not yet run).
+   * - DR-3
+     - At the 320-cycle limit the slot's next window opens before the last
+       groups land, and a sweep into a fixed array overwrites the result.
+     - Serious
+     - Each slot keeps a result-array bit, the next block sweeps into the
+       other array, and the hard decisions are taken at S + 648, after
+       the last landing (specification 4.6).
+     - Bench runs workload and converge at exactly 320 cycles a block,
+       both slots.
+   * - DR-4
+     - Early stop after pass 2 or later can deliver a word that the next
+       pass has partly overwritten before the verdict arrives.
+     - Serious
+     - The verdict reaches the partition at tau' + 3 and the first
+       landing of the next pass is at tau' + 7; a stop suppresses every
+       landing, and the hard decisions come from the array that passed.
+     - Bench run converge: blocks that first pass at each pass from 1 to
+       6, every word compared and checked.
+   * - DR-5
+     - The verdict of a block's sixth pass arrives after its window and
+       would gate the slot's next block.
+     - Serious
+     - Pass 6's verdict sets nothing, stops carry the block's tag, and the
+       gate is cleared at every start.
+     - Bench run converge: the pass-6 block is followed at the 320-cycle
+       limit by blocks in both slots.
+   * - DR-6
+     - A fixed 320-cycle slot schedule against a 339-cycle frame makes a
+       block wait up to 319 cycles, so latency reaches about 984 cycles.
+     - Serious
+     - A window opens at the slot's first phase after the buffer is full
+       (specification 4.7).
+     - Latency measured for every block in the runs at 320 and 339 cycles.
+   * - DR-7
+     - A reversed group order at the iteration boundary reads group 23
+       again before its write-back.
+     - Serious
+     - The shared layer keeps its group order; every group is read again
+       16 cycles later, with write and landing done within 8.
+     - Assertion in the partition that no store word or posterior bank is
+       read while its previous write is in flight.
+   * - DR-8
+     - The partition does not fit 26,000 cells if the networks are general.
+     - Serious
+     - The storage order of specification 2.3 makes every network a bank
+       select and a 4-bit XOR permutation.
+     - Cell count of the first synthesis, recorded in the run records.
+   * - DR-9
+     - The IR split assumed 0.4 mW a macro, but the sign-off adds it to the
+       Liberty view's power.
+     - Serious
+     - The split of 1.0% and 2.0% stands; idle LLR buffers are not enabled.
+     - Sign-off ir check at both levels (not yet run).
+   * - DR-10
+     - About 9,600 flops overflow four chains of 2,500.
+     - Minor
+     - Six chains of at most 2,000 flops a partition.
+     - Scan shift simulation of every chain (not yet written).
+   * - DR-11
+     - A boundary register on ``scan_en`` would alternate the partition's
+       chains between shift and capture.
+     - Minor
+     - ``scan_en`` is a buffered net with no register.
+     - Scan shift simulation (not yet written).
+   * - DR-12
+     - At 12 rows a cycle a block gets four iterations, not five.
+     - Minor
+     - 16 rows a cycle is the only size in range that fits the schedule
+       (specification 6.3).
+     - Sizing record of the first synthesis.
+   * - RC-1
+     - Ordering the 64 columns of a block by the element's binary value,
+       where the standard orders them by power of alpha, passes every
+       listed check of the generator and every simulation, but decodes a
+       different code from the link partner's.
+     - Serious
+     - Not fixed. Codewords derived from the standard's published matrix
+       are needed to show it, and no copy of that matrix is on the
+       machine. The open point is listed in the specification (section
+       11) and in the sign-off's pending list.
+     - None yet.
+   * - RC-2
+     - A block that starts directly after the previous block's last beat
+       loads into the LLR buffer that an older block's last pass is still
+       reading.
+     - Serious
+     - With delta update a buffer is read only by its block's sweep, which
+       ends 66 cycles after the block's start.
+     - Bench run backtoback: first beats directly after the previous last
+       beat, last beats 320 apart, all three buffers.
+   * - RC-3
+     - The status of a block that runs six iterations describes the word
+       after five, not the word delivered.
+     - Serious
+     - The partitions check the delivered word in the hard-decision
+       register, and the status comes from that check (specification 4.6).
+     - Bench run sixth: blocks whose delivered word passes only after the
+       sixth iteration.
+   * - RC-4
+     - It is unclear whether the register port answers while only the core
+       is in reset; one reading hangs the PHY's start-up.
+     - Serious
+     - Only ``reg_rst_n`` withholds ``reg_ack``; a CTRL write during a core
+       reset is kept and applied at the next block start, and status reads
+       return reset values (interface document, section 5).
+     - Bench runs registers and core_reset.
+   * - AR-1
+     - At exactly 320 cycles a block, a slot's next block starts at S + 640
+       while the old block's groups 142 and 143 are still in the pipeline
+       (landings at S + 643 and S + 647, hard-decision load at S + 648);
+       per-slot T, OFFSET, pass-1 flag, stop gate or result bit taken from
+       the new start corrupt the old block's last word.
+     - Serious
+     - Every group carries its own controls from its store read; the stop
+       gate and the result bit are kept for each tag, and the top keeps
+       ITER and STOPPED for each tag (specification 4.2).
+     - Bench runs workload and converge at exactly 320 cycles, with the
+       params run changing CTRL between blocks.
+   * - AR-2
+     - The flag-path table put the new check state in a register at t + 4,
+       which is phase 3 for slot A, where slot B writes.
+     - Minor
+     - The write data is driven combinationally in t + 3 (tau + 6); the
+       register at t + 4 holds only the deltas (specification 4.4).
+     - Every bench run (a lost write changes R_old and the decoded words).
+   * - AR-3
+     - The requirements describe a valid-only stream, and a PCS without a
+       first-beat signal would never start a block.
+     - Minor
+     - No change: the plan's port table names ``llr_first`` and
+       ``dec_first``; valid-only means no ready signal, which the interface
+       document now states.
+     - Pin-order table, which lists both.
+   * - AR-4
+     - At 12 rows a cycle the schedule gives four iterations, not the five
+       that the requirements state.
+     - Minor
+     - No change: 16 rows a cycle is built; the specification (6.3)
+       records the figure.
+     - Sizing record of the first synthesis.
+   * - AR-5
+     - LAST was given two values after a register reset, and CTRL during a
+       register reset, a request at the reset edge and DROPS had no
+       stated timing.
+     - Minor
+     - The interface document now states CORE_RESET as a live bit, the
+       blocks that use CTRL after a register reset, the outcome edge by
+       edge, and a 10-cycle bound for DROPS.
+     - Bench runs reg_reset and registers.
+   * - AR-6
+     - A status transfer in flight when the core reset begins could renew a
+       copy after it was cleared.
+     - Minor
+     - The register domain holds its copies clear while it sees the core
+       in reset.
+     - Bench run core_reset.
+   * - AR-7
+     - The hard-decision hold time (317, not 320 cycles), the re-read gap
+       (16 cycles only at the shared layer) and the staging gap (57 beats)
+       were misstated, and the typical-only macro figures were not marked
+       as estimates; the band's power grid was not given.
+     - Minor
+     - Corrected in the specification.
+     - Not applicable.
