@@ -110,13 +110,15 @@ part-abstract: part-place
 # Top, with the partition's placed views
 # --------------------------------------------------------------------------
 
-top-synth: part-abstract
-	$(call stage,$(TOP)/synth.stamp,$(TOP_RTL) $(TOP_SDC) $(PART)/abstract/ldpc_part_slow.lib \
-	    tools/synth.tcl tools/synth_stats.py, \
-	    $(TOP)/synth.v $(TOP)/synth.stats, \
-	    $(call synthesize,ldpc_top,$(TOP_RTL),constraints/ldpc_top_func.sdc,$(TOP),ldpc_part,$(PART)/abstract/ldpc_part_slow.lib))
+# The partition's slow view joins the top's synthesis once it exists
+PART_BOX_LIB = $$(ls $(PART)/abstract/ldpc_part_slow.lib 2>/dev/null)
 
-top-floorplan: top-synth
+top-synth:
+	$(call stage,$(TOP)/synth.stamp,$(TOP_RTL) $(TOP_SDC) $(PART_BOX_LIB) tools/synth.tcl tools/synth_stats.py, \
+	    $(TOP)/synth.v $(TOP)/synth.stats, \
+	    $(call synthesize,ldpc_top,$(TOP_RTL),constraints/ldpc_top_func.sdc,$(TOP),ldpc_part,$(PART_BOX_LIB)))
+
+top-floorplan: part-abstract top-synth
 	$(call stage,$(TOP)/2_floorplan.stamp,$(TOP)/synth.v $(PART_VIEWS) $(TOP_SDC) $(TOP_FLOW) flow/floorplan.tcl, \
 	    $(TOP)/2_floorplan.odb, $(call layout,ldpc_top,$(TOP),floorplan))
 

@@ -55,7 +55,7 @@ set exchange [expr {0.6 * $period}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set registered_in [get_ports {rst_n part_id* load_* ctl_* hd_req hd_word* scan_en scan_in*}]
+set registered_in [get_ports {rst_n load_* ctl_* hd_req hd_word* scan_en scan_in*}]
 set exchange_in   [get_ports {xchg_flag_in* xchg_par_in*}]
 set registered_out [get_ports {hd_data* scan_out*}]
 set exchange_out   [get_ports {xchg_flag[*] xchg_par[*] xchg_syn*}]
@@ -65,6 +65,10 @@ set_input_delay  {*}$outside -max $half $registered_in
 set_input_delay  {*}$outside -min 0.0   $registered_in
 set_output_delay {*}$outside -max $half $registered_out
 set_output_delay {*}$outside -min 0.0   $registered_out
+
+# part_id is tied at the top and never changes, so it is timed from the
+# clock edge
+set_input_delay  {*}$outside 0.0 [get_ports part_id*]
 
 # Flag exchange
 set_input_delay  {*}$outside -max $exchange $exchange_in
