@@ -9,6 +9,7 @@
 #   SYNTH_DONT_USE   barred cell patterns
 #   SYNTH_SDC        functional constraints
 #   SYNTH_BLACKBOX   modules kept as boxes (the hardened partition)
+#   SYNTH_BOX_LIBS   the boxes' Liberty, when it exists
 #   SYNTH_OUT        output folder
 #   SYNTH_THREADS    thread count
 
@@ -66,8 +67,4 @@ synthesize -effort medium
 report_results
 write_netlist $out/synth.v
 write_register_record $out/synth.registers
-set box_libs {}
-foreach lib [setting SYNTH_BOX_LIBS] {
-    lappend box_libs -macro_lib $lib
-}
-write_cell_counts -netlist $out/synth.v -top $top {*}$box_libs $out/synth.counts
+report_cell_usage -flat

@@ -1,20 +1,21 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# synth_stats.py : cell counts of a gatesyn netlist, by kind and Vt
+# synth_stats.py : cell counts of a gatesyn run, by kind and Vt
 # ==========================================================================
 
 import re
 import sys
 
 
-def main(counts_path, log_path):
+def main(log_path):
     rows = []
-    for line in open(counts_path):
-        match = re.match(r"\s+(\d+)\s+([\d.]+)\s+(\S+)$", line)
-        if match and match.group(3) != "cells":
-            rows.append((match.group(3), int(match.group(1)), float(match.group(2))))
+    for line in open(log_path):
+        match = re.match(r"\s+(\d+)\s+([\d.]+|-)\s+(\S+)$", line)
+        if match and match.group(3) not in ("cells", "ports", "bits"):
+            area = 0.0 if match.group(2) == "-" else float(match.group(2))
+            rows.append((match.group(3), int(match.group(1)), area))
     if not rows:
-        sys.exit(f"{counts_path}: no cell counts")
+        sys.exit(f"{log_path}: no cell usage report")
 
     def total(select):
         chosen = [row for row in rows if select(row[0])]
@@ -50,4 +51,4 @@ def main(counts_path, log_path):
 
 
 if __name__ == "__main__":
-    main(*sys.argv[1:3])
+    main(sys.argv[1])

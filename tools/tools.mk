@@ -27,12 +27,12 @@ SYNTH_LIBS = $(foreach vt,LVT RVT SLVT, \
 # Synthesis: $(call synthesize,top,sources,sdc,folder,boxes,box libraries)
 # --------------------------------------------------------------------------
 
-synthesize = SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
-             SYNTH_BLACKBOX='$(5)' SYNTH_BOX_LIBS='$(6)' \
-             SYNTH_LIBS='$(SYNTH_LIBS) $(6)' SYNTH_DONT_USE='$(DONT_USE) $(SYNTH_FLOP_DONT_USE)' \
+synthesize = SYNTH_TOP="$(1)" SYNTH_SOURCES="$(2)" SYNTH_SDC="$(3)" SYNTH_OUT="$(4)" \
+             SYNTH_BLACKBOX="$(5)" SYNTH_BOX_LIBS="$(6)" \
+             SYNTH_LIBS="$(SYNTH_LIBS) $(6)" SYNTH_DONT_USE="$(DONT_USE) $(SYNTH_FLOP_DONT_USE)" \
              SYNTH_THREADS=$(THREADS) \
              $(SYNTH_TOOL) tools/synth.tcl > $(4)/synth.log 2>&1 \
-             && python3 tools/synth_stats.py $(4)/synth.counts $(4)/synth.log > $(4)/synth.stats \
+             && python3 tools/synth_stats.py $(4)/synth.log > $(4)/synth.stats \
              || { tail -20 $(4)/synth.log; false; }
 
 # Flops take LVT alone, so only DFFHQNx*_ASAP7_75t_L is left to map them
