@@ -1,0 +1,101 @@
+# ==========================================================================
+# ldpc_part.toml : partition sign-off configuration
+# ==========================================================================
+
+include = "signoff/ldpc_part.limits.toml"
+design  = "designs/ldpc_part.json"
+
+[vars]
+layout = "build/ldpc_part/6_final"
+
+[files]
+synth = "build/ldpc_part/synth.v"
+def   = "$layout.def"
+gds   = "$layout.gds"
+
+# --------------------------------------------------------------------------
+# Corners and modes
+# --------------------------------------------------------------------------
+
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ldpc_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ldpc_part_shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+# The kit ships only an empty stub for this memory
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+# --------------------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------------------
+
+# Load, control and hard-decision ports are registered on both sides of
+# the boundary, so each side has half the period.
+[[timing.port]]
+name      = ["rst_n", "part_id*", "load_*", "ctl_*", "hd_req", "hd_word*", "scan_en", "scan_in*"]
+modes     = ["func"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name       = ["hd_data*", "scan_out*"]
+modes      = ["func"]
+output_pct = [0.0, 50.0]
+
+# Exchange ports are registered here only; the top's exchange registers
+# take 60% of the period outside.
+[[timing.port]]
+name      = ["xchg_flag_in*", "xchg_par_in*"]
+modes     = ["func"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name       = ["xchg_flag", "xchg_par", "xchg_syn"]
+modes      = ["func"]
+output_pct = [0.0, 60.0]
+
+# Drivers and loads
+[[timing.port]]
+name    = ["*"]
+modes   = ["func"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Every port in scan shift
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties the scan outputs low"

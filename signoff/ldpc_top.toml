@@ -1,0 +1,99 @@
+# ==========================================================================
+# ldpc_top.toml : decoder top sign-off configuration
+# ==========================================================================
+
+include = "signoff/ldpc_top.limits.toml"
+design  = "designs/ldpc_top.json"
+
+[vars]
+layout    = "build/ldpc_top/6_final"
+partition = "build/ldpc_part"
+
+[files]
+synth = "build/ldpc_top/synth.v"
+def   = "${layout}.def"
+gds   = "${layout}.gds"
+
+# --------------------------------------------------------------------------
+# Corners and modes
+# --------------------------------------------------------------------------
+
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ldpc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ldpc_top_shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+# The kit ships only an empty stub for this memory
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+# Hardened partition, placed eight times
+[[macro]]
+name  = "ldpc_part"
+lef   = "${partition}/abstract/ldpc_part.lef"
+gds   = "${partition}/6_final.gds"
+lib   = { slow = "${partition}/abstract/ldpc_part_slow.lib", typical = "${partition}/abstract/ldpc_part_typical.lib", fast = "${partition}/abstract/ldpc_part_fast.lib" }
+model = ["rtl/ldpc_pkg.sv", "rtl/part_*.sv", "rtl/ldpc_part.sv", "rtl/ldpc_sram_64x28.sv", "rtl/ldpc_clock_gate.sv"]
+
+# --------------------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------------------
+
+# Reset inputs
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous core reset; two stages on clk, then synchronous"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous register reset; two stages on reg_clk, then synchronous"
+
+# Register and core handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*request_toggle*", "*reply_toggle*"]
+reason = "each side's toggle enters the other domain through two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*u_core_reset*stage2*"]
+reason = "the core's reset state enters the register domain through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*request_ctrl*", "*reply_status*"]
+reason = "each transfer word is held while its toggle crosses, and taken when the synchronized toggle differs"
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties the top's own scan outputs low"
