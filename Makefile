@@ -67,7 +67,7 @@ define stage
 	fi
 endef
 
-.PHONY: all ci ci-flow part part-synth part-floorplan part-gplace part-place part-abstract \
+.PHONY: all ci ci-flow check-floorplan part part-synth part-eqcheck part-eqcheck-fault part-floorplan part-gplace part-place part-abstract \
         top top-synth top-floorplan top-gplace top-place clean-part clean-top
 
 all: part top
@@ -77,6 +77,26 @@ top: top-place
 # Partition through global placement, the step that CI runs
 ci-flow: part-gplace
 
+# The CI steps, each recorded with its verdict and time
+CI_STEP = scripts/ci_step
+ci:
+	$(CI_STEP) top-design signoff run signoff/ldpc_top.toml --only lock,design,bench
+	$(CI_STEP) part-design signoff run signoff/ldpc_part.toml --only lock,design,bench
+	$(CI_STEP) flow $(MAKE) --no-print-directory ci-flow
+	$(CI_STEP) equivalence $(MAKE) --no-print-directory part-eqcheck
+	$(CI_STEP) --fails NOT-EQUIVALENT equivalence-fault $(MAKE) --no-print-directory part-eqcheck-fault
+	$(CI_STEP) top-synth $(MAKE) --no-print-directory top-synth
+	$(CI_STEP) part-early signoff run signoff/ldpc_part.toml --early $(PART)/3_gplace.def
+	$(CI_STEP) top-early signoff run signoff/ldpc_top.toml --early $(TOP)/synth.v
+	$(CI_STEP) floorplan $(MAKE) --no-print-directory check-floorplan
+
+# The partition's floorplan and scan against the plan; FLOORPLAN_DESIGN
+# and FLOORPLAN_SETTINGS may name others
+FLOORPLAN_DESIGN   ?= $(PART)/3_gplace.odb
+FLOORPLAN_SETTINGS ?= flow/ldpc_part.cfg.tcl
+check-floorplan:
+	$(call floorplan_check,$(FLOORPLAN_DESIGN),$(FLOORPLAN_SETTINGS))
+
 # --------------------------------------------------------------------------
 # Partition
 # --------------------------------------------------------------------------
@@ -85,6 +105,15 @@ part-synth:
 	$(call stage,$(PART)/synth.stamp,$(PART_RTL) $(PART_SDC) tools/synth.tcl tools/synth_stats.py, \
 	    $(PART)/synth.v $(PART)/synth.stats, \
 	    $(call synthesize,ldpc_part,$(PART_RTL),constraints/ldpc_part_func.sdc,$(PART)))
+
+# The partition's netlist against its RTL, and a copy with one gate
+# changed, which must fail
+part-eqcheck: part-synth
+	$(call stage,$(PART)/eq.stamp,$(PART)/synth.v $(PART_RTL) tools/eq_job.py, \
+	    $(PART)/eq/eqcheck.log, $(call equivalence,ldpc_part,$(PART_RTL),$(PART),eq))
+
+part-eqcheck-fault: part-synth
+	$(call equivalence,ldpc_part,$(PART_RTL),$(PART),eq_fault,R)
 
 part-floorplan: part-synth
 	$(call stage,$(PART)/2_floorplan.stamp,$(PART)/synth.v $(PART_SDC) $(PART_FLOW) flow/floorplan.tcl, \

@@ -30,9 +30,12 @@ foreach chain $chains {
 }
 close $file
 
-# The new scan wiring is placed once more
+# The new scan wiring is placed once more, then every cell is put on a
+# legal site outside the macros' halos
 global_placement -timing_driven -density $place_density -incremental
+detailed_placement
 
-write_db [file join $build 3_gplace.odb]
+write_db  [file join $build 3_gplace.odb]
+write_def [file join $build 3_gplace.def]
 estimate_parasitics -placement
 report_stage 3_gplace

@@ -64,10 +64,9 @@ set pdn_script [file join [file dirname [info script]] pdn_part.tcl]
 
 # Six chains on clk, each at most 2,000 flops
 set scan_enable     scan_en
-set scan_chains {
-    clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}
-        {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}
-}
+set scan_inputs     {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}
+set scan_outputs    {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}
+set scan_chains     [list clk $scan_inputs $scan_outputs]
 set scan_max_length 2000
 
 # --------------------------------------------------------------------------

@@ -34,18 +34,23 @@ set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu
 set macro_width  [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
 set first_bottom [expr {$core_bottom + floor(($core_top - $macro_height - $core_bottom) / $row_height) * $row_height}]
 
+# Each macro's halo is a placement blockage too, since the cut rows bind
+# only the legalizer and not global placement
+lassign $macro_halo halo_x halo_y
 set index 0
 foreach wrapper $macro_order {
     set name [find_macro $macros $wrapper]
     set bottom [expr {$first_bottom - $index * $macro_pitch}]
     place_macro -macro_name $name -location [list $core_left $bottom] -orientation $macro_orient -exact
     [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+    create_blockage -region [list $core_left [expr {$bottom - $halo_y}] \
+                                  [expr {$core_left + $macro_width + $halo_x}] \
+                                  [expr {$bottom + $macro_height + $halo_y}]]
     incr index
 }
 set column_bottom [expr {$first_bottom - ($index - 1) * $macro_pitch}]
 
 # Room for the hold buffers of the macro inputs, east of the row-end caps
-lassign $macro_halo halo_x halo_y
 set cap_width  [expr {[[[ord::get_db] findMaster $tap_master] getWidth] / double($dbu)}]
 set strip_left [expr {$core_left + $macro_width + $halo_x + 2 * $cap_width}]
 create_blockage -region [list $strip_left $column_bottom \
