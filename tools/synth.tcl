@@ -62,7 +62,8 @@ read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 # Build
 # --------------------------------------------------------------------------
 
-synthesize -effort medium
+# The stages guide the equivalence check of the netlist against the RTL
+synthesize -effort medium -stages $out/stages
 
 report_results
 write_netlist $out/synth.v

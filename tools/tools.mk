@@ -47,3 +47,30 @@ layout = mkdir -p $(2)/logs && \
          $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit \
              -log $(2)/logs/$(3)$(if $(4),_$(4)).log flow/$(3).tcl > /dev/null \
          || { tail -30 $(2)/logs/$(3)$(if $(4),_$(4)).log; false; }
+
+# --------------------------------------------------------------------------
+# Equivalence: $(call equivalence,top,sources,folder,job folder[,fault])
+# --------------------------------------------------------------------------
+
+# eqcheck refuses paths through links and inputs in its working folder, so
+# it runs in the real build folder with its inputs one folder below. With
+# a fault named, one gate of the netlist is changed first, and the check
+# must then fail.
+EQ_WALL_S ?= 900
+
+equivalence = rm -rf $(3)/$(4) && mkdir -p $(3)/$(4) && \
+    $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --threads $(THREADS) \
+        -o $(3)/$(4)/ref.v --findings $(3)/$(4)/ref.findings $(2) > $(3)/$(4)/ref.log 2>&1 && \
+    $(if $(5),python3 tools/netlist_fault.py $(5) < $(3)/synth.v,cat $(3)/synth.v) > $(3)/$(4)/net.v && \
+    cp -r $(3)/stages $(3)/$(4)/stages && \
+    python3 tools/eq_job.py $(1) $(3) $(4) $(EQ_WALL_S) $(THREADS) $(SYNTH_LIBS) \
+        > $(3)/$(4)/job.yaml 2> $(3)/$(4)/job.log && \
+    ( cd $$(realpath $(3)) && eqcheck --config $(4)/job.yaml > $(4)/eqcheck.log 2>&1 ) \
+    || { for log in $(3)/$(4)/*.log; do tail -n 30 $$log; done; false; }
+
+# --------------------------------------------------------------------------
+# Floorplan check: $(call floorplan_check,design,settings)
+# --------------------------------------------------------------------------
+
+floorplan_check = FLOORPLAN_DESIGN=$(1) FLOORPLAN_SETTINGS=$(2) \
+    $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit scripts/check_floorplan.tcl
