@@ -36,6 +36,11 @@ module top_regs (
   localparam logic [7:0]  ADDR_LAST   = 8'h04;
   localparam logic [31:0] ID_VALUE    = 32'h4C44_5043;
 
+  // CTRL reset value
+  localparam logic        STOP_EN_RESET = 1'b1;
+  localparam logic [3:0]  THRESH_RESET  = 4'd4;
+  localparam logic [1:0]  OFFSET_RESET  = 2'd0;
+
   // ------------------------------------------------------------------------
   // CTRL
   // ------------------------------------------------------------------------
@@ -51,9 +56,9 @@ module top_regs (
 
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
-      stop_en <= 1'b1;
-      thresh  <= 4'd4;
-      offset  <= 2'd0;
+      stop_en <= STOP_EN_RESET;
+      thresh  <= THRESH_RESET;
+      offset  <= OFFSET_RESET;
     end else if (ctrl_write) begin
       stop_en <= reg_wdata[0];
       thresh  <= reg_wdata[7:4];
@@ -103,7 +108,7 @@ module top_regs (
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
       request_toggle <= 1'b0;
-      request_ctrl   <= {2'd0, 4'd4, 1'b1};
+      request_ctrl   <= {OFFSET_RESET, THRESH_RESET, STOP_EN_RESET};
     end else if (complete) begin
       request_toggle <= ~request_toggle;
       request_ctrl   <= {offset, thresh, stop_en};

@@ -36,14 +36,28 @@ module top_status (
   logic [2:0]  last_iter;
   logic        last_failed;
   logic        last_stopped;
+  logic        update;
+  logic        update_failed;
   logic        block_clk;
   logic        overrun_clk;
   logic        truncate_clk;
 
+  // The block's verdict is registered once before the counters, which keeps
+  // the syndrome tree and the counter's carry in separate cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update        <= 1'b0;
+      update_failed <= 1'b0;
+    end else begin
+      update        <= block_done;
+      update_failed <= block_failed;
+    end
+  end
+
   // Each gate also opens in reset, because the registers reset synchronously.
   ldpc_clock_gate u_block_gate (
     .clk         (clk),
-    .enable      (block_done | ~rst_n),
+    .enable      (update | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (block_clk)
   );
@@ -71,9 +85,9 @@ module top_status (
       last_stopped <= 1'b0;
     end else begin
       done         <= done + 16'd1;
-      failed       <= failed + {15'd0, block_failed};
+      failed       <= failed + {15'd0, update_failed};
       last_iter    <= block_iter;
-      last_failed  <= block_failed;
+      last_failed  <= update_failed;
       last_stopped <= block_stopped;
     end
   end
@@ -96,6 +110,11 @@ module top_status (
   // Handshake
   // ------------------------------------------------------------------------
 
+  // CTRL reset value, held until the first transfer after a core reset
+  localparam logic       STOP_EN_RESET = 1'b1;
+  localparam logic [3:0] THRESH_RESET  = 4'd4;
+  localparam logic [1:0] OFFSET_RESET  = 2'd0;
+
   logic request_seen;
   logic take;
   logic reply_clk;
@@ -111,9 +130,9 @@ module top_status (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reply_toggle <= 1'b0;
-      ctrl_stop_en <= 1'b1;
-      ctrl_thresh  <= 4'd4;
-      ctrl_offset  <= 2'd0;
+      ctrl_stop_en <= STOP_EN_RESET;
+      ctrl_thresh  <= THRESH_RESET;
+      ctrl_offset  <= OFFSET_RESET;
     end else if (take) begin
       reply_toggle <= request_seen;
       ctrl_stop_en <= request_ctrl[0];
