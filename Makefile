@@ -67,7 +67,7 @@ define stage
 	fi
 endef
 
-.PHONY: all ci ci-flow check-floorplan part part-synth part-eqcheck part-eqcheck-fault part-floorplan part-gplace part-place part-abstract \
+.PHONY: all ci ci-flow check-floorplan part part-synth part-units part-eqcheck part-eqcheck-fault part-floorplan part-gplace part-place part-abstract \
         top top-synth top-floorplan top-gplace top-place clean-part clean-top
 
 all: part top
@@ -105,6 +105,12 @@ part-synth:
 	$(call stage,$(PART)/synth.stamp,$(PART_RTL) $(PART_SDC) tools/synth.tcl tools/synth_stats.py, \
 	    $(PART)/synth.v $(PART)/synth.stats, \
 	    $(call synthesize,ldpc_part,$(PART_RTL),constraints/ldpc_part_func.sdc,$(PART)))
+
+# Area of each unit, from a build that keeps every module
+part-units:
+	$(call stage,$(PART)/units/units.stamp,$(PART_RTL) $(PART_SDC) tools/synth.tcl, \
+	    $(PART)/units/synth.log, \
+	    $(call synthesize_units,ldpc_part,$(PART_RTL),constraints/ldpc_part_func.sdc,$(PART)/units))
 
 # The partition's netlist against its RTL, and a copy with one gate
 # changed, which must fail
