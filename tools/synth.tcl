@@ -12,6 +12,7 @@
 #   SYNTH_BOX_LIBS   the boxes' Liberty, when it exists
 #   SYNTH_OUT        output folder
 #   SYNTH_THREADS    thread count
+#   SYNTH_UNITS      1 keeps every module, for the area of each unit
 
 proc setting {name {default ""}} {
     if {[info exists ::env($name)]} { return $::env($name) }
@@ -53,6 +54,9 @@ set boxes {}
 foreach box [setting SYNTH_BLACKBOX] {
     lappend boxes -blackbox $box
 }
+if {[setting SYNTH_UNITS 0]} {
+    set_keep_hierarchy -all
+}
 read_rtl -top $top {*}$boxes {*}[setting SYNTH_SOURCES]
 link_design $top
 
@@ -68,4 +72,8 @@ synthesize -effort medium -stages $out/stages
 report_results
 write_netlist $out/synth.v
 write_register_record $out/synth.registers
-report_cell_usage -flat
+if {[setting SYNTH_UNITS 0]} {
+    report_cell_usage
+} else {
+    report_cell_usage -flat
+}

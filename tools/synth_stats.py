@@ -50,5 +50,28 @@ def main(log_path):
             print(line.strip().split("] ", 1)[1])
 
 
+def units(log_path):
+    totals = {}
+    module = None
+    for line in open(log_path):
+        header = re.match(r"=== (\S+) ===", line)
+        if header:
+            module = re.sub(r"\$\d+$", "", header.group(1))
+            continue
+        match = re.match(r"\s+(\d+)\s+([\d.]+)\s+cells$", line)
+        if module and match:
+            count, area, copies = totals.get(module, (0, 0.0, 0))
+            totals[module] = (count + int(match.group(1)), area + float(match.group(2)), copies + 1)
+            module = None
+    if not totals:
+        sys.exit(f"{log_path}: no module reports")
+    print(f"{'module':<24}{'copies':>8}{'cells':>10}{'area um2':>12}")
+    for name, (count, area, copies) in sorted(totals.items(), key=lambda item: -item[1][1]):
+        print(f"{name:<24}{copies:>8}{count:>10}{area:>12.1f}")
+
+
 if __name__ == "__main__":
-    main(sys.argv[1])
+    if sys.argv[1] == "--units":
+        units(sys.argv[2])
+    else:
+        main(sys.argv[1])
