@@ -101,3 +101,16 @@ $plain setLocation $x $y
 $plain setPlacementStatus PLACED
 write_copy plain_flop
 odb::dbInst_destroy $plain
+
+# --------------------------------------------------------------------------
+# Core cut by a fifth, last because its rows are not restored
+# --------------------------------------------------------------------------
+
+set core [$block getCoreArea]
+set limit [expr {[$core yMax] - [$core dy] / 5}]
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] > $limit} {
+        odb::dbRow_destroy $row
+    }
+}
+write_copy core_cut
