@@ -16,4 +16,14 @@ if {$level eq "ldpc_top"} {
 }
 read_def [file join $build 3_place.def]
 
+save_image -resolution 0.2 [file join $build reports 3_place_grid.png]
+
+# The cells alone, without the supply wiring over them
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+        foreach wire [$net getSWires] {
+            odb::dbSWire_destroy $wire
+        }
+    }
+}
 save_image -resolution 0.2 [file join $build reports 3_place.png]
