@@ -76,8 +76,7 @@
   "flow": {
     "config": "flow/ldpc_part.cfg.tcl",
     "sdc": [
-      "constraints/ldpc_part_func.sdc",
-      "constraints/ldpc_part_shift.sdc"
+      "constraints/ldpc_part_func.sdc"
     ]
   },
   "goal": {

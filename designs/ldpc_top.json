@@ -107,8 +107,7 @@
   "flow": {
     "config": "flow/ldpc_top.cfg.tcl",
     "sdc": [
-      "constraints/ldpc_top_func.sdc",
-      "constraints/ldpc_top_shift.sdc"
+      "constraints/ldpc_top_func.sdc"
     ]
   },
   "goal": {

@@ -50,10 +50,16 @@ model = ["rtl/models/fakeram7_64x28.sv"]
 # Port budgets
 # --------------------------------------------------------------------------
 
+# part_id is tied at the top, so it is timed from the clock edge
+[[timing.port]]
+name     = ["part_id*"]
+modes    = ["func"]
+input_ns = [0.0, 0.0]
+
 # Load, control and hard-decision ports are registered on both sides of
 # the boundary, so each side has half the period.
 [[timing.port]]
-name      = ["rst_n", "part_id*", "load_*", "ctl_*", "hd_req", "hd_word*", "scan_en", "scan_in*"]
+name      = ["rst_n", "load_*", "ctl_*", "hd_req", "hd_word*", "scan_en", "scan_in*"]
 modes     = ["func"]
 input_pct = [0.0, 50.0]
 
