@@ -75,17 +75,17 @@ reason = "asynchronous register reset; two stages on reg_clk, then synchronous"
 # Register and core handshake
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*request_toggle*", "*reply_toggle*"]
+from   = ["u_regs.request_toggle", "u_status.reply_toggle"]
 reason = "each side's toggle enters the other domain through two stages"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*u_core_reset*stage2*"]
+from   = ["u_core_reset.stage2"]
 reason = "the core's reset state enters the register domain through two stages"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["*request_ctrl*", "*reply_status*"]
+from   = ["u_regs.request_ctrl", "u_status.reply_status"]
 reason = "each transfer word is held while its toggle crosses, and taken when the synchronized toggle differs"
 
 # --------------------------------------------------------------------------
