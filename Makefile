@@ -86,6 +86,8 @@ ci:
 	$(CI_STEP) equivalence $(MAKE) --no-print-directory part-eqcheck
 	$(CI_STEP) --fails NOT-EQUIVALENT equivalence-fault $(MAKE) --no-print-directory part-eqcheck-fault
 	$(CI_STEP) top-synth $(MAKE) --no-print-directory top-synth
+	$(CI_STEP) --fails "over the limit" vt-limit-fault \
+	    python3 tools/synth_stats.py --slvt-max 1 $(PART)/synth.log
 	$(CI_STEP) part-early signoff run signoff/ldpc_part.toml --early $(PART)/3_gplace.def
 	$(CI_STEP) top-early signoff run signoff/ldpc_top.toml --early $(TOP)/synth.v
 	$(CI_STEP) floorplan $(MAKE) --no-print-directory check-floorplan

@@ -39,7 +39,11 @@ write_def [file join $build 3_place.def]
 
 estimate_parasitics -placement
 report_stage 3_place
+set worst [worst_slack -max]
 set summary [open [file join $build reports 3_place.summary.rpt] w]
-puts $summary [format "worst setup slack  %8.1f ps" [worst_slack -max]]
+puts $summary [format "worst setup slack  %8.1f ps" $worst]
 puts $summary [format "total negative     %8.1f ps" [total_negative_slack -max]]
+puts $summary [format "failing endpoints  %8d" [sta::endpoint_violation_count max]]
+puts $summary [format "target             %8.1f ps, %s" $setup_target \
+    [expr {$worst >= $setup_target ? "met" : "missed"}]]
 close $summary
