@@ -7,7 +7,7 @@ import re
 import sys
 
 
-def main(log_path):
+def main(log_path, slvt_max):
     rows = []
     for line in open(log_path):
         match = re.match(r"\s+(\d+)\s+([\d.]+|-)\s+(\S+)$", line)
@@ -36,10 +36,11 @@ def main(log_path):
     print(f"{'flops':<24}{flops:>10}{flop_area:>14.1f}")
     print(f"{'clock gates':<24}{gates:>10}{gate_area:>14.1f}")
     print(f"{'macros and blocks':<24}{macros:>10}{macro_area:>14.1f}")
+    shares = {}
     for suffix, name in (("_L", "LVT"), ("_R", "RVT"), ("_SL", "SLVT")):
         count, vt_area = total(lambda cell: cell.endswith(suffix))
-        share = 100.0 * count / standard if standard else 0.0
-        print(f"{name + ' share':<24}{count:>10}{vt_area:>14.1f}  {share:5.1f}%")
+        shares[name] = 100.0 * count / standard if standard else 0.0
+        print(f"{name + ' share':<24}{count:>10}{vt_area:>14.1f}  {shares[name]:5.1f}%")
 
     for cell, count, cell_area in sorted(rows):
         if is_macro(cell) or cell.startswith(("DFF", "SDF", "ICG")):
@@ -48,6 +49,9 @@ def main(log_path):
     for line in open(log_path):
         if "[FLOW-040]" in line:
             print(line.strip().split("] ", 1)[1])
+
+    if shares["SLVT"] > slvt_max:
+        sys.exit(f"SLVT share {shares['SLVT']:.1f}% of the standard cells is over the limit of {slvt_max:g}%")
 
 
 def units(log_path):
@@ -73,5 +77,7 @@ def units(log_path):
 if __name__ == "__main__":
     if sys.argv[1] == "--units":
         units(sys.argv[2])
+    elif sys.argv[1] == "--slvt-max":
+        main(sys.argv[3], float(sys.argv[2]))
     else:
-        main(sys.argv[1])
+        sys.exit("usage: synth_stats.py --slvt-max PERCENT LOG | --units LOG")

@@ -32,12 +32,15 @@ synthesize = SYNTH_TOP="$(1)" SYNTH_SOURCES="$(2)" SYNTH_SDC="$(3)" SYNTH_OUT="$
              SYNTH_LIBS="$(SYNTH_LIBS) $(6)" SYNTH_DONT_USE="$(DONT_USE) $(SYNTH_FLOP_DONT_USE)" \
              SYNTH_THREADS=$(THREADS) \
              $(SYNTH_TOOL) tools/synth.tcl > $(4)/synth.log 2>&1 \
-             && python3 tools/synth_stats.py $(4)/synth.log > $(4)/synth.stats \
+             && python3 tools/synth_stats.py --slvt-max $(SLVT_MAX) $(4)/synth.log > $(4)/synth.stats \
              || { tail -20 $(4)/synth.log; false; }
 
 # The same with every module kept, for the area of each unit only
 synthesize_units = mkdir -p $(4) && SYNTH_UNITS=1 $(call synthesize,$(1),$(2),$(3),$(4),$(5),$(6)) \
                    && python3 tools/synth_stats.py --units $(4)/synth.log > $(4)/units.stats && rm $(4)/synth.stats
+
+# At most this share of the standard cells may be SLVT, for leakage
+SLVT_MAX ?= 32
 
 # Flops take LVT alone, so only DFFHQNx*_ASAP7_75t_L is left to map them
 SYNTH_FLOP_DONT_USE = DFFHQNx*_ASAP7_75t_R DFFHQNx*_ASAP7_75t_SL
