@@ -85,7 +85,8 @@ set scan_max_length 2000
 # --------------------------------------------------------------------------
 
 set place_density 0.60
-set sdc_func      constraints/ldpc_top_func.sdc
+# SDC_FUNC may name another copy of the constraints, for a trial
+set sdc_func [expr {[info exists ::env(SDC_FUNC)] && $::env(SDC_FUNC) ne "" ? $::env(SDC_FUNC) : "constraints/ldpc_top_func.sdc"}]
 
 # Setup repair aims this far past zero, for the clock tree and wires to
 # come; the placed slack is judged against the target
