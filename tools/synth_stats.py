@@ -54,30 +54,44 @@ def main(log_path, slvt_max):
         sys.exit(f"SLVT share {shares['SLVT']:.1f}% of the standard cells is over the limit of {slvt_max:g}%")
 
 
-def units(log_path):
-    totals = {}
+def units(log_path, netlist_path):
+    own = {}
     module = None
     for line in open(log_path):
         header = re.match(r"=== (\S+) ===", line)
         if header:
-            module = re.sub(r"\$\d+$", "", header.group(1))
+            module = header.group(1)
             continue
         match = re.match(r"\s+(\d+)\s+([\d.]+)\s+cells$", line)
         if module and match:
-            count, area, copies = totals.get(module, (0, 0.0, 0))
-            totals[module] = (count + int(match.group(1)), area + float(match.group(2)), copies + 1)
+            own[module] = (int(match.group(1)), float(match.group(2)))
             module = None
-    if not totals:
+    if not own:
         sys.exit(f"{log_path}: no module reports")
-    print(f"{'module':<24}{'copies':>8}{'cells':>10}{'area um2':>12}")
-    for name, (count, area, copies) in sorted(totals.items(), key=lambda item: -item[1][1]):
-        print(f"{name:<24}{copies:>8}{count:>10}{area:>12.1f}")
+
+    # Each kept module counts once for every instance in the netlist
+    instances = {}
+    for line in open(netlist_path):
+        match = re.match(r"\s+(\S+)\s+\S+\s*\($", line)
+        if match and match.group(1) in own:
+            instances[match.group(1)] = instances.get(match.group(1), 0) + 1
+
+    totals = {}
+    for variant, (count, area) in own.items():
+        copies = instances.get(variant, 1)
+        name = re.sub(r"(__[0-9a-f]{8})?(\$\d+)?$", "", variant)
+        cells, unit_area, placed = totals.get(name, (0, 0.0, 0))
+        totals[name] = (cells + copies * count, unit_area + copies * area, placed + copies)
+
+    print(f"{'module':<24}{'instances':>10}{'cells':>10}{'area um2':>12}")
+    for name, (count, area, placed) in sorted(totals.items(), key=lambda item: -item[1][1]):
+        print(f"{name:<24}{placed:>10}{count:>10}{area:>12.1f}")
 
 
 if __name__ == "__main__":
     if sys.argv[1] == "--units":
-        units(sys.argv[2])
+        units(sys.argv[2], sys.argv[3])
     elif sys.argv[1] == "--slvt-max":
         main(sys.argv[3], float(sys.argv[2]))
     else:
-        sys.exit("usage: synth_stats.py --slvt-max PERCENT LOG | --units LOG")
+        sys.exit("usage: synth_stats.py --slvt-max PERCENT LOG | --units LOG NETLIST")

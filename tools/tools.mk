@@ -37,7 +37,7 @@ synthesize = SYNTH_TOP="$(1)" SYNTH_SOURCES="$(2)" SYNTH_SDC="$(3)" SYNTH_OUT="$
 
 # The same with every module kept, for the area of each unit only
 synthesize_units = mkdir -p $(4) && SYNTH_UNITS=1 $(call synthesize,$(1),$(2),$(3),$(4),$(5),$(6)) \
-                   && python3 tools/synth_stats.py --units $(4)/synth.log > $(4)/units.stats && rm $(4)/synth.stats
+                   && python3 tools/synth_stats.py --units $(4)/synth.log $(4)/synth.v > $(4)/units.stats && rm $(4)/synth.stats
 
 # At most this share of the standard cells may be SLVT, for leakage
 SLVT_MAX ?= 32
@@ -50,7 +50,7 @@ SYNTH_FLOP_DONT_USE = DFFHQNx*_ASAP7_75t_R DFFHQNx*_ASAP7_75t_SL
 # --------------------------------------------------------------------------
 
 layout = mkdir -p $(2)/logs && \
-         LEVEL=$(1) BUILD=$(2) CORNER=$(if $(4),$(4),slow) DONT_USE='$(DONT_USE)' \
+         LEVEL=$(1) BUILD=$(2) CORNER=$(if $(4),$(4),slow) DONT_USE='$(DONT_USE)' SDC_FUNC='$(SDC_FUNC)' \
          $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit \
              -log $(2)/logs/$(3)$(if $(4),_$(4)).log flow/$(3).tcl > /dev/null \
          || { tail -30 $(2)/logs/$(3)$(if $(4),_$(4)).log; false; }
