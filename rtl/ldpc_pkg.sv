@@ -27,6 +27,7 @@ package ldpc_pkg;
   localparam int POST_BITS  = 8;
   localparam int DELTA_BITS = 6;
   localparam int MAG_BITS   = 4;
+  localparam int MSG_BITS   = 5;
 
   // ------------------------------------------------------------------------
   // Field GF(64), p(x) = x^6 + x + 1, alpha = x
@@ -126,13 +127,8 @@ package ldpc_pkg;
     logic [MAG_BITS-1:0]     mag1;
   } row_state_t;
 
-  // Message R of one edge, sign-magnitude
-  typedef struct packed {
-    logic                    sign;
-    logic [MAG_BITS-1:0]     mag;
-  } message_t;
-
-  typedef message_t [LOCAL_BLOCKS-1:0] row_messages_t;
+  // Messages R of the four edges of a row, two's complement
+  typedef logic [LOCAL_BLOCKS-1:0][MSG_BITS-1:0] row_messages_t;
 
   // Local minima of one row, held to the correction
   typedef struct packed {

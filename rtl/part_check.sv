@@ -60,9 +60,21 @@ module part_check
     assign state = store_rdata[STATE_BITS*l +: STATE_USED];
 
     for (genvar m = 0; m < LOCAL_BLOCKS; m++) begin : g_edge
-      assign r_old_d[l][m].sign = !read_first_pass && (state.row_sign ^ state.sign[m]);
-      assign r_old_d[l][m].mag  = read_first_pass ? 4'd0
-                                : (state.idx == 2'(m)) ? state.mag2 : state.mag1;
+      logic                r_sign;
+      logic [MAG_BITS-1:0] r_mag;
+
+      assign r_sign = state.row_sign ^ state.sign[m];
+      assign r_mag  = (state.idx == 2'(m)) ? state.mag2 : state.mag1;
+
+      always_comb begin
+        if (read_first_pass) begin
+          r_old_d[l][m] = '0;
+        end else if (r_sign) begin
+          r_old_d[l][m] = -{1'b0, r_mag};
+        end else begin
+          r_old_d[l][m] = {1'b0, r_mag};
+        end
+      end
     end
   end
 

@@ -33,7 +33,7 @@ module part_check_unit
 
     assign out_of_range = post[m][7:5] != {3{post[m][7]}};
     assign post_low     = 7'(signed'(post[m][5:0]));
-    assign r_value      = r_old[m].sign ? -{3'b0, r_old[m].mag} : {3'b0, r_old[m].mag};
+    assign r_value      = 7'(signed'(r_old[m]));
     assign diff_up      = post_low - r_value;
     assign diff_down    = r_value - post_low;
     assign mag_up       = (diff_up[6:4] != 3'b000) ? 4'd15 : diff_up[3:0];

@@ -47,14 +47,12 @@ module part_correct_unit
     logic                  new_sign;
     logic [MAG_BITS-1:0]   new_mag;
     logic [DELTA_BITS-1:0] new_value;
-    logic [DELTA_BITS-1:0] old_value;
 
     assign new_sign = row_sign ^ minima.sign[m];
     assign new_mag  = (minima.idx == 2'(m)) ? mag2 : mag1;
 
     assign new_value = new_sign ? -{2'b0, new_mag} : {2'b0, new_mag};
-    assign old_value = r_old[m].sign ? -{2'b0, r_old[m].mag} : {2'b0, r_old[m].mag};
-    assign delta[m]  = new_value - old_value;
+    assign delta[m]  = new_value - DELTA_BITS'(signed'(r_old[m]));
   end
 
 endmodule
