@@ -58,7 +58,8 @@ proc report_stage {stage} {
     set file [file join $build reports $stage.timing.rpt]
     report_worst_slack -max -digits 1 > $file
     report_tns -digits 1 >> $file
-    report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $file
+    report_checks -path_delay max -group_path_count 1 -sort_by_slack -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 >> $file
     report_checks -path_delay max -group_path_count 100 -sort_by_slack -format end -digits 1 \
         > [file join $build reports $stage.endpoints.rpt]
     report_design_area > [file join $build reports $stage.area.rpt]
