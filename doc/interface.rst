@@ -136,10 +136,10 @@ Unlisted bits read 0.
    Address  Name      Type  Reset        Fields
    =======  ========  ====  ===========  =========================================
    0x00     ID        RO    0x4C445043   Identifier
-   0x01     CTRL      RW    0x00000041   [0] STOP_EN, [7:4] THRESH, [9:8] OFFSET
+   0x01     CTRL      RW    0x00000371   [0] STOP_EN, [7:4] THRESH, [9:8] OFFSET
    0x02     BLOCKS    RO    0            [15:0] DONE, [31:16] FAILED
    0x03     DROPS     RO    0            [15:0] OVERRUN, [31:16] TRUNCATED
-   0x04     LAST      RO    0 (note)     [2:0] ITER, [3] FAILED, [4] STOPPED,
+   0x04     LAST      RO    0x00000100   [2:0] ITER, [3] FAILED, [4] STOPPED,
                                          [8] CORE_RESET
    =======  ========  ====  ===========  =========================================
 
@@ -161,8 +161,9 @@ Unlisted bits read 0.
    CORE_RESET   1 while the core is in reset, as seen by the register domain
    ===========  ===============================================================
 
-CORE_RESET is not reset by ``reg_rst_n``: it shows the core's reset state,
-synchronized into the register domain, at every cycle.
+CORE_RESET is set by ``reg_rst_n`` and otherwise shows the core's reset
+state, synchronized into the register domain; after a register reset it
+shows the core's state within 3 reg_clk cycles.
 The counters and LAST are updated once per block, at most 150 cycles after
 the block's last decoded word.
 OVERRUN and TRUNCATED are updated at most 10 cycles after the beat that

@@ -148,7 +148,7 @@ For each row and each of its 32 edges:
    the column.
 
 T (0 to 15) and OFFSET (0 to 3) are register fields.
-Their reset values, T = 4 and OFFSET = 0, come from the error-rate run of
+Their reset values, T = 7 and OFFSET = 3, come from the error-rate run of
 section 10.
 
 3.3 Accumulation
@@ -608,6 +608,10 @@ estimate.
 
 The threshold and offset come from an error-rate run of the model
 (``model/ber.py``), recorded in ``runs/ber.rst``.
+With the channel LLR scaled by 3.0 (2y/sigma^2 times 3, limited to 6 bits),
+T = 7 and OFFSET = 3 reach a frame error rate of 1e-3 at 4.81 dB, against
+5.67 dB for T = 4 and OFFSET = 0, over 16,000 blocks a point.
+OFFSET 3 is the top of its field, so a larger optimum was not explored.
 
 11 Open Points
 ==============

@@ -38,8 +38,8 @@ module top_regs (
 
   // CTRL reset value
   localparam logic        STOP_EN_RESET = 1'b1;
-  localparam logic [3:0]  THRESH_RESET  = 4'd4;
-  localparam logic [1:0]  OFFSET_RESET  = 2'd0;
+  localparam logic [3:0]  THRESH_RESET  = 4'd7;
+  localparam logic [1:0]  OFFSET_RESET  = 2'd3;
 
   // ------------------------------------------------------------------------
   // CTRL

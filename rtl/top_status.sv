@@ -112,8 +112,8 @@ module top_status (
 
   // CTRL reset value, held until the first transfer after a core reset
   localparam logic       STOP_EN_RESET = 1'b1;
-  localparam logic [3:0] THRESH_RESET  = 4'd4;
-  localparam logic [1:0] OFFSET_RESET  = 2'd0;
+  localparam logic [3:0] THRESH_RESET  = 4'd7;
+  localparam logic [1:0] OFFSET_RESET  = 2'd3;
 
   logic request_seen;
   logic take;
