@@ -1,0 +1,33 @@
+..
+   ==========================================================================
+   runs.rst : synthesis and layout runs
+   ==========================================================================
+
+====
+Runs
+====
+
+Each run below was made by the make target named, in a build folder of its
+own, on the RTL of the commit given and the flow of commit ``d06d899``, with
+the tool versions of ``tools/README.rst`` and 8 threads.
+Timing is at the slow corner with ideal clocks and placement parasitics.
+A run that decided something has a record of its own.
+
+.. table:: Runs
+
+   ===  ===================  =======  ===========================================  ==================
+   Run  Target               RTL      Result                                       Record
+   ===  ===================  =======  ===========================================  ==================
+   S1   part-synth           dec224b  36,959 cells, 11,663 flops, 6,287 um2 of     part_synth_s1.rst
+                                      standard cells, 9.5% SLVT
+   U1   part-units           dec224b  area by unit, 7,676 um2 with macros          part_synth_s1.rst
+   P1   part-place (trial)   dec224b  part_id at half cycle: +63.1 ps              part_place_p2.rst
+   P2   part-place           dec224b  +55.4 ps, TNS 0, 47.4% of the core           part_place_p2.rst
+   A2   part-abstract        dec224b  LEF and slow, typical and fast views of P2   part_place_p2.rst
+   T1   top-synth            dec224b  4,678 cells, 1,984 flops, 807 um2            top_synth_t1.rst
+   G0   top-place (trial)    dec224b  scan_en free: -250.4 ps, 12 endpoints        top_place_g1.rst
+   G1   top-place            dec224b  +75.7 ps, TNS 0, 616.68 x 285.66 um          top_place_g1.rst
+   ===  ===================  =======  ===========================================  ==================
+
+The trial runs name a copy of the functional constraints by ``SDC_FUNC``;
+their records say what the copy changed.
