@@ -2,17 +2,7 @@
 # synth.tcl : gatesyn synthesis of one level
 # ==========================================================================
 
-# Settings come from tools.mk through the environment:
-#   SYNTH_TOP        top module
-#   SYNTH_SOURCES    RTL files, package first
-#   SYNTH_LIBS       Liberty files, the macros' last
-#   SYNTH_DONT_USE   barred cell patterns
-#   SYNTH_SDC        functional constraints
-#   SYNTH_BLACKBOX   modules kept as boxes (the hardened partition)
-#   SYNTH_BOX_LIBS   the boxes' Liberty, when it exists
-#   SYNTH_OUT        output folder
-#   SYNTH_THREADS    thread count
-#   SYNTH_UNITS      1 keeps every module, for the area of each unit
+# tools.mk passes every setting as a SYNTH_* variable of the environment.
 
 proc setting {name {default ""}} {
     if {[info exists ::env($name)]} { return $::env($name) }
