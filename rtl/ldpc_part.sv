@@ -198,6 +198,7 @@ module ldpc_part
   part_pipe u_pipe (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .part_id     (part_id_q),
     .issue       (issue),
     .issue_group (issue_group),

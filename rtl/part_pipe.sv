@@ -7,6 +7,7 @@ module part_pipe
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
   input  logic [2:0]                    part_id,
 
   input  logic [1:0]                    issue,
@@ -140,17 +141,20 @@ module part_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      net_array <= '0;
-      net_bank  <= '0;
-      net_key   <= '0;
-    end else if (net_load) begin
-      net_array <= net_array_d;
-      for (int m = 0; m < LOCAL_BLOCKS; m++) begin
-        net_bank[m] <= C_TABLE[net_layer][{2'(m), part_id}][5:4] ^ net_group;
-        net_key[m]  <= C_TABLE[net_layer][{2'(m), part_id}][3:0];
-      end
+  logic net_clk;
+
+  ldpc_clock_gate u_net_gate (
+    .clk         (clk),
+    .enable      (net_load),
+    .test_enable (scan_en),
+    .gated_clk   (net_clk)
+  );
+
+  always_ff @(posedge net_clk) begin
+    net_array <= net_array_d;
+    for (int m = 0; m < LOCAL_BLOCKS; m++) begin
+      net_bank[m] <= C_TABLE[net_layer][{2'(m), part_id}][5:4] ^ net_group;
+      net_key[m]  <= C_TABLE[net_layer][{2'(m), part_id}][3:0];
     end
   end
 
