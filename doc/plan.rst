@@ -167,6 +167,12 @@ pass 1 takes R_old = 0.
 The channel LLRs are therefore read from the LLR buffer once, at the sweep,
 and an LLR never meets a message on a column in the same cycle.
 
+A landing reads its base (the building array or, in the pass's first layer,
+the read array) through the read network in cycle tau + 7, a phase in which
+neither slot reads a posterior for its check units, adds the 64 deltas in 64
+shared adders, and writes the sums back through the bank's quad clock gates.
+Adders for each column would cost about 20,000 more cells.
+
 3.4 Early stop
 --------------
 
@@ -445,7 +451,8 @@ A sweep word writes one quad.
    Check-node units         16, one row each: Q, local minima, flag, parity,
                             correction, new state and deltas
    Write network            XOR permutation of 64 deltas and bank enables
-   Column adders            One for each column and slot, delta update
+   Landing adders           64, shared by the slots: base through the read
+                            network, plus the permuted delta
    Posterior arrays         2 slots x 2 arrays x 256 x 8 bits, gated by quad
    Hard-decision register   256 bits in address order
    Output rotation          Address order to column position, 32 bits a request
