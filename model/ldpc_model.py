@@ -227,7 +227,7 @@ def decode_batch(llr, thresh, offset, stop_en):
     return delivered, iterations, failed, stopped, verdicts, diagnostics
 
 
-def decode(llr, thresh=4, offset=0, stop_en=1):
+def decode(llr, thresh=7, offset=3, stop_en=1):
     """Decode one block, llr[2048] of 6-bit values by column.
 
     Returns (hard decisions[2048], ITER, FAILED, STOPPED, per-pass diagnostics).
@@ -254,7 +254,7 @@ def decode(llr, thresh=4, offset=0, stop_en=1):
 # Scalar reference, one row at a time
 # --------------------------------------------------------------------------
 
-def decode_scalar(llr, thresh=4, offset=0, stop_en=1):
+def decode_scalar(llr, thresh=7, offset=3, stop_en=1):
     """Plain loop over rows and partitions, for cross-checking decode()."""
     llr = [max(int(v), -31) for v in llr]
     rows = ROW_COLUMNS.tolist()
