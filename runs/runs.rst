@@ -8,8 +8,9 @@ Runs
 ====
 
 Each run below was made by the make target named, in a build folder of its
-own, on the RTL of the commit given and the flow of commit ``d06d899``, with
-the tool versions of ``tools/README.rst`` and 8 threads.
+own, on the RTL of the commit given and the flow of commit ``d06d899`` (the
+runs on ``38bdbfa`` with the flow of that commit), with the tool versions
+of ``tools/README.rst`` and 8 threads.
 Timing is at the slow corner with ideal clocks and placement parasitics.
 A run that decided something has a record of its own.
 
@@ -27,6 +28,11 @@ A run that decided something has a record of its own.
    T1   top-synth            dec224b  4,678 cells, 1,984 flops, 807 um2            top_synth_t1.rst
    G0   top-place (trial)    dec224b  scan_en free: -250.4 ps, 12 endpoints        top_place_g1.rst
    G1   top-place            dec224b  +75.7 ps, TNS 0, 616.68 x 285.66 um          top_place_g1.rst
+   S2   part-synth           38bdbfa  36,273 cells, 11,663 flops, 6,222 um2 of
+                                      standard cells, 8.4% SLVT
+   P3   part-abstract        38bdbfa  +65.6 ps, TNS 0, 8,483 um2 placed (47%)
+   T2   top-synth            38bdbfa  4,689 cells, 1,984 flops, 808 um2
+   G2   top-place            38bdbfa  +64.6 ps, TNS 0
    ===  ===================  =======  ===========================================  ==================
 
 The trial runs name a copy of the functional constraints by ``SDC_FUNC``;
