@@ -68,8 +68,8 @@ name       = ["hd_data*", "scan_out*"]
 modes      = ["func"]
 output_pct = [0.0, 50.0]
 
-# Exchange ports are registered here only; the top's exchange registers
-# take 60% of the period outside.
+# Exchange ports are registered here only, and the top's exchange
+# registers take 60% of the period outside.
 [[timing.port]]
 name      = ["xchg_flag_in*", "xchg_par_in*"]
 modes     = ["func"]
@@ -104,4 +104,4 @@ load_ff   = 5.0
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties the scan outputs low"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties the scan outputs low"

@@ -64,13 +64,13 @@ model = ["rtl/ldpc_pkg.sv", "rtl/part_*.sv", "rtl/ldpc_part.sv", "rtl/ldpc_sram_
 scheme = "synchroniser"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "asynchronous core reset; two stages on clk, then synchronous"
+reason = "the core reset arrives asynchronously and passes two stages on clk before it acts"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["reg_rst_n"]
 modes  = ["func"]
-reason = "asynchronous register reset; two stages on reg_clk, then synchronous"
+reason = "the register reset arrives asynchronously and passes two stages on reg_clk before it acts"
 
 # Register and core handshake
 [[crossing]]
@@ -96,4 +96,4 @@ reason = "each transfer word is held while its toggle crosses, and taken when th
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties the top's own scan outputs low"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties the top's own scan outputs low"
