@@ -565,7 +565,7 @@ proc netlists {folder} {
     foreach path [glob -nocomplain -directory $folder *] {
         if {[file type $path] eq "directory"} {
             lappend found {*}[netlists $path]
-        } elseif {[regexp {\.(v|sv|vg)$} $path] && [file isfile $path]} {
+        } elseif {[regexp {\.(v|sv|vg|def)$} $path] && [file isfile $path]} {
             lappend found $path
         }
     }
