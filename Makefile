@@ -8,7 +8,7 @@ SHELL       := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-PART = build/ldpc_part
+PART ?= build/ldpc_part
 TOP  = build/ldpc_top
 export PART_BUILD = $(PART)
 
@@ -23,6 +23,16 @@ include tools/tools.mk
 # Pictures of a placed level, drawn by OpenROAD from the DEF
 picture = LEVEL=$(1) BUILD=$(2) QT_QPA_PLATFORM=offscreen \
           openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(2)/logs/picture.log 2>&1
+
+# GDS of a routed level, the kit's cell layouts merged by KLayout. The
+# platform has no layout of the memory macro, which stays a black box.
+CELL_GDS  = $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(PLATFORM)/lef/fakeram7_64x28.lef
+stream = klayout -zz -r flow/stream.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS)" \
+             -rd design=$(2).def -rd top=$(1) -rd cells="$(CELL_GDS)" -rd allow_empty='fakeram7_.*' \
+             -rd out=$(2).gds > $(dir $(2))logs/stream.log 2>&1 || { tail -20 $(dir $(2))logs/stream.log; false; }
 
 # --------------------------------------------------------------------------
 # Sources
@@ -67,7 +77,7 @@ define stage
 	fi
 endef
 
-.PHONY: all ci ci-flow check-floorplan part part-synth part-units part-eqcheck part-eqcheck-fault part-floorplan part-gplace part-place part-abstract \
+.PHONY: all ci ci-flow check-floorplan part part-synth part-units part-eqcheck part-eqcheck-fault part-floorplan part-gplace part-place part-cts part-grt part-route part-final part-views part-abstract \
         top top-synth top-floorplan top-gplace top-place clean-part clean-top
 
 all: part top
@@ -136,12 +146,33 @@ part-place: part-gplace
 	    $(PART)/3_place.odb $(PART)/3_place.def, \
 	    $(call layout,ldpc_part,$(PART),place) && $(call picture,ldpc_part,$(PART)))
 
-part-abstract: part-place
-	$(call stage,$(PART)/abstract.stamp,$(PART)/3_place.odb $(PART_SDC) $(PART_FLOW) flow/abstract.tcl, \
+part-cts: part-place
+	$(call stage,$(PART)/4_cts.stamp,$(PART)/3_place.odb $(PART_SDC) $(PART_FLOW) flow/cts.tcl flow/clock_report.tcl, \
+	    $(PART)/4_cts.odb, $(call layout,ldpc_part,$(PART),cts))
+
+part-grt: part-cts
+	$(call stage,$(PART)/5_1_grt.stamp,$(PART)/4_cts.odb $(PART_SDC) $(PART_FLOW) flow/grt.tcl, \
+	    $(PART)/5_1_grt.odb, $(call layout,ldpc_part,$(PART),grt))
+
+part-route: part-grt
+	$(call stage,$(PART)/5_route.stamp,$(PART)/5_1_grt.odb $(PART_SDC) $(PART_FLOW) flow/route.tcl, \
+	    $(PART)/5_route.odb, $(call layout,ldpc_part,$(PART),route))
+
+part-final: part-route
+	$(call stage,$(PART)/6_final.stamp,$(PART)/5_route.odb $(PART_SDC) $(PART_FLOW) flow/final.tcl flow/clock_report.tcl flow/stream.py, \
+	    $(PART)/6_final.odb $(PART)/6_final.def $(PART)/6_final.spef $(PART)/6_final.gds, \
+	    $(call layout,ldpc_part,$(PART),final) && $(call stream,ldpc_part,$(PART)/6_final))
+
+# The three timing views and the LEF of the routed partition, one session
+# a corner
+part-views: part-final
+	$(call stage,$(PART)/abstract.stamp,$(PART)/6_final.odb $(PART)/6_final.spef $(PART_SDC) $(PART_FLOW) flow/abstract.tcl, \
 	    $(PART_VIEWS), \
 	    $(call layout,ldpc_part,$(PART),abstract,slow) && \
 	    $(call layout,ldpc_part,$(PART),abstract,typical) && \
 	    $(call layout,ldpc_part,$(PART),abstract,fast))
+
+part-abstract: part-views
 
 # --------------------------------------------------------------------------
 # Top, with the partition's placed views

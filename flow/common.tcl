@@ -19,29 +19,44 @@ file mkdir [file join $build reports]
 # Libraries
 # --------------------------------------------------------------------------
 
-set corner_tag [dict get {slow SS typical TT fast FF} $corner]
-set vt_libs {}
-foreach vt {LVT RVT SLVT} {
-    foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-        lappend vt_libs [file join $platform lib NLDM asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_$stamp.lib.gz]
+proc corner_libraries {corner} {
+    global platform
+    set tag [dict get {slow SS typical TT fast FF} $corner]
+    set libs {}
+    foreach vt {LVT RVT SLVT} {
+        foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            lappend libs [file join $platform lib NLDM asap7sc7p5t_${group}_${vt}_${tag}_nldm_$stamp.lib.gz]
+        }
+        lappend libs [file join $platform lib NLDM asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib]
     }
-    lappend vt_libs [file join $platform lib NLDM asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib]
+    return $libs
 }
+set vt_libs [corner_libraries $corner]
 
 set tech_lef  [file join $platform lef asap7_tech_1x_201209.lef]
 set cell_lefs [lmap vt {L R SL} {file join $platform lef asap7sc7p5t_28_${vt}_1x_220121a.lef}]
 set ram_lef   [file join $platform lef fakeram7_64x28.lef]
 set ram_lib   [file join $platform lib NLDM fakeram7_64x28.lib]
 
-proc read_libraries {} {
+# With corners named, each gets its own Liberty set; the memory's typical
+# view stands in at every corner
+proc read_libraries {{corners {}}} {
     global tech_lef cell_lefs ram_lef ram_lib vt_libs block_lefs block_libs
     read_lef $tech_lef
     foreach lef $cell_lefs { read_lef $lef }
     read_lef $ram_lef
     foreach lef $block_lefs { read_lef $lef }
-    foreach lib $vt_libs { read_liberty $lib }
-    read_liberty $ram_lib
-    foreach lib $block_libs { read_liberty $lib }
+    if {![llength $corners]} {
+        foreach lib $vt_libs { read_liberty $lib }
+        read_liberty $ram_lib
+        foreach lib $block_libs { read_liberty $lib }
+        return
+    }
+    define_corners {*}$corners
+    foreach name $corners {
+        foreach lib [corner_libraries $name] { read_liberty -corner $name $lib }
+        read_liberty -corner $name $ram_lib
+    }
 }
 
 proc read_parasitic_settings {} {
@@ -63,4 +78,19 @@ proc report_stage {stage} {
     report_checks -path_delay max -group_path_count 100 -sort_by_slack -format end -digits 1 \
         > [file join $build reports $stage.endpoints.rpt]
     report_design_area > [file join $build reports $stage.area.rpt]
+}
+
+# Setup and hold at each corner, for the stage's summary
+proc report_corner_summary {stage corners} {
+    global build
+    set file [open [file join $build reports $stage.summary.rpt] w]
+    puts $file [format "%-8s %10s %12s %10s %12s" corner setup_wns setup_tns hold_wns hold_tns]
+    foreach corner $corners {
+        puts $file [format "%-8s %10.1f %12.1f %10.1f %12.1f" $corner \
+            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    }
+    puts $file [format "\nfailing setup endpoints %d, hold endpoints %d (ps)" \
+        [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+    close $file
 }

@@ -48,9 +48,11 @@ set pin_groups {
     scan    {0.93 0.99} {scan_en scan_in* scan_out*}
 }
 
-# Routing layers
-set min_route_layer M1
-set max_route_layer M6
+# Routing layers: M1 holds the rails and the cells' pins, and clocks keep
+# to the three upper layers
+set min_route_layer       M2
+set max_route_layer       M6
+set min_clock_route_layer M4
 
 # --------------------------------------------------------------------------
 # Power grid
@@ -81,3 +83,45 @@ set sdc_func [expr {[info exists ::env(SDC_FUNC)] && $::env(SDC_FUNC) ne "" ? $:
 # come; the placed slack is judged against the target
 set setup_margin 10.0
 set setup_target -47.0
+
+# --------------------------------------------------------------------------
+# Clock tree and repair
+# --------------------------------------------------------------------------
+
+# Setup and hold are repaired at both ends of the corners
+set repair_corners {slow fast}
+
+# The tree is priced as routed on M5, far below the platform's clock wire
+# estimate. The skew bound keeps the builder from spending skew on timing.
+set clock_wire_layer M5
+set cts_root_buffer  BUFx12_ASAP7_75t_L
+set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_max_skew     25.0
+set macro_clock_pin  clk
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+
+# A few ps of hold kept in hand for the extracted wires
+set hold_margin 8.0
+
+# Setup margin on the global routes, for the detailed wires
+set route_setup_margin 5.0
+
+# Scan shift paths need a hold buffer at about every other flop
+set hold_buffer_percent 40
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+# Share of each layer's tracks that global routing leaves to the detailed
+# router, from the congestion map of the first global route
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# --------------------------------------------------------------------------
+# Final timing and views
+# --------------------------------------------------------------------------
+
+set final_corners {slow typical fast}

@@ -6,9 +6,7 @@ set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set dbu   [$block getDbUnitsPerMicron]
 set core_left   [expr {[$core xMin] / double($dbu)}]
-set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top    [expr {[$core yMax] / double($dbu)}]
-set row_height  [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 
 # Macro instances by their wrapper's name
 set macros {}
@@ -29,10 +27,14 @@ proc find_macro {macros wrapper} {
     return $found
 }
 
-# The first macro's top lies within a row of the core's top edge
+# The first macro's top lies near the core's top edge. Its bottom is a
+# multiple of 2.16 um, where rows (0.27) meet M4 tracks (0.048 from 0.012),
+# so that the macro's M4 pins, 0.108 um above a multiple of 0.048 in the
+# LEF, lie on tracks; the pitch keeps the others there.
 set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
 set macro_width  [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
-set first_bottom [expr {$core_bottom + floor(($core_top - $macro_height - $core_bottom) / $row_height) * $row_height}]
+set track_grid   2.160
+set first_bottom [expr {floor(($core_top - $macro_height) / $track_grid) * $track_grid}]
 
 # Each macro's halo is a placement blockage too, since the cut rows bind
 # only the legalizer and not global placement
