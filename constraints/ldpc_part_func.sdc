@@ -66,9 +66,10 @@ set_input_delay  {*}$outside -min 0.0   $registered_in
 set_output_delay {*}$outside -max $half $registered_out
 set_output_delay {*}$outside -min 0.0   $registered_out
 
-# part_id is tied at the top and never changes, so it is timed from the
-# clock edge
-set_input_delay  {*}$outside 0.0 [get_ports part_id*]
+# part_id is tied at the top and never changes: it is a static input,
+# bounded from the port to its register, with no hold check
+set_max_delay $period -ignore_clock_latency -from [get_ports part_id*]
+set_false_path -hold -from [get_ports part_id*]
 
 # Flag exchange
 set_input_delay  {*}$outside -max $exchange $exchange_in

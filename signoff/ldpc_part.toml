@@ -50,12 +50,6 @@ model = ["rtl/models/fakeram7_64x28.sv"]
 # Port budgets
 # --------------------------------------------------------------------------
 
-# part_id is tied at the top, so it is timed from the clock edge
-[[timing.port]]
-name     = ["part_id*"]
-modes    = ["func"]
-input_ns = [0.0, 0.0]
-
 # Load, control and hard-decision ports are registered on both sides of
 # the boundary, so each side has half the period.
 [[timing.port]]
@@ -95,6 +89,15 @@ input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
+
+# --------------------------------------------------------------------------
+# Static inputs
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "static"
+from   = ["part_id"]
+reason = "tied to a constant at the top; it never changes while the clock runs"
 
 # --------------------------------------------------------------------------
 # Scan
