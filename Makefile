@@ -90,17 +90,18 @@ ci-flow: part-gplace
 # The CI steps, each recorded with its verdict and time
 CI_STEP = scripts/ci_step
 ci:
-	$(CI_STEP) top-design signoff run signoff/ldpc_top.toml --only lock,design,bench
-	$(CI_STEP) part-design signoff run signoff/ldpc_part.toml --only lock,design,bench
+	$(CI_STEP) top-design signoff run signoff/ldpc_top.toml -j $(THREADS) --only lock,design,bench,coverage
+	$(CI_STEP) part-design signoff run signoff/ldpc_part.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 	$(CI_STEP) flow $(MAKE) --no-print-directory ci-flow
 	$(CI_STEP) equivalence $(MAKE) --no-print-directory part-eqcheck
 	$(CI_STEP) --fails NOT-EQUIVALENT equivalence-fault $(MAKE) --no-print-directory part-eqcheck-fault
 	$(CI_STEP) top-synth $(MAKE) --no-print-directory top-synth
 	$(CI_STEP) --fails "over the limit" vt-limit-fault \
 	    python3 tools/synth_stats.py --slvt-max 1 $(PART)/synth.log
-	$(CI_STEP) part-early signoff run signoff/ldpc_part.toml --early $(PART)/3_gplace.def
-	$(CI_STEP) top-early signoff run signoff/ldpc_top.toml --early $(TOP)/synth.v
+	$(CI_STEP) part-early signoff run signoff/ldpc_part.toml -j $(THREADS) --early $(PART)/3_gplace.def
+	$(CI_STEP) top-early signoff run signoff/ldpc_top.toml -j $(THREADS) --early $(TOP)/synth.v
 	$(CI_STEP) floorplan $(MAKE) --no-print-directory check-floorplan
+	$(CI_STEP) floorplan-faults scripts/check_floorplan_faults $(PART)/3_gplace.def
 
 # The partition's floorplan and scan against the plan; FLOORPLAN_DESIGN
 # and FLOORPLAN_SETTINGS may name others
