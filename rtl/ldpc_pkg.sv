@@ -9,6 +9,7 @@ package ldpc_pkg;
   // ------------------------------------------------------------------------
 
   localparam int ROWS_PER_CYCLE = 16;
+  localparam int PARTITIONS     = 8;
   localparam int LOCAL_BLOCKS   = 4;
   localparam int LAYERS         = 6;
   localparam int GROUPS         = 4;
@@ -36,7 +37,7 @@ package ldpc_pkg;
   typedef logic [5:0] gf_t;
   typedef logic [62:0][5:0] exp_table_t;
   typedef logic [63:0][5:0] log_table_t;
-  typedef logic [7:0][31:0][5:0] coset_table_t;
+  typedef logic [7:0][LOCAL_BLOCKS-1:0][PARTITIONS-1:0][5:0] coset_table_t;
 
   function automatic gf_t gf_times_alpha(gf_t value);
     gf_t product;
@@ -74,17 +75,18 @@ package ldpc_pkg;
     return table_value;
   endfunction
 
-  // c(i, j) = alpha^(-j) a_i with a_0 = 0 and a_i = alpha^(i-1). Rows 6
-  // and 7 are never selected and hold 0, so that every index is in range.
+  // c(i, j) = alpha^(-j) a_i with a_0 = 0 and a_i = alpha^(i-1), held as
+  // [i][m][p] for block j = p + 8 m. Index m and part_id apart, never as
+  // {m, part_id}, which the equivalence reference cannot bound and writes
+  // as x. Rows 6 and 7 are never selected and hold 0, so that a 3-bit
+  // layer is always in range.
   function automatic coset_table_t coset_table();
     coset_table_t table_value;
     table_value = '0;
-    for (int i = 0; i < LAYERS; i++) begin
-      for (int j = 0; j < 32; j++) begin
-        if (i == 0) begin
-          table_value[i][j] = 6'd0;
-        end else begin
-          table_value[i][j] = gf_power((i - 1 - j + 63) % 63);
+    for (int i = 1; i < LAYERS; i++) begin
+      for (int m = 0; m < LOCAL_BLOCKS; m++) begin
+        for (int p = 0; p < PARTITIONS; p++) begin
+          table_value[i][m][p] = gf_power((i - 1 - (p + PARTITIONS * m) + 63) % 63);
         end
       end
     end

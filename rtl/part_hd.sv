@@ -139,7 +139,7 @@ module part_hd
 
     // The step moves 4 cycles before its next use, so its constants are
     // registered to shorten the path to the exchange port
-    assign coset = C_TABLE[check_step[4:2]][{2'(m), part_id}];
+    assign coset = C_TABLE[check_step[4:2]][m][part_id];
 
     always_ff @(posedge clk) begin
       bank <= coset[5:4] ^ check_step[1:0];

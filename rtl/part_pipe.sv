@@ -153,8 +153,8 @@ module part_pipe
   always_ff @(posedge net_clk) begin
     net_array <= net_array_d;
     for (int m = 0; m < LOCAL_BLOCKS; m++) begin
-      net_bank[m] <= C_TABLE[net_layer][{2'(m), part_id}][5:4] ^ net_group;
-      net_key[m]  <= C_TABLE[net_layer][{2'(m), part_id}][3:0];
+      net_bank[m] <= C_TABLE[net_layer][m][part_id][5:4] ^ net_group;
+      net_key[m]  <= C_TABLE[net_layer][m][part_id][3:0];
     end
   end
 
@@ -189,7 +189,7 @@ module part_pipe
   always_comb begin
     for (int d = 1; d < 8; d++) begin
       for (int m = 0; m < LOCAL_BLOCKS; m++) begin
-        stage_bank[d][m] = C_TABLE[stage[d].layer][{2'(m), part_id}][5:4] ^ stage[d].group;
+        stage_bank[d][m] = C_TABLE[stage[d].layer][m][part_id][5:4] ^ stage[d].group;
       end
     end
   end
