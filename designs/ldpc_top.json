@@ -72,7 +72,8 @@
       "+test=overrun",
       "+test=truncate",
       "+test=registers",
-      "+test=backtoback"
+      "+test=backtoback",
+      "+test=hard"
     ]
   },
   "spec": "doc/plan.rst",
