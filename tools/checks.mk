@@ -1,0 +1,28 @@
+# ==========================================================================
+# checks.mk : simulator commands of the project's own checks
+# ==========================================================================
+
+SIM_TOOL    = poppy
+SIM_THREADS ?= 4
+CELL_MODELS  = $(PLATFORM)/verilog/stdcell
+
+# --------------------------------------------------------------------------
+# Scan shift of a netlist
+# --------------------------------------------------------------------------
+
+# scripts/scan_sim.py fills in the file list and the bench's top. The
+# netlist runs in zero delay with the kit's models, timing checks off.
+SCAN_SIMULATOR = $(SIM_TOOL) sim -f {files} --top {top} -nospecify --threads $(SIM_THREADS)
+
+# --------------------------------------------------------------------------
+# Four-state RTL: $(call xprop_command,sources,plusargs[,without assertions])
+# --------------------------------------------------------------------------
+
+# The RTL instantiates the kit's clock gate, whose model needs the kit's
+# primitives. A run that leaves a domain unreset drops the RTL's
+# assertions, which expect every domain to have been reset.
+XPROP_MODELS = -v $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+               -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+xprop_command = $(SIM_TOOL) sim $(1) $(XPROP_MODELS) --top xprop_tb --threads $(SIM_THREADS) \
+                $(if $(3),--no-assert) $(2)
