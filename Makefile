@@ -209,3 +209,81 @@ clean-part:
 
 clean-top:
 	rm -rf $(TOP)
+
+# --------------------------------------------------------------------------
+# Own checks: scan shift, unknown outputs after reset, layout targets
+# --------------------------------------------------------------------------
+
+include tools/checks.mk
+
+.PHONY: scan-sim scan-sim-part scan-sim-top scan-sim-faults xprop-sim xprop-sim-faults targets targets-faults
+
+CHECKS           = build/checks
+CHECK_STAGE     ?= 3_place
+PART_CHECK_STAGE ?= $(CHECK_STAGE)
+TOP_CHECK_STAGE  ?= $(CHECK_STAGE)
+PART_CHECK_DEF   = $(PART)/$(PART_CHECK_STAGE).def
+TOP_CHECK_DEF    = $(TOP)/$(TOP_CHECK_STAGE).def
+PART_LEF         = $(PART)/abstract/ldpc_part.lef
+MEMORY_MODEL     = rtl/models/fakeram7_64x28.sv
+
+# Verilog of a level's DEF: $(call def_netlist,def,verilog[,more LEFs])
+def_netlist = mkdir -p $(dir $(2)) && NETLIST_DEF=$(1) NETLIST_OUT=$(2) NETLIST_LEFS="$(3)" \
+    openroad -no_init -no_splash -threads 4 -exit scripts/scan_netlist.tcl > $(2:.v=.log) 2>&1 \
+    || { tail -20 $(2:.v=.log); false; }
+
+# Shift through chains: $(call scan_sim,netlist,folder,top,chains,clocks[,options])
+scan_sim = python3 scripts/scan_sim.py --netlist $(1) --out $(2) --top $(3) --chains $(4) --clocks $(5) \
+    --model $(MEMORY_MODEL) --simulator '$(SCAN_SIMULATOR)' $(6)
+
+# The partition's six chains, then the top's own three and the 48 that
+# pass the partitions, each partition standing in with one flop a chain
+scan-sim: scan-sim-part scan-sim-top
+
+scan-sim-part:
+	$(call def_netlist,$(PART_CHECK_DEF),$(CHECKS)/scan/ldpc_part.v)
+	$(call scan_sim,$(CHECKS)/scan/ldpc_part.v,$(CHECKS)/scan/part,ldpc_part,0-5,clk)
+
+scan-sim-top:
+	$(call def_netlist,$(TOP_CHECK_DEF),$(CHECKS)/scan/ldpc_top.v,$(PART_LEF))
+	$(call scan_sim,$(CHECKS)/scan/ldpc_top.v,$(CHECKS)/scan/top,ldpc_top,0-50,clk reg_clk, \
+	    --box ldpc_part --box-netlist $(PART)/synth.v)
+
+# One flop's scan enable lost, which only the shift shows, and two chains'
+# ends crossed
+SCAN_FAULTS = $(CHECKS)/scan/faults
+scan-sim-faults:
+	$(call def_netlist,$(PART_CHECK_DEF),$(CHECKS)/scan/ldpc_part.v)
+	python3 tests/cases/scan_faults.py $(CHECKS)/scan/ldpc_part.v $(SCAN_FAULTS)
+	scripts/expect_failure enable_lost '^FAIL  chain [0-9]+: pattern not seen' $(SCAN_FAULTS)/enable_lost.log \
+	    $(call scan_sim,$(SCAN_FAULTS)/enable_lost.v,$(SCAN_FAULTS)/enable_lost,ldpc_part,0-5,clk)
+	scripts/expect_failure outputs_swapped '^FAIL  chain 1 ends on scan_out\[2\]' $(SCAN_FAULTS)/outputs_swapped.log \
+	    $(call scan_sim,$(SCAN_FAULTS)/outputs_swapped.v,$(SCAN_FAULTS)/outputs_swapped,ldpc_part,0-5,clk)
+
+# Both resets from power-up, then each alone with the other domain unknown
+XPROP_SOURCES = $(TOP_RTL) $(sort $(wildcard rtl/part_*.sv)) $(MEMORY_MODEL) tests/xprop_tb.sv
+xprop_case = $(call xprop_command,$(XPROP_SOURCES),$(2),$(3)) > $(CHECKS)/xprop/$(1).log 2>&1 \
+    && grep -q '^XPROP PASS$$' $(CHECKS)/xprop/$(1).log && grep '^xprop:' $(CHECKS)/xprop/$(1).log \
+    || { tail -n 20 $(CHECKS)/xprop/$(1).log; echo "xprop-sim: case $(1) failed"; false; }
+
+xprop-sim:
+	@mkdir -p $(CHECKS)/xprop
+	$(call xprop_case,both,+case=both)
+	$(call xprop_case,core,+case=core)
+	$(call xprop_case,reg,+case=reg,unreset core)
+
+# Each reset left out of the stimulus while its domain is still checked
+xprop-sim-faults:
+	@mkdir -p $(CHECKS)/xprop
+	scripts/expect_failure core_reset_left_out 'XPROP FAIL' $(CHECKS)/xprop/skip_core.log \
+	    $(call xprop_command,$(XPROP_SOURCES),+case=both +skip=core,unreset core)
+	scripts/expect_failure reg_reset_left_out 'XPROP FAIL' $(CHECKS)/xprop/skip_reg.log \
+	    $(call xprop_command,$(XPROP_SOURCES),+case=both +skip=reg,unreset register domain)
+
+# Plan targets of both levels that the sign-off does not measure
+targets:
+	python3 scripts/check_targets.py --part-def $(PART_CHECK_DEF) --top-def $(TOP_CHECK_DEF) --part-lef $(PART_LEF) \
+	    --netlists $(PART) --netlists $(TOP)
+
+targets-faults:
+	scripts/check_targets_faults $(PART_CHECK_DEF) $(TOP_CHECK_DEF) $(PART_LEF)
