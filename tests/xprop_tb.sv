@@ -99,7 +99,7 @@ module xprop_tb;
   task automatic unknown(input string name, input logic [63:0] value);
     unknowns++;
     if (unknowns <= 10) begin
-      $display("unknown %s = %b at %0t ps", name, value, $time);
+      $display("unknown %s = %b at %0.3f ns", name, value, $realtime);
     end
   endtask
 
