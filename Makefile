@@ -102,6 +102,10 @@ ci:
 	$(CI_STEP) top-early signoff run signoff/ldpc_top.toml -j $(THREADS) --early $(TOP)/synth.v
 	$(CI_STEP) floorplan $(MAKE) --no-print-directory check-floorplan
 	$(CI_STEP) floorplan-faults scripts/check_floorplan_faults $(PART)/3_gplace.def
+	$(CI_STEP) xprop-sim $(MAKE) --no-print-directory xprop-sim
+	$(CI_STEP) xprop-sim-faults $(MAKE) --no-print-directory xprop-sim-faults
+	$(CI_STEP) scan-sim $(MAKE) --no-print-directory scan-sim-part CHECK_STAGE=3_gplace
+	$(CI_STEP) scan-sim-faults $(MAKE) --no-print-directory scan-sim-faults CHECK_STAGE=3_gplace
 
 # The partition's floorplan and scan against the plan; FLOORPLAN_DESIGN
 # and FLOORPLAN_SETTINGS may name others
