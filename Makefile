@@ -34,11 +34,19 @@ stream = klayout -zz -r flow/stream.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -r
              -rd design=$(2).def -rd top=$(1) -rd cells="$(CELL_GDS)" -rd allow_empty='fakeram7_.*' \
              -rd out=$(2).gds > $(dir $(2))logs/stream.log 2>&1 || { tail -20 $(dir $(2))logs/stream.log; false; }
 
+TOP_LEFS   = $(CELL_LEFS) $(PART)/abstract/ldpc_part.lef
+stream_top = klayout -zz -r flow/stream.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" \
+                 -rd design=$(TOP)/6_final.def -rd top=ldpc_top -rd cells="$(CELL_GDS)" \
+                 -rd allow_empty='fakeram7_.*|ldpc_part' -rd out=$(TOP)/6_final_own.gds > $(TOP)/logs/stream.log 2>&1 && \
+             klayout -zz -r flow/merge_gds.py -rd design=$(TOP)/6_final_own.gds -rd block=ldpc_part \
+                 -rd block_gds=$(PART)/6_final.gds -rd allow_empty='fakeram7_.*' -rd out=$(TOP)/6_final.gds \
+                 >> $(TOP)/logs/stream.log 2>&1 || { tail -20 $(TOP)/logs/stream.log; false; }
+
 # --------------------------------------------------------------------------
 # Sources
 # --------------------------------------------------------------------------
 
-WRAPPERS = rtl/ldpc_sram_64x28.sv rtl/ldpc_clock_gate.sv rtl/ldpc_sync.sv
+WRAPPERS = rtl/ldpc_sram_64x28.sv rtl/ldpc_clock_gate.sv rtl/ldpc_sync.sv rtl/ldpc_reset_seen.sv
 PART_RTL = rtl/ldpc_pkg.sv $(sort $(wildcard rtl/part_*.sv)) rtl/ldpc_part.sv $(WRAPPERS)
 TOP_RTL  = rtl/ldpc_pkg.sv $(sort $(wildcard rtl/top_*.sv)) rtl/ldpc_top.sv rtl/ldpc_part.sv $(WRAPPERS)
 

@@ -15,7 +15,8 @@
     "rtl/part_xor_perm.sv",
     "rtl/ldpc_part.sv",
     "rtl/ldpc_sram_64x28.sv",
-    "rtl/ldpc_clock_gate.sv"
+    "rtl/ldpc_clock_gate.sv",
+    "rtl/ldpc_reset_seen.sv"
   ],
   "inc": [],
   "clocks": [

@@ -6,6 +6,7 @@
     "rtl/ldpc_part.sv",
     "rtl/ldpc_sram_64x28.sv",
     "rtl/ldpc_sync.sv",
+    "rtl/ldpc_reset_seen.sv",
     "rtl/ldpc_top.sv",
     "rtl/part_check.sv",
     "rtl/part_check_unit.sv",

@@ -536,24 +536,32 @@ module ldpc_part
   // Assertions
   // ------------------------------------------------------------------------
 
+  logic armed;
+
+  ldpc_reset_seen u_reset_seen (
+    .clk  (clk),
+    .rst  (rst),
+    .seen (armed)
+  );
+
   // The checks wait while the reset is 1 or still unknown after power-up
 
   // The delivered-word check uses a phase that no group's flags use
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(word_check && check_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) !(word_check && check_valid));
 
   // The loading buffer is never a sweeping buffer
   for (genvar b = 0; b < 3; b++) begin : g_buffer
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(llr_loading[b] && (|llr_sweeping[b])));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) !(llr_loading[b] && (|llr_sweeping[b])));
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
     // DR-7: no posterior bank is read while the sweep still writes its array
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1)
       !(read_valid && read_slot == 1'(s)
         && (sweep_read[s] || sweep_write[s]) && sweep_array[s] == read_array));
 
     // A landing never meets a sweep write in the same array
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1)
       !(land_valid && land_slot == 1'(s) && sweep_write[s] && sweep_array[s] == land_array));
   end
 

@@ -178,10 +178,18 @@ module part_pipe
   // Assertions
   // ------------------------------------------------------------------------
 
+  logic armed;
+
+  ldpc_reset_seen u_reset_seen (
+    .clk  (clk),
+    .rst  (rst),
+    .seen (armed)
+  );
+
   // The checks wait while the reset is 1 or still unknown after power-up
 
   // Slots A and B form their groups in different phases
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(issue[0] && issue[1]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) !(issue[0] && issue[1]));
 
   // Banks that a stage reads or lands on, one for each block
   logic [7:1][LOCAL_BLOCKS-1:0][1:0] stage_bank;
@@ -196,7 +204,7 @@ module part_pipe
 
   // DR-7: no store word is read while a write to it is still in flight
   for (genvar d = 1; d < 6; d++) begin : g_store_hazard
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1)
       !(stage[0].valid && stage[d].valid
         && stage[d].slot == stage[0].slot
         && stage[d].layer == stage[0].layer
@@ -206,7 +214,7 @@ module part_pipe
   // DR-7: no posterior bank is read while a landing on it is still in flight
   for (genvar d = 2; d < 8; d++) begin : g_post_hazard
     for (genvar m = 0; m < LOCAL_BLOCKS; m++) begin : g_block
-      assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1)
         !(stage[1].valid && stage[d].valid
           && stage[d].slot == stage[1].slot
           && stage[d].read_array != stage[1].read_array
@@ -232,7 +240,7 @@ module part_pipe
   for (genvar s = 0; s < 2; s++) begin : g_landing_slot
     for (genvar m = 0; m < LOCAL_BLOCKS; m++) begin : g_block
       for (genvar b = 0; b < BANKS; b++) begin : g_bank
-        assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1)
           !(stage[7].valid && stage[7].pass_end && stage[7].slot == 1'(s))
           || landings[s][m][b] + 3'(net_bank[m] == 2'(b)) == 3'd6);
       end

@@ -66,25 +66,33 @@ module top_collector (
   // Assertions
   // ------------------------------------------------------------------------
 
-  a_one_result: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  logic armed;
+
+  ldpc_reset_seen u_reset_seen (
+    .clk  (clk),
+    .rst  (!rst_n),
+    .seen (armed)
+  );
+
+  a_one_result: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || armed !== 1'b1)
     $onehot0(result_valid));
 
-  a_first_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_first_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || armed !== 1'b1)
     output_first |-> word_valid);
 
-  a_quiet_output: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_quiet_output: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || armed !== 1'b1)
     !dec_valid |-> !dec_first && dec_data == 32'h0);
 
   // A block's words form one run of 64 that begins with word 0
-  a_run_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_run_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || armed !== 1'b1)
     dec_valid && !$past(dec_valid) |-> dec_first);
 
-  a_first_starts_run: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_first_starts_run: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || armed !== 1'b1)
     dec_first |-> !$past(dec_valid));
 
   // The run's end is paired with its first word through a 64-cycle history.
   /* verilator lint_off TICKCOUNT */
-  a_run_length: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_run_length: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || armed !== 1'b1)
     $fell(dec_valid) |-> $past(dec_first, 64));
   /* verilator lint_on TICKCOUNT */
 

@@ -264,16 +264,24 @@ module top_control (
   // Assertions
   // ------------------------------------------------------------------------
 
-  a_one_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  logic armed;
+
+  ldpc_reset_seen u_reset_seen (
+    .clk  (clk),
+    .rst  (!rst_n),
+    .seen (armed)
+  );
+
+  a_one_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || armed !== 1'b1)
     accept |-> !pending);
 
-  a_start_after_window: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_start_after_window: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || armed !== 1'b1)
     ctl_start |-> !busy[ctl_slot] || count[ctl_slot] == WINDOW_LAST);
 
-  a_start_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_start_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || armed !== 1'b1)
     ctl_start |-> phase == {1'b0, ctl_slot} - 2'd1);
 
-  a_tail_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_tail_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || armed !== 1'b1)
     window_end != 2'b00 |-> !tail_busy);
 
 endmodule

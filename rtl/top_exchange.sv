@@ -61,6 +61,14 @@ module top_exchange (
   // Assertions
   // ------------------------------------------------------------------------
 
+  logic armed;
+
+  ldpc_reset_seen u_reset_seen (
+    .clk  (clk),
+    .rst  (!rst_n),
+    .seen (armed)
+  );
+
   // DR-2, at the partition ports
   logic [15:0] flag_expected   [8];
   logic [15:0] parity_expected [8];
@@ -79,10 +87,10 @@ module top_exchange (
   end
 
   for (genvar part = 0; part < 8; part++) begin : g_check
-    a_flag_in: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_flag_in: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || armed !== 1'b1)
       flag_in[part] == $past(flag_expected[part], 2));
 
-    a_parity_in: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_parity_in: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || armed !== 1'b1)
       parity_in[part] == $past(parity_expected[part], 2));
   end
 

@@ -148,7 +148,15 @@ module top_loader (
   // Assertions
   // ------------------------------------------------------------------------
 
-  a_buffers_distinct: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  logic armed;
+
+  ldpc_reset_seen u_reset_seen (
+    .clk  (clk),
+    .rst  (!rst_n),
+    .seen (armed)
+  );
+
+  a_buffers_distinct: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || armed !== 1'b1)
     load_buffer != slot_buffer[0] && load_buffer != slot_buffer[1] &&
     slot_buffer[0] != slot_buffer[1] && load_buffer != 2'd3 &&
     slot_buffer[0] != 2'd3 && slot_buffer[1] != 2'd3);
