@@ -90,10 +90,20 @@ module top_collector (
   a_first_starts_run: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || armed !== 1'b1)
     dec_first |-> !$past(dec_valid));
 
-  // The run's end is paired with its first word through a 64-cycle history.
-  /* verilator lint_off TICKCOUNT */
+  // The run's words are counted from its first word, because a 64-cycle
+  // history would reach back into the power-up state
+  logic [6:0] run_words;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      run_words <= 7'd0;
+    else if (dec_first)
+      run_words <= 7'd1;
+    else if (dec_valid)
+      run_words <= run_words + 7'd1;
+  end
+
   a_run_length: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || armed !== 1'b1)
-    $fell(dec_valid) |-> $past(dec_first, 64));
-  /* verilator lint_on TICKCOUNT */
+    $fell(dec_valid) |-> run_words == 7'd64);
 
 endmodule
