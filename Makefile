@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 PART ?= build/ldpc_part
-TOP  = build/ldpc_top
+TOP  ?= build/ldpc_top
 export PART_BUILD = $(PART)
 
 # Cells barred everywhere: the kit's smallest sizes (routing congestion),
@@ -34,6 +34,7 @@ stream = klayout -zz -r flow/stream.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -r
              -rd design=$(2).def -rd top=$(1) -rd cells="$(CELL_GDS)" -rd allow_empty='fakeram7_.*' \
              -rd out=$(2).gds > $(dir $(2))logs/stream.log 2>&1 || { tail -20 $(dir $(2))logs/stream.log; false; }
 
+# The routed top's GDS, with the partition's merged into it
 TOP_LEFS   = $(CELL_LEFS) $(PART)/abstract/ldpc_part.lef
 stream_top = klayout -zz -r flow/stream.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" \
                  -rd design=$(TOP)/6_final.def -rd top=ldpc_top -rd cells="$(CELL_GDS)" \
@@ -86,7 +87,7 @@ define stage
 endef
 
 .PHONY: all ci ci-flow check-floorplan part part-synth part-units part-eqcheck part-eqcheck-fault part-floorplan part-gplace part-place part-cts part-grt part-route part-final part-views part-abstract \
-        top top-synth top-floorplan top-gplace top-place clean-part clean-top
+        top top-synth top-floorplan top-gplace top-place top-cts top-grt top-route top-final clean-part clean-top
 
 all: part top
 part: part-abstract
@@ -211,6 +212,25 @@ top-place: top-gplace
 	$(call stage,$(TOP)/3_place.stamp,$(TOP)/3_gplace.odb $(PART_VIEWS) $(TOP_SDC) $(TOP_FLOW) flow/place.tcl, \
 	    $(TOP)/3_place.odb $(TOP)/3_place.def, \
 	    $(call layout,ldpc_top,$(TOP),place) && $(call picture,ldpc_top,$(TOP)))
+
+top-cts: top-place
+	$(call stage,$(TOP)/4_cts.stamp,$(TOP)/3_place.odb $(PART_VIEWS) $(PART)/reports/6_final.clock.rpt $(TOP_SDC) $(TOP_FLOW) flow/cts_top.tcl flow/clock_report_top.tcl, \
+	    $(TOP)/4_cts.odb, $(call layout,ldpc_top,$(TOP),cts_top))
+
+top-grt: top-cts
+	$(call stage,$(TOP)/5_1_grt.stamp,$(TOP)/4_cts.odb $(PART_VIEWS) $(PART)/reports/6_final.clock.rpt $(TOP_SDC) $(TOP_FLOW) flow/grt_top.tcl flow/clock_report_top.tcl, \
+	    $(TOP)/5_1_grt.odb, $(call layout,ldpc_top,$(TOP),grt_top))
+
+top-route: top-grt
+	$(call stage,$(TOP)/5_route.stamp,$(TOP)/5_1_grt.odb $(PART_VIEWS) $(TOP_SDC) $(TOP_FLOW) flow/route_top.tcl, \
+	    $(TOP)/5_route.odb, $(call layout,ldpc_top,$(TOP),route_top))
+
+# The top's own GDS leaves the partition empty, and the partition's routed
+# GDS is merged into it after
+top-final: top-route
+	$(call stage,$(TOP)/6_final.stamp,$(TOP)/5_route.odb $(PART_VIEWS) $(PART)/reports/6_final.clock.rpt $(PART)/6_final.gds $(TOP_SDC) $(TOP_FLOW) flow/final_top.tcl flow/clock_report_top.tcl flow/stream.py flow/merge_gds.py, \
+	    $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.gds, \
+	    $(call layout,ldpc_top,$(TOP),final_top) && $(stream_top))
 
 # --------------------------------------------------------------------------
 # Housekeeping

@@ -7,6 +7,31 @@ set views      [file join $::env(PART_BUILD) abstract]
 set block_lefs [list [file join $views ldpc_part.lef]]
 set block_libs [list [file join $views ldpc_part_$corner.lib]]
 
+# With corners named, each reads the partition's view of its own corner
+proc read_corner_libraries {corners} {
+    global views
+    read_libraries $corners
+    foreach name $corners {
+        read_liberty -corner $name [file join $views ldpc_part_$name.lib]
+    }
+}
+
+# Repairs after the clock tree time two modes, the functional one and the
+# shift mode, each at the corners read. Only the shift mode times paths
+# between clk and reg_clk, and those from scan_en, for hold.
+set sdc_shift constraints/ldpc_top_shift.sdc
+proc read_top_modes {corners} {
+    global sdc_func sdc_shift views ram_lib
+    set_mode func
+    read_sdc $sdc_func
+    read_sdc -mode shift $sdc_shift
+    foreach name $corners {
+        define_scene shift_$name -mode shift -liberty \
+            [concat [corner_libraries $name] [list $ram_lib [file join $views ldpc_part_$name.lib]]]
+    }
+    set_mode func
+}
+
 # --------------------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------------------
@@ -16,9 +41,14 @@ set block_libs [list [file join $views ldpc_part_$corner.lib]]
 # um, on the site grid (0.054 x 0.270).
 set part_columns   4
 set part_rows      2
-set channel        10.800
 set band_depth     22.140
-set edge_margin    0.540
+
+# Partitions stand on a 0.432 um grid in x, a multiple of the site width
+# and of the M5 pitch, so that their M5 pins fall on the top's tracks. The
+# margin and the channel are multiples of it less the partition's width.
+set part_grid      0.432
+set channel        11.016
+set edge_margin    0.864
 set core_margin    {0.540 0.540 0.540 0.540}
 
 proc level_outline {} {
@@ -57,9 +87,11 @@ set pin_groups {
     scan    free        {scan_in* scan_out*}
 }
 
-# Routing layers
-set min_route_layer M1
-set max_route_layer M7
+# Routing layers: M1 holds the rails and the cells' pins, the top's own
+# wires end on M7, and the clock keeps to the four upper layers
+set min_route_layer       M2
+set max_route_layer       M7
+set min_clock_route_layer M4
 
 # --------------------------------------------------------------------------
 # Power grid
@@ -92,3 +124,49 @@ set sdc_func [expr {[info exists ::env(SDC_FUNC)] && $::env(SDC_FUNC) ne "" ? $:
 # come; the placed slack is judged against the target
 set setup_margin 10.0
 set setup_target -47.0
+
+# --------------------------------------------------------------------------
+# Clock tree and repair
+# --------------------------------------------------------------------------
+
+set repair_corners {slow fast}
+
+# The tree is priced as routed on M7, the only layer that crosses the
+# upper row of partitions. The builder balances the partitions' clock pins
+# by the insertion delay of their views.
+set clock_wire_layer M7
+set cts_root_buffer  BUFx12_ASAP7_75t_L
+set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_max_skew     25.0
+
+# In the shift mode both clocks come in phase from the tester. clk's tree
+# waits for the partitions' insertion delay, so reg_clk's root gets a
+# chain of buffers that brings its registers' mean latency to within the
+# tolerance of clk's at the slow corner. The extracted clk tree comes out
+# faster than its estimate at this stage (run R1), and the chain aims
+# that much lower.
+set delay_buffer    BUFx4_ASAP7_75t_L
+set delay_tolerance 10.0
+set delay_estimate  50.0
+set delay_limit     48
+
+set port_buffer BUFx4_ASAP7_75t_R
+
+set hold_margin         8.0
+set hold_buffer_percent 40
+set route_setup_margin  5.0
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# --------------------------------------------------------------------------
+# Final timing
+# --------------------------------------------------------------------------
+
+set final_corners {slow typical fast}

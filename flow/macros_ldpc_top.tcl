@@ -28,6 +28,10 @@ foreach name $part_order {
     set row    [expr {$index / $part_columns}]
     set x [expr {$edge_margin + $column * ($width + $channel)}]
     set y [expr {$die_top - $band_depth - ($row + 1) * $height - $row * $channel}]
+    set steps [expr {$x / $part_grid}]
+    if {abs($steps - round($steps)) > 1e-6} {
+        error "$name at x $x is off the $part_grid um grid of the partitions"
+    }
     place_macro -macro_name $name -location [list $x $y] -orientation $part_orient -exact
     [$block findInst $name] setPlacementStatus FIRM
     incr index

@@ -6,13 +6,13 @@ include = "signoff/ldpc_top.limits.toml"
 design  = "designs/ldpc_top.json"
 
 [vars]
-layout    = "build/ldpc_top/6_final"
+top       = "build/ldpc_top"
 partition = "build/ldpc_part"
 
 [files]
-synth = "build/ldpc_top/synth.v"
-def   = "${layout}.def"
-gds   = "${layout}.gds"
+synth = "${top}/synth.v"
+def   = "${top}/6_final.def"
+gds   = "${top}/6_final.gds"
 
 # --------------------------------------------------------------------------
 # Corners and modes
