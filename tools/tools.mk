@@ -56,6 +56,16 @@ layout = mkdir -p $(2)/logs && \
          || { tail -30 $(2)/logs/$(3)$(if $(4),_$(4)).log; false; }
 
 # --------------------------------------------------------------------------
+# Flat timing: $(call flat_timing,mode,tag[,top netlist])
+# --------------------------------------------------------------------------
+
+flat_timing = mkdir -p $(TOP)/logs && \
+    LEVEL=ldpc_top BUILD=$(TOP) FLAT_MODE=$(1) FLAT_NETLIST=$(3) \
+    $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit \
+        -log $(TOP)/logs/flat_timing_$(2).log scripts/flat_timing.tcl > /dev/null \
+    || { tail -30 $(TOP)/logs/flat_timing_$(2).log; false; }
+
+# --------------------------------------------------------------------------
 # Equivalence: $(call equivalence,top,sources,folder,job folder[,fault])
 # --------------------------------------------------------------------------
 
