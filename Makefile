@@ -87,7 +87,7 @@ define stage
 endef
 
 .PHONY: all ci ci-flow check-floorplan part part-synth part-units part-eqcheck part-eqcheck-fault part-floorplan part-gplace part-place part-cts part-grt part-route part-final part-views part-abstract \
-        top top-synth top-floorplan top-gplace top-place top-cts top-grt top-route top-final clean-part clean-top
+        top top-synth top-floorplan top-gplace top-place top-cts top-grt top-route top-final flat-timing flat-timing-fault clean-part clean-top
 
 all: part top
 part: part-abstract
@@ -231,6 +231,18 @@ top-final: top-route
 	$(call stage,$(TOP)/6_final.stamp,$(TOP)/5_route.odb $(PART_VIEWS) $(PART)/reports/6_final.clock.rpt $(PART)/6_final.gds $(TOP_SDC) $(TOP_FLOW) flow/final_top.tcl flow/clock_report_top.tcl flow/stream.py flow/merge_gds.py, \
 	    $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.gds, \
 	    $(call layout,ldpc_top,$(TOP),final_top) && $(stream_top))
+
+# Top and partitions timed as one netlist, in both modes at the slow and
+# fast corners, and a top netlist without u_part3, which must fail
+flat-timing: top-final
+	$(call flat_timing,func,func)
+	$(call flat_timing,shift,shift)
+
+flat-timing-fault: top-final
+	python3 scripts/drop_instance.py u_part3 < $(TOP)/6_final.v > $(TOP)/flat_fault.v
+	if $(call flat_timing,func,fault,$(TOP)/flat_fault.v); then \
+	    echo "flat timing passed without u_part3"; false; fi
+	grep "flat_timing: error: u_part3" $(TOP)/logs/flat_timing_fault.log
 
 # --------------------------------------------------------------------------
 # Housekeeping
