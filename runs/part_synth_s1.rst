@@ -102,10 +102,27 @@ This outline was chosen: it holds S1 at 46.1% after the floorplan step and
 placement passes 50%.
 The macro column takes 84.24 um of the core's 125.01 um height.
 
-4 Open Points
+4 Sizing Decision
+=================
+
+``ROWS_PER_CYCLE`` stays at 16.
+The count gives no reason to move it: 36,946 cells is above the plan's
+26,000 but within the limit file's 52,000, and the networks are already the
+bank select and XOR permutation that the storage order allows, about 2,500
+cells of read network and permutations (``part_read_net`` and
+``part_xor_perm`` of run U1).
+The posterior arrays, fixed by the code and the two slots, are most of the
+rest.
+The other sizes of the accepted range do not fit the schedule (specification,
+section 6.3): at 12 rows a block gets four iterations, and at 20 or 24 a
+group straddles two layers.
+
+5 Open Points
 =============
 
-The reference of the equivalence check finds two reads past an array's
+The reference of the equivalence check found two reads past an array's
 end in the RTL of this commit (``Index`` in ``ldpc_part`` and
-``u_hd.g_check[2].coset``), so the proof takes an x of the RTL as
+``u_hd.g_check[2].coset``), so the proof took an x of the RTL as
 don't-care.
+Commit ``b9125ef`` indexes the constant table by block and partition
+separately, and the reference has no x since.
