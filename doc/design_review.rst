@@ -216,3 +216,29 @@ The table lists every finding with its disposition.
      - Minor
      - Corrected in the specification.
      - Not applicable.
+   * - PF-1
+     - With T and OFFSET held per slot, a start at S + 640 overwrote them
+       before the old block's last checks and corrections.
+     - Serious
+     - T and OFFSET travel with each group (the fix of AR-1), found by the
+       partition's own smoke test before the review reported AR-1.
+     - Bench runs params and workload at 320 cycles a block.
+   * - PF-2
+     - The top's scan chain 48 ended on the first stage of a synchronizer,
+       which the sign-off's crossings check fails.
+     - Minor
+     - The top's stitching keeps synchronizer stages inside chains.
+     - Sign-off crossings check of the top.
+   * - PF-3
+     - The equivalence reference of the partition held an x from a table
+       read that its range check could not bound, which weakened the proof.
+     - Minor
+     - The constant table is indexed by block and partition separately.
+     - Equivalence step in CI, with no x in the reference's findings.
+   * - PF-4
+     - In the gate-level runs from random and all-ones states, RTL
+       assertions fired before the reset synchronizer had reset the core.
+     - Minor
+     - Assertions are armed by a pattern register that only a reset loads;
+       the collector counts its run instead of looking back 64 cycles.
+     - Sign-off gatesim check of the partition.
