@@ -20,8 +20,9 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 
 include tools/tools.mk
 
-# Pictures of a placed level, drawn by OpenROAD from the DEF
-picture = LEVEL=$(1) BUILD=$(2) QT_QPA_PLATFORM=offscreen \
+# Pictures of a level, drawn by OpenROAD from the DEF of a stage (the
+# placement by default)
+picture = LEVEL=$(1) BUILD=$(2) STAGE=$(if $(3),$(3),3_place) QT_QPA_PLATFORM=offscreen \
           openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(2)/logs/picture.log 2>&1
 
 # GDS of a routed level, the kit's cell layouts merged by KLayout. The
@@ -86,7 +87,7 @@ define stage
 	fi
 endef
 
-.PHONY: all ci ci-flow check-floorplan part part-synth part-units part-eqcheck part-eqcheck-fault part-floorplan part-gplace part-place part-cts part-grt part-route part-final part-views part-abstract \
+.PHONY: all ci ci-flow check-floorplan part part-synth part-units part-eqcheck part-eqcheck-fault part-floorplan part-gplace part-place part-cts part-grt part-route part-final part-views part-abstract part-signoff \
         top top-synth top-floorplan top-gplace top-place top-cts top-grt top-route top-final flat-timing flat-timing-fault clean-part clean-top
 
 all: part top
@@ -161,8 +162,9 @@ part-place: part-gplace
 	    $(call layout,ldpc_part,$(PART),place) && $(call picture,ldpc_part,$(PART)))
 
 part-cts: part-place
-	$(call stage,$(PART)/4_cts.stamp,$(PART)/3_place.odb $(PART_SDC) $(PART_FLOW) flow/cts.tcl flow/clock_report.tcl, \
-	    $(PART)/4_cts.odb, $(call layout,ldpc_part,$(PART),cts))
+	$(call stage,$(PART)/4_cts.stamp,$(PART)/3_place.odb $(PART_SDC) constraints/ldpc_part_shift.sdc $(PART_FLOW) \
+	    flow/cts.tcl flow/clock_report.tcl flow/hold_shift.tcl, \
+	    $(PART)/4_cts.odb, $(call layout,ldpc_part,$(PART),cts) && $(call layout,ldpc_part,$(PART),hold_shift))
 
 part-grt: part-cts
 	$(call stage,$(PART)/5_1_grt.stamp,$(PART)/4_cts.odb $(PART_SDC) $(PART_FLOW) flow/grt.tcl, \
@@ -173,9 +175,10 @@ part-route: part-grt
 	    $(PART)/5_route.odb, $(call layout,ldpc_part,$(PART),route))
 
 part-final: part-route
-	$(call stage,$(PART)/6_final.stamp,$(PART)/5_route.odb $(PART_SDC) $(PART_FLOW) flow/final.tcl flow/clock_report.tcl flow/stream.py, \
+	$(call stage,$(PART)/6_final.stamp,$(PART)/5_route.odb $(PART_SDC) $(PART_FLOW) flow/final.tcl flow/clock_report.tcl flow/stream.py flow/picture.tcl, \
 	    $(PART)/6_final.odb $(PART)/6_final.def $(PART)/6_final.spef $(PART)/6_final.gds, \
-	    $(call layout,ldpc_part,$(PART),final) && $(call stream,ldpc_part,$(PART)/6_final))
+	    $(call layout,ldpc_part,$(PART),final) && $(call stream,ldpc_part,$(PART)/6_final) && \
+	    $(call picture,ldpc_part,$(PART),6_final))
 
 # The three timing views and the LEF of the routed partition, one session
 # a corner
@@ -187,6 +190,12 @@ part-views: part-final
 	    $(call layout,ldpc_part,$(PART),abstract,fast))
 
 part-abstract: part-views
+
+# The whole sign-off of the routed partition, in a folder of its own; its
+# figures go to runs/signoff.csv
+SIGNOFF_OUT ?= build/signoff/ldpc_part
+part-signoff: part-views
+	signoff run signoff/ldpc_part.toml -j $(THREADS) --out $(SIGNOFF_OUT) -D layout=$(PART)/6_final --record
 
 # --------------------------------------------------------------------------
 # Top, with the partition's placed views

@@ -67,6 +67,7 @@ foreach inst [$block getInsts] {
     }
 }
 set dbu [$block getDbUnitsPerMicron]
+set parents {}
 foreach {inst root} $macro_clocks {
     set pin [$inst findITerm $macro_clock_pin]
     set pin_box [$pin getBBox]
@@ -94,6 +95,16 @@ foreach {inst root} $macro_clocks {
         -location [list [expr {double($pin_x) / $dbu + 1.0}] [expr {double($pin_y) / $dbu}]] \
         -buffer_name clkbuf_$name -net_name clknet_$name
     puts "cts: [$inst getName] clocked beside [$leaf getName] from [$parent getName]"
+    dict set parents [[$parent getFirstOutput] getInst] 1
+}
+
+# The new buffers load the drivers above them, which the builder sized for
+# their leaves alone; those drivers take the root's size, or the registers
+# below them come 20 ps late
+set root_master [[ord::get_db] findMaster $cts_root_buffer]
+foreach driver [dict keys $parents] {
+    puts "cts: [$driver getName] from [[$driver getMaster] getName] to $cts_root_buffer"
+    $driver swapMaster $root_master
 }
 
 # --------------------------------------------------------------------------
@@ -105,15 +116,17 @@ set clock_tree_built 1
 read_sdc $sdc_func
 estimate_parasitics -placement
 
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Scan shift paths get their hold repair with the enable free; setup on
-# them is met many times over at 100 MHz
+# them is met many times over at 100 MHz. The enable's own tree and the
+# hold buffers are then held to the slew limits.
 unset_case_analysis [get_ports $scan_enable]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports $scan_enable]
 
 detailed_placement

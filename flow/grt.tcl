@@ -29,11 +29,12 @@ estimate_parasitics -global_routing
 report_corner_summary 5_1_grt_before $repair_corners
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 unset_case_analysis [get_ports $scan_enable]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports $scan_enable]
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $build reports 5_1_grt.congestion.rpt]

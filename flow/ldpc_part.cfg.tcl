@@ -78,6 +78,7 @@ set scan_max_length 2000
 set place_density 0.62
 # SDC_FUNC may name another copy of the constraints, for a trial
 set sdc_func [expr {[info exists ::env(SDC_FUNC)] && $::env(SDC_FUNC) ne "" ? $::env(SDC_FUNC) : "constraints/ldpc_part_func.sdc"}]
+set sdc_shift constraints/ldpc_part_shift.sdc
 
 # Setup repair aims this far past zero, for the clock tree and wires to
 # come; the placed slack is judged against the target
@@ -109,6 +110,10 @@ set route_setup_margin 5.0
 
 # Scan shift paths need a hold buffer at about every other flop
 set hold_buffer_percent 40
+
+# Slew is repaired this many percent inside the limits, for the extracted
+# wires
+set slew_margin 15
 
 # --------------------------------------------------------------------------
 # Routing

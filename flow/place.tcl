@@ -15,8 +15,10 @@ set_routing_layers -signal $min_route_layer-$max_route_layer
 # Electrical repair
 # --------------------------------------------------------------------------
 
-# scan_en is held by case analysis in the functional mode and still needs
-# its buffer tree
+# Every switching port gets a buffer of its own. scan_en is held by case
+# analysis in the functional mode, which buffer_ports skips, and still
+# needs its buffer tree.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
