@@ -7,11 +7,10 @@
 
 import pya
 
-# Gates show the cells, M2 the wiring among them, M7 the top's long wires
-# and M9 the supply straps
+# M3 shows the wiring among the cells (M1 and M2 carry the rails), M7 the
+# top's long wires and M9 the supply straps
 LAYERS = [
-    ("7/0", 0xb0b0b0, 0),
-    ("20/0", 0x8fc0e0, 0),
+    ("30/0", 0x8fc0e0, 0),
     ("70/0", 0x1f3fbf, 0),
     ("90/0", 0xd9602a, 2),
 ]
