@@ -88,7 +88,7 @@ define stage
 endef
 
 .PHONY: all ci ci-flow check-floorplan part part-synth part-units part-eqcheck part-eqcheck-fault part-floorplan part-gplace part-place part-cts part-grt part-route part-final part-views part-abstract part-signoff \
-        top top-synth top-floorplan top-gplace top-place top-cts top-grt top-route top-final flat-timing flat-timing-fault clean-part clean-top
+        top top-synth top-floorplan top-gplace top-place top-cts top-grt top-route top-final top-signoff flat-timing flat-timing-fault clean-part clean-top
 
 all: part top
 part: part-abstract
@@ -242,6 +242,12 @@ top-final: top-route
 	    $(call layout,ldpc_top,$(TOP),final_top) && $(stream_top) && \
 	    klayout -zz -r flow/gds_picture.py -rd gds=$(TOP)/6_final.gds -rd out=$(TOP)/reports/6_final_gds.png \
 	        -rd width=1200 -rd height=560 >> $(TOP)/logs/stream.log 2>&1)
+
+# The whole sign-off of the routed top, in a folder of its own; its figures
+# go to runs/signoff.csv
+TOP_SIGNOFF_OUT ?= build/signoff/ldpc_top
+top-signoff: top-final
+	signoff run signoff/ldpc_top.toml -j $(THREADS) --out $(TOP_SIGNOFF_OUT) -D top=$(TOP) -D partition=$(PART) --record
 
 # Top and partitions timed as one netlist, in both modes at the slow and
 # fast corners, and a top netlist without u_part3, which must fail

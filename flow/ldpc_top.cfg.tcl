@@ -144,7 +144,7 @@ set cts_max_skew     25.0
 # waits for the partitions' insertion delay, so reg_clk's root gets a
 # chain of buffers that brings its registers' mean latency to within the
 # tolerance of clk's at the slow corner. The extracted clk tree comes out
-# faster than its estimate at this stage (run R2), and the chain aims
+# faster than its estimate at this stage (run D2), and the chain aims
 # that much lower.
 set delay_buffer    BUFx4_ASAP7_75t_L
 set delay_tolerance 10.0
