@@ -11,7 +11,9 @@ Each run below was made by the make target named, in a build folder of its
 own, on the RTL of the commit given and the flow of commit ``d06d899`` (the
 runs on ``38bdbfa`` with the flow of that commit), with the tool versions
 of ``tools/README.rst`` and 8 threads.
-Timing is at the slow corner with ideal clocks and placement parasitics.
+Timing is at the slow corner with ideal clocks and placement parasitics,
+except in runs R1 to R3, which the sign-off timed on extracted wires at
+every corner (flow of commits ``9c5b0ad`` and ``a6ade27``).
 A run that decided something has a record of its own.
 
 .. table:: Runs
@@ -33,6 +35,12 @@ A run that decided something has a record of its own.
    P3   part-abstract        38bdbfa  +65.6 ps, TNS 0, 8,483 um2 placed (47%)
    T2   top-synth            38bdbfa  4,689 cells, 1,984 flops, 808 um2
    G2   top-place            38bdbfa  +64.6 ps, TNS 0
+   R1   part-signoff         4dd2c3d  +36.8 ps setup, +3.6 ps hold; fails V1.S.3,  part_route_r1.rst
+                                      drop 1.63%, port buffers, gatesim
+   R2   sign-off checks      -        deck, drop and ports met; shift hold         part_route_r1.rst
+                                      -32.4 ps on part_id
+   R3   part-signoff         f2993a9  +42.0 ps setup, +5.8 ps hold, drop 0.58%,    part_route_r1.rst
+                                      only gatesim fails
    ===  ===================  =======  ===========================================  ==================
 
 The trial runs name a copy of the functional constraints by ``SDC_FUNC``;

@@ -1,0 +1,171 @@
+..
+   ==========================================================================
+   part_route_r1.rst : clock tree, routing and sign-off of the partition
+   ==========================================================================
+
+=============================
+Partition Routing R1 to R3
+=============================
+
+1 Runs
+======
+
+Run R1 is ``make part-signoff`` on the RTL of commit ``4dd2c3d`` and the
+flow of commit ``9c5b0ad``: clock tree, global and detailed routing, filler,
+GDS, the three views and a whole sign-off.
+Run R2 took the grid and port changes of section 3 on an RTL that was
+being changed, and ran the sign-off's layout and timing checks only; a
+second such check took the slew and skew changes too.
+Run R3 is ``make part-signoff`` on the RTL of commit ``f2993a9`` and the
+flow of commit ``a6ade27``.
+Every run used 8 threads and the tool versions of ``tools/README.rst``.
+The netlist of R3 is byte for byte the one that the sign-off configuration
+names under ``build/ldpc_part``, so the sign-off read R3's layout through
+``-D layout``.
+
+.. table:: Stage times of run R3, 8 threads
+
+   ==========================  ======
+   Stage                       Time s
+   ==========================  ======
+   Synthesis                   9
+   Floorplan                   1
+   Global placement            11
+   Detailed placement          10
+   Clock tree and repair       20
+   Global route and repair     9
+   Detailed route and filler   7
+   Final, GDS and pictures     29
+   Three views                 10
+   Sign-off                    1,080
+   ==========================  ======
+
+2 Results
+=========
+
+The table below gives the sign-off's figures of the first and the last run.
+
+.. table:: Sign-off of runs R1 and R3
+
+   ============================  ===============  ===============
+   Figure                        R1               R3
+   ============================  ===============  ===============
+   Setup slack (worst corner)    +36.8 ps         +42.0 ps
+   Hold slack (worst corner)     +3.6 ps          +5.8 ps
+   Static drop, VDD / VSS        1.63% / 1.28%    0.57% / 0.58%
+   DRC rules broken              V1.S.3 (74)      none
+   Ports without a buffer        5                0
+   Power                         52.6 mW          52.6 mW
+   Failing checks                gatesim, ir,     gatesim
+                                 drc,
+                                 electrical,
+                                 record
+   ============================  ===============  ===============
+
+These lines are from the sign-off report of run R3.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 211 s
+   PASS  clocks       10 of 10 items passed, 799 s
+   PASS  drc          3 of 3 items passed, 914 s
+   PASS  ir           2 of 2 items passed, 1073 s
+   FAIL  gatesim      0 of 24 items passed, 894 s
+           fail synth/test=workload: fails from seed3: %Error: top_collector.sv:106:
+           Assertion failed in ldpc_tb.dut.u_collector.a_run_length
+   setup/func/SS  0.042011 ns, u_check.r_old_q[185] to u_check.g_hold[1].hold_q[342]
+   hold/func/FF   0.005846 ns, u_pipe.store_addr[4] to u_store5.u_macro/addr_in[4]
+   port_skew/func/SS/clk  0.011008 ns (at most 0.04715); 0 of 195 port registers over
+   drop/VDD  0.57357 % (at most 1), 4.01 mV at u_store2.u_macro
+
+The flow's own reports of run R3 (``6_final.summary.rpt`` and
+``6_final.clock.rpt``) time one SPEF read for each corner.
+
+.. code-block:: text
+
+   corner    setup_wns    setup_tns   hold_wns     hold_tns
+   slow           31.4          0.0       16.9          0.0
+   typical       177.2          0.0       11.2          0.0
+   fast          221.2          0.0        6.4          0.0
+
+   corner   registers      min     mean      max     skew sram_max
+   slow        11663    252.8    265.9    274.9     22.1    +19.4
+   typical     11663    186.8    194.6    201.1     14.2    +19.6
+   fast        11663    149.0    154.1    159.5     10.5    +20.0
+
+The tree holds 1,616 buffers over 11,663 registers and 13 SRAMs.
+The worst setup path runs from ``u_check.r_old_q[185]`` to
+``u_check.g_hold[1].hold_q[342]``.
+Global routing ended with no overflow, its tightest gcell at 103% of what
+detailed routing can fill beside the SRAM pins, and detailed routing ended
+with no violation.
+The die is 145.80 x 126.09 um, and cells use 9,446 um2, 52% of the core.
+Of the 51,266 cells (taps included, filler not), 8,487 are hold buffers,
+and 7,347 of these lead only to scan inputs, where the next flop of a chain
+is clocked later than the previous flop's clock-to-output allows.
+
+3 Causes and Fixes
+==================
+
+**Deck.**
+The grid of R1 joined the M1 rails to the M5 straps by bare via stacks.
+Their V1 cuts have no M2 end cap, and 74 of them broke the deck's V1 corner
+spacing (V1.S.3) beside the router's own vias in the windows that the deck
+read.
+M2 rails over the M1 rails, as in the kit's stock grid, give every such cut
+its end cap, and R2 had no V1.S.3 marker.
+
+**Drop.**
+Each SRAM draws about 3.4 mW, its Liberty's power and the 0.4 mW that the
+sign-off adds, through M4 rails that only three M5 straps crossed.
+R1 dropped 1.63% on VDD at ``u_llr0``.
+M5 straps every 1.08 um over the macros passed in R2.
+
+.. code-block:: text
+
+   R1  fail drop/VDD: 1.6313 % (at most 1), 11.4 mV at u_llr0.u_macro (7.855, 121.92)
+   R2  PASS  ir  2 of 2 items passed
+
+**Port buffers.**
+``ctl_start``, ``ctl_stop`` and three scan outputs met logic directly in
+R1. Placement now puts a buffer on every switching port.
+
+**Slew and skew.**
+In R2 a hold buffer drove the address of seven SRAMs at 381 ps of slew, and
+the scan enable's tree came a few ps over the 320 ps limit.
+Slew is now repaired after hold, with the enable free.
+The SRAM clock buffers also loaded the tree's level above them, which the
+builder had sized for its own leaves, and pushed the registers below to
+297 ps against a mean of 266; those drivers now take the root buffer's size,
+and the register skew fell from 43 to 22 ps at the slow corner.
+
+**Shift hold.**
+The functional constraints treat ``part_id`` as static, and the shift
+constraints time it from the mean clock arrival with a hold bound of 0.
+``part_id_q`` missed hold in the shift mode by 32 ps in R2.
+A session under the shift constraints now repairs hold after the tree.
+
+4 Picture
+=========
+
+The picture below was drawn by ``flow/picture.tcl`` from the DEF of run R3,
+at 0.4 um a pixel.
+The memory column stands along the west edge under its dense M5 straps, and
+the logic gathers in the middle of the core, with filler around it.
+
+.. image:: ../doc/images/ldpc_part_route.png
+
+5 Open and Not Checked
+======================
+
+The gate-level runs of R3 fail from the random start state of seed 3 on the
+top collector's assertion ``a_run_length``, in the top's RTL around the
+partition, at the first clock edge before any reset has acted; the
+synthesized netlist fails exactly as the routed one does.
+The SRAMs' timing rests on their typical view with the 10% derate, so every
+path through them is an estimate.
+The platform has no layout of the memory macro, so the GDS leaves it as an
+empty cell, which the deck and the trace take as a black box.
+The deck ran on 39 of the die's 195 windows.
+The scan chains were stitched before the tree, and most of the hold buffers
+serve them; an order by clock leaf was not tried.
