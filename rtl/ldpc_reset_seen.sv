@@ -17,12 +17,19 @@ module ldpc_reset_seen (
   localparam logic [15:0] PATTERN = 16'h5A3C;
 
   logic [15:0] pattern_q;
+  logic        seen_q;
 
   always_ff @(posedge clk) begin
     if (rst)
       pattern_q <= PATTERN;
   end
 
-  assign seen = pattern_q == PATTERN;
+  // The simulator can read a disable condition after the edge that loads
+  // the pattern, so seen rises one cycle after the pattern is in place
+  always_ff @(posedge clk) begin
+    seen_q <= pattern_q == PATTERN;
+  end
+
+  assign seen = seen_q;
 
 endmodule
