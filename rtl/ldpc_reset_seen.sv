@@ -17,7 +17,7 @@ module ldpc_reset_seen (
   localparam logic [15:0] PATTERN = 16'h5A3C;
 
   logic [15:0] pattern_q;
-  logic        seen_q;
+  logic [15:0] pattern_copy_q;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -25,11 +25,12 @@ module ldpc_reset_seen (
   end
 
   // The simulator can read a disable condition after the edge that loads
-  // the pattern, so seen rises one cycle after the pattern is in place
+  // the pattern, so seen rises one cycle later, from a copy of the whole
+  // pattern (a single flop would start at 1 in the all-ones state)
   always_ff @(posedge clk) begin
-    seen_q <= pattern_q == PATTERN;
+    pattern_copy_q <= pattern_q;
   end
 
-  assign seen = seen_q;
+  assign seen = pattern_copy_q == PATTERN;
 
 endmodule
