@@ -348,3 +348,16 @@ targets:
 
 targets-faults:
 	scripts/check_targets_faults $(PART_CHECK_DEF) $(TOP_CHECK_DEF) $(PART_LEF)
+
+# --------------------------------------------------------------------------
+# Sign-off of both levels
+# --------------------------------------------------------------------------
+
+# Rebuilds both levels to GDS, runs the sign-off on the partition and then
+# on the top, and the project's own checks of what the sign-off leaves out
+.PHONY: signoff
+signoff: part-signoff top-signoff
+	$(MAKE) --no-print-directory flat-timing
+	$(MAKE) --no-print-directory scan-sim CHECK_STAGE=6_final
+	$(MAKE) --no-print-directory xprop-sim
+	$(MAKE) --no-print-directory targets CHECK_STAGE=6_final
