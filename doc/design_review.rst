@@ -131,7 +131,7 @@ The table lists every finding with its disposition.
      - Not fixed. Codewords derived from the standard's published matrix
        are needed to show it, and no copy of that matrix is on the
        machine. The open point is listed in the specification (section
-       11) and in the sign-off's pending list.
+       12) and in the sign-off's pending list.
      - None yet.
    * - RC-2
      - A block that starts directly after the previous block's last beat

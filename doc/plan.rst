@@ -69,7 +69,7 @@ weight 6, the permutation structure of every sub-matrix, GF(2) rank 325
 It writes the generated table ``model/code_table.json``.
 Whether these choices give the matrix that the standard publishes, column
 for column, is not checked here, because the standard's matrix is not
-available to the project (section 11).
+available to the project (section 12).
 
 2.2 Partitioning
 ----------------
@@ -620,8 +620,15 @@ T = 7 and OFFSET = 3 reach a frame error rate of 1e-3 at 4.81 dB, against
 5.67 dB for T = 4 and OFFSET = 0, over 16,000 blocks a point.
 OFFSET 3 is the top of its field, so a larger optimum was not explored.
 
-11 Open Points
-==============
+11 RTL Freeze
+=============
+
+The RTL is frozen at commit ``95b2d8f``.
+From that commit on, a change of the RTL needs a reason from a report, a
+review finding or a failing test, and is recorded with it.
+
+12 Open Points
+===============
 
 The generator's choices (section 2.1) are not compared with the matrix that
 the standard publishes, because no copy of it is on the machine.

@@ -12,57 +12,69 @@ syndrome combiner, the output collector and the register port.
 
 The picture is drawn by `flow/readme_picture.tcl` from the placed top of run G2.
 
-The design is **not signed off**. Both levels are synthesized and placed at
-943 ps; clock trees, routing, GDS and the sign-off of either level are still
-open (see *Status*).
+The design is **not signed off**. Both levels are routed to GDS at 943 ps
+and have been through a whole sign-off run in both modes at the slow,
+typical and fast corners. The partition's last whole run failed only its
+gate-level runs, which pass since the RTL's assertions are armed after reset
+(commit `95b2d8f`); the top's last whole run failed three checks (see
+*Status*). No level has yet given SIGNOFF PASS.
+
+RTL freeze is declared at commit `95b2d8f`. From there, a change of the RTL
+needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures name the run in `runs/runs.rst` (or the sign-off run) and the commit
-of the RTL they were made on. Timing before the clock tree uses ideal clocks
-and placement parasitics, and the macros' only timing view is typical, so
-every timing figure here is an estimate.
+Figures name their run (records in `runs/`) and the commit of the RTL.
+The macros' only timing and power view is typical, so every timing, power
+and drop figure that involves them is an estimate.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run, RTL commit |
 |---|---|---|---|
-| Core clock, SS | 943 ps, WNS >= 0 | partition +65.6 ps, top +64.6 ps after placement (ideal clocks) | P3, G2 on `38bdbfa` |
-| Register clock, scan shift | 10 ns | constrained; not timed after placement | |
-| LLR input delay | 380 ps | met at top placement | G2 on `38bdbfa` |
-| Decoded output delay | 425 ps | met at top placement | G2 on `38bdbfa` |
-| Register port delays | 5 ns | met at top placement | G2 on `38bdbfa` |
+| Core clock, every corner | 943 ps | partition setup +42.0 ps, hold +5.8 ps; top setup +93.5 ps, hold +7.1 ps (sign-off, extracted) | partition R3, top D5, on `f2993a9` |
+| Flat timing, both levels | 943 ps | setup +11.6 ps (func, SS), hold +4.9 ps (func, FF); every flag hop positive | D5 on `f2993a9` |
+| Register clock, scan shift | 10 ns | met in the shift mode at every corner | R3, D5 |
+| LLR input, decoded output, register port | 380 ps, 425 ps, 5 ns | met (sign-off's port budgets) | D5 |
 | Block interval | 320 cycles | 320 | sign-off bench, workload run |
-| Decode latency, last LLR to first word | 700 cycles | 671 (largest of 12 blocks; 670 to 673 by design) | sign-off bench, workload run |
+| Decode latency, last LLR to first word | 700 cycles | 671 (largest of all blocks; 670 to 673 by design) | sign-off bench, workload run |
 | Iterations per block | 6 | 6 | sign-off bench, workload run |
-| Partition cells | about 26,000 (limit 52,000) | 36,273 after synthesis | S2 on `38bdbfa` |
-| Top cells | about 14,000 (limit 28,000) | 4,689 after synthesis | T2 on `38bdbfa` |
-| Macros | 13 a partition, 104 in all, no 64x256 | 13 a partition; none withdrawn | S2, floorplan check |
-| Partition utilization | 50% | 47% after placement | P3 on `38bdbfa` |
-| Channels between partitions | 12 um | 10.8 um | G2 on `38bdbfa` |
-| SLVT share | 32% of cells | 8.4% (partition) | S2 on `38bdbfa` |
-| Static IR drop | 1.0% partition, 2.0% top | not yet run | |
-| Sign-off, every mode and corner | SIGNOFF PASS at both levels | not yet run | |
+| Partition cells | about 26,000 (limit 52,000) | 36,321 after synthesis, 49,163 placed with hold and clock buffers | R3 |
+| Top cells | about 14,000 (limit 28,000) | 4,684 after synthesis, 14,043 placed | D5 |
+| Macros | 13 a partition, 104 in all, no 64x256 | 13 a partition, 104; none withdrawn | `make targets` |
+| Partition utilization | 50% | 52.2% after routing (47% after placement): **missed** | R3 |
+| Channels between partitions | 12 um | 11.0 um | D5 |
+| SLVT share | 32% of cells | 7.7% partition, 5.7% top | `make targets` |
+| Static IR drop | 1.0% partition, 2.0% top | 0.58% partition, 0.35% top (estimates) | R3, D5 |
+| DRC and routing | no marker | 0 router violations, deck clean at both levels | R3, D5 |
+| Sign-off, every mode and corner | SIGNOFF PASS | partition: all but gatesim (since fixed); top: three checks fail | R3, D5 |
 
 ## Status
 
-Closed: specification, reference model and vectors, RTL of both levels, the
-self-checking testbench (twelve runs, passing on the RTL with coverage and
-mutants in CI), constraints for the `func` and `shift` modes, synthesis and
-placement of both levels with scan chains, and the equivalence proof of the
-partition's synthesized netlist.
+Closed: specification and review record, reference model and vectors, RTL
+of both levels, the self-checking testbench (twelve runs, 100% line and
+branch coverage, mutants caught 29 of 30 and 18 of 20), constraints for the
+`func` and `shift` modes, both levels through routing and GDS with scan
+chains, the partition's views, flat timing, and the project's scan shift,
+four-state and target checks.
 
-Open: clock trees, routing, GDS, the partition's views from the routed
-layout, the whole sign-off of both levels, the scan shift and four-state
-simulations, flat timing across the hierarchy, and IR drop. The items that
-fail now are listed in `signoff/pending`. The generated parity-check matrix
-has not been compared with the matrix that the standard publishes
-(`doc/plan.rst`, section 11).
+Open, each listed in `signoff/pending` or below:
+
+- Top: `structure` lists 25 register write-data inputs that no register
+  holds, `levels` needs a passing whole run of the partition on the same
+  GDS, and `record` needs a recorded run.
+- Partition utilization is 52.2% against 50%, because of 8,487 hold buffers,
+  most of them on the scan chains.
+- The generated parity-check matrix has not been compared with the matrix
+  that the standard publishes (`doc/plan.rst`, section 12).
+- The top's 50 mutants take about 20 minutes and run only with the whole
+  sign-off; CI runs the partition's.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the RTL and bench at both levels, the partition through global placement, equivalence, early sign-off and the floorplan check |
-| `make part` / `make top` | Synthesis and layout of the partition and of the top |
+| `make ci` | The test command: sign-off of the RTL and bench at both levels (coverage, and the partition's mutants), the partition through global placement, equivalence, early sign-off, the floorplan check and the four-state and scan shift simulations |
+| `make signoff` | Both levels to GDS, their whole sign-off, flat timing and the project's own checks (hours; the top's deck alone takes about 70 minutes) |
+| `make part-final` / `make top-final` | Synthesis and layout of the partition and of the top to GDS |
 | `python3 model/gen_code.py` | Builds and checks the parity-check matrix |
 | `python3 model/make_vectors.py` | Writes the test vectors into `tests/cases/` |
 
