@@ -58,9 +58,10 @@ four-state and target checks.
 
 Open, each listed in `signoff/pending` or below:
 
-- Top: `structure` lists 25 register write-data inputs that no register
-  holds, `levels` needs a passing whole run of the partition on the same
-  GDS, and `record` needs a recorded run.
+- Top: the last whole run failed `structure` (25 write-data inputs that no
+  register holds, now allowed with their reason and passing on the same
+  layout), `levels`, which needs a passing whole run of the partition on the
+  same GDS, and `record`, which needs a recorded run.
 - Partition utilization is 52.2% against 50%, because of 8,487 hold buffers,
   most of them on the scan chains.
 - The generated parity-check matrix has not been compared with the matrix
