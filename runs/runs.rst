@@ -13,7 +13,8 @@ runs on ``38bdbfa`` with the flow of that commit), with the tool versions
 of ``tools/README.rst`` and 8 threads.
 Timing is at the slow corner with ideal clocks and placement parasitics,
 except in runs R1 to R3, which the sign-off timed on extracted wires at
-every corner (flow of commits ``9c5b0ad`` and ``a6ade27``).
+every corner (flow of commits ``9c5b0ad`` and ``a6ade27``), and in the
+top's runs D1 to D5 and F5, timed likewise, whose record names their flows.
 A run that decided something has a record of its own.
 
 .. table:: Runs
@@ -41,6 +42,12 @@ A run that decided something has a record of its own.
                                       -32.4 ps on part_id
    R3   part-signoff         f2993a9  +42.0 ps setup, +5.8 ps hold, drop 0.58%,    part_route_r1.rst
                                       only gatesim fails
+   D1   top-final (trial)    b9125ef  shift hold -436.4 ps between the clocks      top_route_d5.rst
+   D2   top-final (trial)    b9125ef  reg_clk 60 ps late, shift hold -64.5 ps      top_route_d5.rst
+   D3   top-final (trial)    b9125ef  +79.2 ps setup, +9.1 ps hold at sign-off     top_route_d5.rst
+   D4   top-final            f2993a9  whole sign-off: 27 checks pass, 3 fail       top_route_d5.rst
+   D5   top-signoff          f2993a9  whole run stopped before its deck ended       top_route_d5.rst
+   F5   flat-timing          f2993a9  flat D5: +11.6 ps setup, +4.9 ps hold        top_route_d5.rst
    ===  ===================  =======  ===========================================  ==================
 
 The trial runs name a copy of the functional constraints by ``SDC_FUNC``;

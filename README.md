@@ -8,9 +8,9 @@ macros of check state and three of channel LLRs, is placed eight times under
 the top, `ldpc_top`, which holds the LLR loader, the flag exchange, the
 syndrome combiner, the output collector and the register port.
 
-![Placed top: eight partitions in two rows, the top's logic in the north band](doc/images/ldpc_top_place.png)
+![Routed top: eight partitions in two rows, the top's logic in the north band and the middle channel](doc/images/ldpc_top_route.png)
 
-The picture is drawn by `flow/readme_picture.tcl` from the placed top of run G2.
+The picture is drawn by `flow/gds_picture.py` from the merged GDS of run D5: M3 among the cells in light blue, the top's M7 wires in dark blue and the M9 supply straps in orange.
 
 The design is **not signed off**. Both levels are routed to GDS at 943 ps
 and have been through a whole sign-off run in both modes at the slow,
@@ -30,22 +30,22 @@ and drop figure that involves them is an estimate.
 
 | Target | Limit | Measured | Run, RTL commit |
 |---|---|---|---|
-| Core clock, every corner | 943 ps | partition setup +42.0 ps, hold +5.8 ps; top setup +93.5 ps, hold +7.1 ps (sign-off, extracted) | partition R3, top D5, on `f2993a9` |
+| Core clock, every corner | 943 ps | partition setup +42.0 ps, hold +5.8 ps; top setup +93.5 ps, hold +7.1 ps (sign-off, extracted) | partition R3, top D4, on `f2993a9` |
 | Flat timing, both levels | 943 ps | setup +11.6 ps (func, SS), hold +4.9 ps (func, FF); every flag hop positive | D5 on `f2993a9` |
-| Register clock, scan shift | 10 ns | met in the shift mode at every corner | R3, D5 |
-| LLR input, decoded output, register port | 380 ps, 425 ps, 5 ns | met (sign-off's port budgets) | D5 |
+| Register clock, scan shift | 10 ns | met in the shift mode at every corner | R3, D4 |
+| LLR input, decoded output, register port | 380 ps, 425 ps, 5 ns | met (sign-off's port budgets) | D4 |
 | Block interval | 320 cycles | 320 | sign-off bench, workload run |
 | Decode latency, last LLR to first word | 700 cycles | 671 (largest of all blocks; 670 to 673 by design) | sign-off bench, workload run |
 | Iterations per block | 6 | 6 | sign-off bench, workload run |
 | Partition cells | about 26,000 (limit 52,000) | 36,321 after synthesis, 49,163 placed with hold and clock buffers | R3 |
-| Top cells | about 14,000 (limit 28,000) | 4,684 after synthesis, 14,043 placed | D5 |
+| Top cells | about 14,000 (limit 28,000) | 4,684 after synthesis, 14,043 placed | D4 |
 | Macros | 13 a partition, 104 in all, no 64x256 | 13 a partition, 104; none withdrawn | `make targets` |
 | Partition utilization | 50% | 52.2% after routing (47% after placement): **missed** | R3 |
 | Channels between partitions | 12 um | 11.0 um | D5 |
 | SLVT share | 32% of cells | 7.7% partition, 5.7% top | `make targets` |
-| Static IR drop | 1.0% partition, 2.0% top | 0.58% partition, 0.35% top (estimates) | R3, D5 |
-| DRC and routing | no marker | 0 router violations, deck clean at both levels | R3, D5 |
-| Sign-off, every mode and corner | SIGNOFF PASS | partition: all but gatesim (since fixed); top: three checks fail | R3, D5 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.58% partition, 0.35% top (estimates) | R3, D4 |
+| DRC and routing | no marker | 0 router violations, deck clean at both levels | R3, D4 |
+| Sign-off, every mode and corner | SIGNOFF PASS | partition: all but gatesim (since fixed); top: three checks fail | R3, D4 |
 
 ## Status
 
@@ -58,8 +58,8 @@ four-state and target checks.
 
 Open, each listed in `signoff/pending` or below:
 
-- Top: the last whole run failed `structure` (25 write-data inputs that no
-  register holds, now allowed with their reason and passing on the same
+- Top: the last whole run (D4) failed `structure` (25 write-data inputs that no
+  register holds, now allowed with their reason and passing on D4's
   layout), `levels`, which needs a passing whole run of the partition on the
   same GDS, and `record`, which needs a recorded run.
 - Partition utilization is 52.2% against 50%, because of 8,487 hold buffers,
