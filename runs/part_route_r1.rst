@@ -169,3 +169,51 @@ empty cell, which the deck and the trace take as a black box.
 The deck ran on 39 of the die's 195 windows.
 The scan chains were stitched before the tree, and most of the hold buffers
 serve them; an order by clock leaf was not tried.
+
+7 Sign-off on the Frozen RTL
+============================
+
+Run R3S is a whole ``signoff run signoff/ldpc_part.toml -j 8`` of R3's layout
+(``-D layout`` naming R3's final database and GDS) on the frozen RTL of
+commit ``95b2d8f``, whose assertions are armed only after a reset.
+The netlist is the same as R3's, because the change touched only
+assertions.
+It took 1,334 s, beside other runs, and ended in SIGNOFF PASS.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 52 s
+   PASS  size         2 of 2 items passed, 54 s
+   PASS  structure    6 of 6 items passed, 62 s
+   PASS  design       14 of 14 items passed, 87 s
+   PASS  crossings    5 of 5 items passed, 179 s
+   PASS  equiv        6 of 6 items passed, 267 s
+   PASS  lvs          7 of 7 items passed, 284 s
+   PASS  grid         7 of 7 items passed, 320 s
+   PASS  electrical   13 of 13 items passed, 443 s
+   PASS  parasitics   3 of 3 items passed, 446 s
+   PASS  slack        36 of 36 items passed, 452 s
+   PASS  corners      11 of 11 items passed, 452 s
+   PASS  macros       7 of 7 items passed, 506 s
+   PASS  rtl          6 of 6 items passed, 539 s
+   PASS  bench        15 of 15 items passed, 540 s
+   PASS  routing      6 of 6 items passed, 640 s
+   PASS  coverage     3 of 3 items passed, 720 s
+   PASS  drc          3 of 3 items passed, 1115 s
+   PASS  exceptions   3 of 3 items passed, 1152 s
+   PASS  constrained  19 of 19 items passed, 1152 s
+   PASS  clocks       10 of 10 items passed, 1153 s
+   PASS  sdc          20 of 20 items passed, 1153 s
+   PASS  gatesim      24 of 24 items passed, 1154 s
+   PASS  power        3 of 3 items passed, 1235 s
+   PASS  mutants      2 of 2 items passed, 1261 s
+   PASS  ir           2 of 2 items passed, 1334 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ldpc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

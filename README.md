@@ -14,10 +14,9 @@ The picture is drawn by `flow/gds_picture.py` from the merged GDS of run D5: M3 
 
 The design is **not signed off**. Both levels are routed to GDS at 943 ps
 and have been through a whole sign-off run in both modes at the slow,
-typical and fast corners. The partition's last whole run failed only its
-gate-level runs, which pass since the RTL's assertions are armed after reset
-(commit `95b2d8f`); the top's last whole run failed three checks (see
-*Status*). No level has yet given SIGNOFF PASS.
+typical and fast corners. The partition gives **SIGNOFF PASS** (run R3S on
+the frozen RTL); the top's last whole run (D4) failed three checks, two of
+which wait for a whole run after the partition's pass (see *Status*).
 
 RTL freeze is declared at commit `95b2d8f`. From there, a change of the RTL
 needs a reason from a report, a review or a failing test.
@@ -45,7 +44,7 @@ and drop figure that involves them is an estimate.
 | SLVT share | 32% of cells | 7.7% partition, 5.7% top | `make targets` |
 | Static IR drop | 1.0% partition, 2.0% top | 0.58% partition, 0.35% top (estimates) | R3, D4 |
 | DRC and routing | no marker | 0 router violations, deck clean at both levels | R3, D4 |
-| Sign-off, every mode and corner | SIGNOFF PASS | partition: all but gatesim (since fixed); top: three checks fail | R3, D4 |
+| Sign-off, every mode and corner | SIGNOFF PASS | partition: SIGNOFF PASS; top: three checks fail | R3S on `95b2d8f`, D4 |
 
 ## Status
 
@@ -60,8 +59,9 @@ Open, each listed in `signoff/pending` or below:
 
 - Top: the last whole run (D4) failed `structure` (25 write-data inputs that no
   register holds, now allowed with their reason and passing on D4's
-  layout), `levels`, which needs a passing whole run of the partition on the
-  same GDS, and `record`, which needs a recorded run.
+  layout), `levels`, which needed a passing whole run of the partition on
+  the same GDS (R3S now gives it), and `record`, which needs a recorded run.
+  The top's next whole run is still to come.
 - Partition utilization is 52.2% against 50%, because of 8,487 hold buffers,
   most of them on the scan chains.
 - The generated parity-check matrix has not been compared with the matrix
