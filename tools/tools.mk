@@ -75,6 +75,11 @@ flat_timing = mkdir -p $(TOP)/logs && \
 # must then fail.
 EQ_WALL_S ?= 900
 
+# The equivalence tool's log, and the words with which it reports a
+# difference, which the fault check of CI looks for
+EQ_LOG       = eqcheck.log
+EQ_FAIL_TEXT = NOT-EQUIVALENT
+
 equivalence = rm -rf $(3)/$(4) && mkdir -p $(3)/$(4) && \
     $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --threads $(THREADS) \
         -o $(3)/$(4)/ref.v --findings $(3)/$(4)/ref.findings $(2) > $(3)/$(4)/ref.log 2>&1 && \
