@@ -87,7 +87,7 @@ define stage
 	fi
 endef
 
-.PHONY: all ci ci-flow check-floorplan part part-synth part-units part-eqcheck part-eqcheck-fault part-floorplan part-gplace part-place part-cts part-grt part-route part-final part-views part-abstract part-signoff \
+.PHONY: all ci ci-flow check-floorplan part part-synth part-units part-equiv part-equiv-fault part-floorplan part-gplace part-place part-cts part-grt part-route part-final part-views part-abstract part-signoff \
         top top-synth top-floorplan top-gplace top-place top-cts top-grt top-route top-final top-signoff flat-timing flat-timing-fault clean-part clean-top
 
 all: part top
@@ -103,8 +103,8 @@ ci:
 	$(CI_STEP) top-design signoff run signoff/ldpc_top.toml -j $(THREADS) --only lock,design,bench,coverage
 	$(CI_STEP) part-design signoff run signoff/ldpc_part.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 	$(CI_STEP) flow $(MAKE) --no-print-directory ci-flow
-	$(CI_STEP) equivalence $(MAKE) --no-print-directory part-eqcheck
-	$(CI_STEP) --fails NOT-EQUIVALENT equivalence-fault $(MAKE) --no-print-directory part-eqcheck-fault
+	$(CI_STEP) equivalence $(MAKE) --no-print-directory part-equiv
+	$(CI_STEP) --fails "$(EQ_FAIL_TEXT)" equivalence-fault $(MAKE) --no-print-directory part-equiv-fault
 	$(CI_STEP) top-synth $(MAKE) --no-print-directory top-synth
 	$(CI_STEP) --fails "over the limit" vt-limit-fault \
 	    python3 tools/synth_stats.py --slvt-max 1 $(PART)/synth.log
@@ -141,11 +141,11 @@ part-units:
 
 # The partition's netlist against its RTL, and a copy with one gate
 # changed, which must fail
-part-eqcheck: part-synth
+part-equiv: part-synth
 	$(call stage,$(PART)/eq.stamp,$(PART)/synth.v $(PART_RTL) tools/eq_job.py, \
-	    $(PART)/eq/eqcheck.log, $(call equivalence,ldpc_part,$(PART_RTL),$(PART),eq))
+	    $(PART)/eq/$(EQ_LOG), $(call equivalence,ldpc_part,$(PART_RTL),$(PART),eq))
 
-part-eqcheck-fault: part-synth
+part-equiv-fault: part-synth
 	$(call equivalence,ldpc_part,$(PART_RTL),$(PART),eq_fault,R)
 
 part-floorplan: part-synth
