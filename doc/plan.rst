@@ -3,9 +3,9 @@
    plan.rst : Congaree-LDPC decoder specification
    ==========================================================================
 
-==================================
+===================================
 Congaree-LDPC Decoder Specification
-==================================
+===================================
 
 1 Design
 ========
