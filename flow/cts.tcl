@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir clock_report.tcl]
+source [file join $flow_dir scan.tcl]
 
 read_libraries $repair_corners
 read_db [file join $build 3_place.odb]
@@ -106,6 +107,17 @@ foreach driver [dict keys $parents] {
     puts "cts: [$driver getName] from [[$driver getMaster] getName] to $cts_root_buffer"
     $driver swapMaster $root_master
 }
+
+# --------------------------------------------------------------------------
+# Scan chains in the order of the tree's leaves
+# --------------------------------------------------------------------------
+
+set file [open [file join $build reports scan_order.rpt] w]
+puts $file [format "%-14s %-14s %8s %8s %12s" input output flops leaves leaf_changes]
+foreach chain [scan_order_by_leaf $scan_chains] {
+    puts $file [format "%-14s %-14s %8d %8d %12d" {*}$chain]
+}
+close $file
 
 # --------------------------------------------------------------------------
 # Timing repair on the built tree

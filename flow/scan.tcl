@@ -238,3 +238,136 @@ proc scan_port_net {block port} {
     }
     return $net
 }
+
+# --------------------------------------------------------------------------
+# Chains ordered again behind the clock tree
+# --------------------------------------------------------------------------
+
+# SI pins reached from a net through buffers and inverters, each with the
+# number of inversions on its way
+proc scan_next_inputs {net} {
+    set found {}
+    set nets [list $net 0]
+    while {[llength $nets]} {
+        set nets [lassign $nets net inversions]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^SDFH} $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list $iterm $inversions]
+            } elseif {[regexp {^BUF} $master]} {
+                lappend nets [[$inst findITerm Y] getNet] $inversions
+            } elseif {[regexp {^(INV|CKINV)} $master]} {
+                lappend nets [[$inst findITerm Y] getNet] [expr {$inversions + 1}]
+            }
+        }
+    }
+    return $found
+}
+
+# The flops of the chain from a scan input port, in order. Every link must
+# invert an even number of times, so that a direct link keeps the data.
+proc scan_chain_flops {block input} {
+    set net [[$block findBTerm $input] getNet]
+    set flops {}
+    while {1} {
+        set inputs [scan_next_inputs $net]
+        if {![llength $inputs]} {
+            return $flops
+        }
+        if {[llength $inputs] > 1} {
+            error "scan: [$net getName] feeds [llength $inputs] scan inputs"
+        }
+        lassign [lindex $inputs 0] iterm inversions
+        set flop [$iterm getInst]
+        if {$inversions % 2} {
+            error "scan: the link into [$flop getName] inverts"
+        }
+        if {$flop in $flops} {
+            error "scan: the chain from $input loops at [$flop getName]"
+        }
+        lappend flops $flop
+        set net [[$flop findITerm QN] getNet]
+    }
+}
+
+# Takes out the buffers and inverters that a new order leaves without
+# loads, and those before them that feed nothing else
+proc scan_remove_idle_buffers {block buffers} {
+    while {[llength $buffers]} {
+        set buffers [lassign $buffers inst]
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
+        if {$input eq "NULL" || [llength [$input getBTerms]]} {
+            continue
+        }
+        set loads 0
+        foreach iterm [$input getITerms] {
+            if {![$iterm isOutputSignal]} {
+                incr loads
+            }
+        }
+        set driver [$input getFirstOutput]
+        if {$loads == 0 && $driver ne "NULL" && [regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+            lappend buffers [$driver getInst]
+        }
+    }
+}
+
+# Each chain keeps its flops, its first input and its last flop, and the
+# flops of one clock net follow each other, in the order in which the old
+# chain met that net first. A link between two leaves of the tree needs a
+# hold buffer, where one within a leaf does not.
+proc scan_order_by_leaf {chains} {
+    set block [ord::get_db_block]
+    set report {}
+    foreach {clock inputs outputs} $chains {
+        foreach input $inputs output $outputs {
+            set flops [scan_chain_flops $block $input]
+            set last [lindex $flops end]
+            set groups {}
+            foreach flop [lrange $flops 0 end-1] {
+                dict lappend groups [[$flop findITerm CLK] getNet] $flop
+            }
+            set order [concat {*}[dict values $groups] [list $last]]
+
+            # The cells that fed the old links
+            set head [[[lindex $flops 0] findITerm SI] getNet]
+            set cells {}
+            foreach flop [lrange $flops 1 end] {
+                set driver [[[$flop findITerm SI] getNet] getFirstOutput]
+                if {$driver ne "NULL" && [regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+                    lappend cells [$driver getInst]
+                }
+            }
+
+            set previous $head
+            foreach flop $order {
+                set si [$flop findITerm SI]
+                $si disconnect
+                $si connect $previous
+                set previous [[$flop findITerm QN] getNet]
+            }
+            scan_remove_idle_buffers $block $cells
+
+            set changes 0
+            foreach a [lrange $order 0 end-1] b [lrange $order 1 end] {
+                if {[[$a findITerm CLK] getNet] ne [[$b findITerm CLK] getNet]} {
+                    incr changes
+                }
+            }
+            lappend report [list $input $output [llength $order] [dict size $groups] $changes]
+        }
+    }
+    return $report
+}
