@@ -18,8 +18,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.540 -offset 0.000 -fol
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.800 -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 21.600 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 21.600 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 10.800 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 10.800 -offset 2.000
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6} -cut_pitch {0.078 0.078}
@@ -29,9 +29,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Partitions: M7 straps onto their M6 supply pins
+# Partitions: M7 straps onto their M6 supply pins, at the pins' own pitch.
+# The offset puts a VSS and VDD pair on either side of each partition's
+# middle, where the drop analysis feeds the partition's current into its
+# M6 straps; with the core's 10.8 um straps the last 4 um of M6 to that
+# point dropped 12 mV of the 21 mV (run D5).
 define_pdn_grid -name parts -voltage_domains CORE -macro -cells ldpc_part \
     -halo {0.54 0.54 0.54 0.54}
+add_pdn_stripe -grid parts -layer M7 -width 0.544 -spacing 0.128 -pitch 5.400 -offset 2.364
 add_pdn_connect -grid parts -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid parts -layers {M7 M8}
 
 pdngen
