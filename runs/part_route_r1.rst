@@ -4,7 +4,7 @@
    ==========================================================================
 
 =============================
-Partition Routing R1 to R3
+Partition Routing R1 to R4
 =============================
 
 1 Runs
@@ -148,8 +148,8 @@ A session under the shift constraints now repairs hold after the tree.
 4 Picture
 =========
 
-The picture below was drawn by ``flow/picture.tcl`` from the DEF of run R3,
-at 0.4 um a pixel.
+The picture below was drawn by ``flow/picture.tcl`` from the DEF of run R4
+(section 7), at 0.4 um a pixel.
 The memory column stands along the west edge under its dense M5 straps, and
 the logic gathers in the middle of the core, with filler around it.
 
@@ -167,10 +167,10 @@ path through them is an estimate.
 The platform has no layout of the memory macro, so the GDS leaves it as an
 empty cell, which the deck and the trace take as a black box.
 The deck ran on 39 of the die's 195 windows.
-The scan chains were stitched before the tree, and most of the hold buffers
-serve them; an order by clock leaf was not tried.
+In R3 the scan chains, stitched before the tree, held most of the hold
+buffers; section 7 orders them by clock leaf.
 
-7 Sign-off on the Frozen RTL
+6 Sign-off on the Frozen RTL
 ============================
 
 Run R3S is a whole ``signoff run signoff/ldpc_part.toml -j 8`` of R3's layout
@@ -217,3 +217,49 @@ It took 1,334 s, beside other runs, and ended in SIGNOFF PASS.
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS ldpc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+7 Scan Order by Leaf
+====================
+
+In R3, 1,825 chain links joined two flops of one leaf net of the tree and
+took 14 hold buffers, while 9,819 links between leaves took 7,354.
+The clock tree stage now orders each chain anew once the tree is built.
+A chain keeps its flops, its first input and its last flop, and takes the
+flops of one leaf net together, in the order in which the old chain met
+that net, so that about 1,850 links are left between leaves
+(``reports/scan_order.rpt``).
+The routed chains still shift a pattern through all 11,663 flops
+(``make scan-sim-part CHECK_STAGE=6_final``).
+
+Run R4 is ``make part-signoff`` on the RTL of commit ``95b2d8f`` and the
+flow of commit ``1011853``, with 8 threads.
+The table below compares it with R3.
+
+.. table:: Runs R3 and R4
+
+   ============================  ===============  ===============
+   Figure                        R3               R4
+   ============================  ===============  ===============
+   Hold buffers                  8,487            2,338
+   Placed cells                  49,163           42,652
+   Cell area                     8,244 um2        7,791 um2
+   Utilization                   52.2%            49.7%
+   Signal wire                   361,464 um       384,070 um
+   Setup slack (worst corner)    +42.0 ps         +37.8 ps
+   Hold slack (worst corner)     +5.8 ps          +3.4 ps
+   Register skew, slow corner    22.2 ps          24.8 ps
+   Static drop                   0.58%            0.58%
+   Power                         52.6 mW          52.6 mW
+   ============================  ===============  ===============
+
+The chains' new links add 6% of signal wire.
+Every check of the sign-off passed in R4.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 170 s
+   PASS  drc          3 of 3 items passed, 726 s
+   PASS  gatesim      24 of 24 items passed, 842 s
+   PASS  ir           2 of 2 items passed, 906 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ldpc_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

@@ -43,6 +43,8 @@ A run that decided something has a record of its own.
    R3   part-signoff         f2993a9  +42.0 ps setup, +5.8 ps hold, drop 0.58%,    part_route_r1.rst
                                       only gatesim fails
    R3S  signoff (R3 layout)  95b2d8f  SIGNOFF PASS, 28 checks                      part_route_r1.rst
+   R4   part-signoff         95b2d8f  SIGNOFF PASS; scan order by leaf, 2,338      part_route_r1.rst
+                                      hold buffers, 49.7% utilization
    D1   top-final (trial)    b9125ef  shift hold -436.4 ps between the clocks      top_route_d5.rst
    D2   top-final (trial)    b9125ef  reg_clk 60 ps late, shift hold -64.5 ps      top_route_d5.rst
    D3   top-final (trial)    b9125ef  +79.2 ps setup, +9.1 ps hold at sign-off     top_route_d5.rst

@@ -2,16 +2,16 @@ name,figure,value
 ldpc_part,bench_block_interval_cycles,320
 ldpc_part,bench_block_iterations,6
 ldpc_part,bench_decode_latency_cycles,671
-ldpc_part,cell_area_um2,8243.95
+ldpc_part,cell_area_um2,7790.52
 ldpc_part,core_area_um2,18091.4
 ldpc_part,die_area_um2,18383.9
 ldpc_part,excepted_endpoints,6
 ldpc_part,exceptions,3
-ldpc_part,hold_slack_ns,0.005846
+ldpc_part,hold_slack_ns,0.003373
 ldpc_part,max_delays_ns,0.943
 ldpc_part,period_ns,0.943
-ldpc_part,power_mw,52.5863
-ldpc_part,setup_slack_ns,0.042011
+ldpc_part,power_mw,52.5603
+ldpc_part,setup_slack_ns,0.037751
 ldpc_part,synth_cells,36321
 ldpc_part,timed_endpoints,60138
-ldpc_part,wire_length_um,361464
+ldpc_part,wire_length_um,384070
