@@ -49,7 +49,8 @@ A run that decided something has a record of its own.
    D2   top-final (trial)    b9125ef  reg_clk 60 ps late, shift hold -64.5 ps      top_route_d5.rst
    D3   top-final (trial)    b9125ef  +79.2 ps setup, +9.1 ps hold at sign-off     top_route_d5.rst
    D4   top-final            f2993a9  whole sign-off: 27 checks pass, 3 fail       top_route_d5.rst
-   D5   top-signoff          f2993a9  whole run stopped before its deck ended      top_route_d5.rst
+   D5   top-signoff          95b2d8f  27 checks pass, levels and record among      top_route_d5.rst
+                                      them; ir fails: 3.03% VDD, 2.70% VSS
    F5   flat-timing          f2993a9  flat D5: +11.6 ps setup, +4.9 ps hold        top_route_d5.rst
    ===  ===================  =======  ===========================================  ==================
 

@@ -14,9 +14,10 @@ The picture is drawn by `flow/gds_picture.py` from the merged GDS of run D5: M3 
 
 The design is **not signed off**. Both levels are routed to GDS at 943 ps
 and have been through a whole sign-off run in both modes at the slow,
-typical and fast corners. The partition gives **SIGNOFF PASS** (run R3S on
-the frozen RTL); the top's last whole run (D4) failed three checks, two of
-which wait for a whole run after the partition's pass (see *Status*).
+typical and fast corners. The partition gives **SIGNOFF PASS** (run R4 on
+the frozen RTL). The top's last whole run (D5) failed only its static IR
+drop, 3.03% against 2.0% once each partition draws its own measured power;
+a denser mesh is in the flow, and its whole run is still to come.
 
 RTL freeze is declared at commit `95b2d8f`. From there, a change of the RTL
 needs a reason from a report, a review or a failing test.
@@ -29,22 +30,22 @@ and drop figure that involves them is an estimate.
 
 | Target | Limit | Measured | Run, RTL commit |
 |---|---|---|---|
-| Core clock, every corner | 943 ps | partition setup +42.0 ps, hold +5.8 ps; top setup +93.5 ps, hold +7.1 ps (sign-off, extracted) | partition R3, top D4, on `f2993a9` |
+| Core clock, every corner | 943 ps | partition setup +37.8 ps, hold +3.4 ps; top setup +93.5 ps, hold +7.1 ps (sign-off, extracted) | partition R4 on `95b2d8f`, top D4 on `f2993a9` |
 | Flat timing, both levels | 943 ps | setup +11.6 ps (func, SS), hold +4.9 ps (func, FF); every flag hop positive | D5 on `f2993a9` |
 | Register clock, scan shift | 10 ns | met in the shift mode at every corner | R3, D4 |
 | LLR input, decoded output, register port | 380 ps, 425 ps, 5 ns | met (sign-off's port budgets) | D4 |
 | Block interval | 320 cycles | 320 | sign-off bench, workload run |
 | Decode latency, last LLR to first word | 700 cycles | 671 (largest of all blocks; 670 to 673 by design) | sign-off bench, workload run |
 | Iterations per block | 6 | 6 | sign-off bench, workload run |
-| Partition cells | about 26,000 (limit 52,000) | 36,321 after synthesis, 49,163 placed with hold and clock buffers | R3 |
+| Partition cells | about 26,000 (limit 52,000) | 36,321 after synthesis, 42,652 placed with hold and clock buffers | R4 |
 | Top cells | about 14,000 (limit 28,000) | 4,684 after synthesis, 14,043 placed | D4 |
 | Macros | 13 a partition, 104 in all, no 64x256 | 13 a partition, 104; none withdrawn | `make targets` |
-| Partition utilization | 50% | 52.2% after routing (47% after placement): **missed** | R3 |
+| Partition utilization | 50% | 49.7% after routing, with the scan chains ordered by clock leaf | R4 |
 | Channels between partitions | 12 um | 11.0 um | D5 |
 | SLVT share | 32% of cells | 7.7% partition, 5.7% top | `make targets` |
-| Static IR drop | 1.0% partition, 2.0% top | 0.58% partition, 0.35% top (estimates) | R3, D4 |
-| DRC and routing | no marker | 0 router violations, deck clean at both levels | R3, D4 |
-| Sign-off, every mode and corner | SIGNOFF PASS | partition: SIGNOFF PASS; top: three checks fail | R3S on `95b2d8f`, D4 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.58% partition; top 3.03% with each partition's own power: **missed** (estimates) | R4, D5 |
+| DRC and routing | no marker | 0 router violations, deck clean at both levels | R4, D5 |
+| Sign-off, every mode and corner | SIGNOFF PASS | partition: SIGNOFF PASS; top: all but ir pass | R4, D5 on `95b2d8f` |
 
 ## Status
 
@@ -57,13 +58,9 @@ four-state and target checks.
 
 Open, each listed in `signoff/pending` or below:
 
-- Top: the last whole run (D4) failed `structure` (25 write-data inputs that no
-  register holds, now allowed with their reason and passing on D4's
-  layout), `levels`, which needed a passing whole run of the partition on
-  the same GDS (R3S now gives it), and `record`, which needs a recorded run.
-  The top's next whole run is still to come.
-- Partition utilization is 52.2% against 50%, because of 8,487 hold buffers,
-  most of them on the scan chains.
+- Top: static IR drop 3.03% (VDD) and 2.70% (VSS) against 2.0% in run D5.
+  The mesh of flow commit `93d7b98` reads 0.97% in the flow's own analysis;
+  its whole sign-off run is still to come.
 - The generated parity-check matrix has not been compared with the matrix
   that the standard publishes (`doc/plan.rst`, section 12).
 - The top's 50 mutants take about 20 minutes and run only with the whole
