@@ -88,7 +88,7 @@ define stage
 endef
 
 .PHONY: all ci ci-flow check-floorplan part part-synth part-units part-equiv part-equiv-fault part-floorplan part-gplace part-place part-cts part-grt part-route part-final part-views part-abstract part-signoff \
-        top top-synth top-floorplan top-gplace top-place top-cts top-grt top-route top-final top-signoff flat-timing flat-timing-fault clean-part clean-top
+        top top-synth top-units top-floorplan top-gplace top-place top-cts top-grt top-route top-final top-signoff flat-timing flat-timing-fault clean-part clean-top
 
 all: part top
 part: part-abstract
@@ -208,6 +208,12 @@ top-synth:
 	$(call stage,$(TOP)/synth.stamp,$(TOP_RTL) $(TOP_SDC) $(PART_BOX_LIB) tools/synth.tcl tools/synth_stats.py, \
 	    $(TOP)/synth.v $(TOP)/synth.stats, \
 	    $(call synthesize,ldpc_top,$(TOP_RTL),constraints/ldpc_top_func.sdc,$(TOP),ldpc_part,$(PART_BOX_LIB)))
+
+# Area of each of the top's units, from a build that keeps every module
+top-units:
+	$(call stage,$(TOP)/units/units.stamp,$(TOP_RTL) $(TOP_SDC) $(PART_BOX_LIB) tools/synth.tcl, \
+	    $(TOP)/units/synth.log, \
+	    $(call synthesize_units,ldpc_top,$(TOP_RTL),constraints/ldpc_top_func.sdc,$(TOP)/units,ldpc_part,$(PART_BOX_LIB)))
 
 top-floorplan: part-abstract top-synth
 	$(call stage,$(TOP)/2_floorplan.stamp,$(TOP)/synth.v $(PART_VIEWS) $(TOP_SDC) $(TOP_FLOW) flow/floorplan.tcl, \
