@@ -10,7 +10,8 @@ Runs
 Each run below was made by the make target named, in a build folder of its
 own, on the RTL of the commit given and the flow of commit ``d06d899`` (the
 runs on ``38bdbfa`` with the flow of that commit), with the tool versions
-of ``tools/README.rst`` and 8 threads.
+of ``tools/README.rst`` and 8 threads (4 in runs U2 and U3, whose record
+names their flow).
 Timing is at the slow corner with ideal clocks and placement parasitics,
 except in runs R1 to R3, which the sign-off timed on extracted wires at
 every corner (flow of commits ``9c5b0ad`` and ``a6ade27``), and in the
@@ -52,6 +53,8 @@ A run that decided something has a record of its own.
    D5   top-signoff          95b2d8f  27 checks pass, levels and record among      top_route_d5.rst
                                       them; ir fails: 3.03% VDD, 2.70% VSS
    F5   flat-timing          f2993a9  flat D5: +11.6 ps setup, +4.9 ps hold        top_route_d5.rst
+   U2   part-units           95b2d8f  46,274 cells by unit, 36,321 flat in R4      units_u2.rst
+   U3   top-units            95b2d8f  5,224 cells by unit, 4,684 flat in D4        units_u2.rst
    ===  ===================  =======  ===========================================  ==================
 
 The trial runs name a copy of the functional constraints by ``SDC_FUNC``;
