@@ -490,6 +490,101 @@ because 64 is not a multiple of 12.
 At 20 or 24 a group straddles two layers, and a column can take two
 messages in one cycle.
 
+The requirements estimated about 26,000 cells and 13 macros for each
+partition and about 14,000 cells at the top, about 222,000 placed cells
+for the decoder.
+The macro estimate holds, with ten store macros and three LLR buffers in
+each partition, 13 in all and 104 in the decoder.
+The cell estimate does not hold and is corrected below to the measured
+counts.
+The design is neither padded nor cut to meet it.
+
+The table below gives the partition's cells by unit from run U2, a
+synthesis of the frozen RTL that keeps every module.
+Each clock gate and permutation is counted with the unit that holds it.
+
+.. table:: Partition cells by unit, run U2
+
+   ===============================  ============================================  ======  ======  ========
+   Unit                             Modules                                       Cells   Flops   Area um2
+   ===============================  ============================================  ======  ======  ========
+   Posterior arrays                 ``part_post``, 256 clock gates                19,193  8,192   3,038.2
+   Read network                     ``part_read_net``, 4 permutations             5,882   0       788.7
+   Check-node registers             ``part_check``, 4 clock gates                 5,820   2,336   953.8
+   Check units                      16 ``part_check_unit``                        4,747   0       473.0
+   Correction units                 16 ``part_correct_unit``                      2,894   0       316.0
+   Write network, landing adders    ``part_write_net``, 4 permutations            2,866   0       324.8
+   Hard decisions and word check    ``part_hd``, 4 permutations, 4 clock gates    2,030   320     295.9
+   Load staging                     ``part_load``, 8 clock gates                  1,543   417     264.6
+   Group pipeline                   ``part_pipe``, 1 clock gate                   507     163     78.4
+   Port registers                   ``ldpc_part`` itself                          464     159     70.5
+   Sequencers                       2 ``part_seq``                                328     76      43.2
+   Standard cells                                                                 46,274  11,663  6,647.1
+   Macros                           13 ``ldpc_sram_64x28``                        13      0       978.2
+   ===============================  ============================================  ======  ======  ========
+
+The flat synthesis of run R4 holds 36,321 standard cells, 9,953 fewer than
+U2, because kept modules cannot take an inversion across their ports.
+The flops that synthesis may use have only an inverted output, so the kept
+posterior arrays drive their ports through 8,221 inverters, which the flat
+netlist leaves out by feeding the flops' outputs straight into OR-AND gates.
+Both netlists hold the same 11,663 flops and 273 clock gates, and their
+other gates, buffers and inverters aside, differ by less than 1%.
+
+The sizes that sections 5 and 6.1 set are met as given: 8,192 posterior
+flops behind 256 quad gates, 64 landing adders, 16 check units and 16
+correction units, a 256-bit hard-decision register and 384 staging flops
+for the 64 LLRs.
+Flops and clock gates alone make 11,936 of the partition's 36,321
+synthesized cells, and 8,448 of them are the posterior arrays and their
+gates.
+The arrays' write selects, the read network's select of one bank of 16
+in the four arrays, and the check-node registers of both slots come next.
+
+The next table gives the top's own cells by unit from run U3, made the same
+way with the partition as a black box.
+The flat synthesis of run D4 holds 4,684 cells against U3's 5,224.
+
+.. table:: Top cells by unit, run U3
+
+   ===============================  ============================================  ======  ======  ========
+   Unit                             Modules                                       Cells   Flops   Area um2
+   ===============================  ============================================  ======  ======  ========
+   Partition port registers         8 ``top_port``, 16 clock gates                1,960   880     326.4
+   Flag exchange                    ``top_exchange``                              1,540   640     269.4
+   Core status and crossing         ``top_status``, 4 gates, 1 synchronizer       481     150     70.0
+   Iteration control                ``top_control``                               364     69      45.1
+   Register port                    ``top_regs``, 1 gate, 2 synchronizers         347     122     54.8
+   LLR loader                       ``top_loader``, 1 clock gate                  232     75      34.2
+   Hard-decision collector          ``top_collector``                             189     41      24.6
+   Syndrome combiner                ``top_syndrome``                              96      3       15.3
+   Reset synchronizers              ``ldpc_top`` itself, 2 synchronizers          15      4       1.8
+   Standard cells                                                                 5,224   1,984   841.6
+   ===============================  ============================================  ======  ======  ========
+
+The decoder's totals against the estimate are given in the table below.
+Placed counts are the sign-off's and leave out filler, taps, end caps,
+macros and partitions.
+
+.. table:: Cells of the decoder
+
+   ===============================  =============  ===========  =======  ======
+   Level                            Estimate       Synthesized  Placed   Run
+   ===============================  =============  ===========  =======  ======
+   Partition                        about 26,000   36,321       42,652   R4
+   Top, own cells                   about 14,000   4,684        14,043   D4
+   Decoder, 8 partitions and top    about 222,000  295,252      355,259  R4, D4
+   Macros, partition and decoder    13, 104        13, 104      13, 104  R4, D4
+   ===============================  =============  ===========  =======  ======
+
+The partition gains 6,331 cells between synthesis and the routed layout of
+run R4: 2,338 hold buffers, 1,629 clock tree buffers, 2,461 repair and port
+buffers, 51 tie cells and 1,417 gates of timing repair, which replaced
+1,565 synthesized ones.
+The scan swap replaces each flop by a scan flop and adds no cell.
+The top gains 9,359 cells in run D4, and all but a few are buffers: 5,934
+repair and port buffers, 3,067 hold buffers and 303 clock tree buffers.
+
 7 Partition Ports
 =================
 
