@@ -524,7 +524,8 @@ Each clock gate and permutation is counted with the unit that holds it.
    ===============================  ============================================  ======  ======  ========
 
 The flat synthesis of run R4 holds 36,321 standard cells, 9,953 fewer than
-U2, because kept modules cannot take an inversion across their ports.
+U2, mostly because kept modules cannot take an inversion across their
+ports.
 The flops that synthesis may use have only an inverted output, so the kept
 posterior arrays drive their ports through 8,221 inverters, which the flat
 netlist leaves out by feeding the flops' outputs straight into OR-AND gates.
