@@ -90,6 +90,8 @@ endef
 .PHONY: all ci ci-flow check-floorplan part part-synth part-units part-equiv part-equiv-fault part-floorplan part-gplace part-place part-cts part-grt part-route part-final part-views part-abstract part-signoff \
         top top-synth top-units top-floorplan top-gplace top-place top-cts top-grt top-route top-final top-signoff flat-timing flat-timing-fault clean-part clean-top
 
+.PHONY: part-eco top-eco
+
 all: part top
 part: part-abstract
 top: top-place
@@ -174,8 +176,14 @@ part-route: part-grt
 	$(call stage,$(PART)/5_route.stamp,$(PART)/5_1_grt.odb $(PART_SDC) $(PART_FLOW) flow/route.tcl, \
 	    $(PART)/5_route.odb, $(call layout,ldpc_part,$(PART),route))
 
-part-final: part-route
-	$(call stage,$(PART)/6_final.stamp,$(PART)/5_route.odb $(PART_SDC) $(PART_FLOW) flow/final.tcl flow/clock_report.tcl flow/stream.py flow/picture.tcl, \
+# Routed layout measured on extracted wires; repaired only where it fails,
+# and otherwise passed on as it is
+part-eco: part-route
+	$(call stage,$(PART)/5_eco.stamp,$(PART)/5_route.odb $(PART_SDC) $(PART_FLOW) flow/eco.tcl, \
+	    $(PART)/5_eco.odb, $(call layout,ldpc_part,$(PART),eco))
+
+part-final: part-eco
+	$(call stage,$(PART)/6_final.stamp,$(PART)/5_eco.odb $(PART_SDC) $(PART_FLOW) flow/final.tcl flow/clock_report.tcl flow/stream.py flow/picture.tcl, \
 	    $(PART)/6_final.odb $(PART)/6_final.def $(PART)/6_final.spef $(PART)/6_final.gds, \
 	    $(call layout,ldpc_part,$(PART),final) && $(call stream,ldpc_part,$(PART)/6_final) && \
 	    $(call picture,ldpc_part,$(PART),6_final))
@@ -240,10 +248,14 @@ top-route: top-grt
 	$(call stage,$(TOP)/5_route.stamp,$(TOP)/5_1_grt.odb $(PART_VIEWS) $(TOP_SDC) $(TOP_FLOW) flow/route_top.tcl, \
 	    $(TOP)/5_route.odb, $(call layout,ldpc_top,$(TOP),route_top))
 
+top-eco: top-route
+	$(call stage,$(TOP)/5_eco.stamp,$(TOP)/5_route.odb $(PART_VIEWS) $(TOP_SDC) $(TOP_FLOW) flow/eco.tcl, \
+	    $(TOP)/5_eco.odb, $(call layout,ldpc_top,$(TOP),eco))
+
 # The top's own GDS leaves the partition empty, and the partition's routed
 # GDS is merged into it after; the picture is drawn from the merged GDS
-top-final: top-route
-	$(call stage,$(TOP)/6_final.stamp,$(TOP)/5_route.odb $(PART_VIEWS) $(PART)/reports/6_final.clock.rpt $(PART)/6_final.gds $(TOP_SDC) $(TOP_FLOW) flow/final_top.tcl flow/clock_report_top.tcl flow/stream.py flow/merge_gds.py flow/gds_picture.py, \
+top-final: top-eco
+	$(call stage,$(TOP)/6_final.stamp,$(TOP)/5_eco.odb $(PART_VIEWS) $(PART)/reports/6_final.clock.rpt $(PART)/6_final.gds $(TOP_SDC) $(TOP_FLOW) flow/final_top.tcl flow/clock_report_top.tcl flow/stream.py flow/merge_gds.py flow/gds_picture.py, \
 	    $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.gds, \
 	    $(call layout,ldpc_top,$(TOP),final_top) && $(stream_top) && \
 	    klayout -zz -r flow/gds_picture.py -rd gds=$(TOP)/6_final.gds -rd out=$(TOP)/reports/6_final_gds.png \

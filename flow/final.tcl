@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir clock_report.tcl]
 
 read_libraries $final_corners
-read_db [file join $build 5_route.odb]
+read_db [file join $build 5_eco.odb]
 
 # The database and DEF are written before extraction, which drops the
 # router's patches
