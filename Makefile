@@ -90,7 +90,7 @@ endef
 .PHONY: all ci ci-flow check-floorplan part part-synth part-units part-equiv part-equiv-fault part-floorplan part-gplace part-place part-cts part-grt part-route part-final part-views part-abstract part-signoff \
         top top-synth top-units top-floorplan top-gplace top-place top-cts top-grt top-route top-final top-signoff flat-timing flat-timing-fault clean-part clean-top
 
-.PHONY: part-eco top-eco
+.PHONY: part-eco top-eco eco-fault
 
 all: part top
 part: part-abstract
@@ -181,6 +181,16 @@ part-route: part-grt
 part-eco: part-route
 	$(call stage,$(PART)/5_eco.stamp,$(PART)/5_route.odb $(PART_SDC) $(PART_FLOW) flow/eco.tcl, \
 	    $(PART)/5_eco.odb, $(call layout,ldpc_part,$(PART),eco))
+
+# The same stage on a copy of the routed partition under constraints with
+# more hold uncertainty, which it must repair
+ECO_FAULT ?= build/checks/eco_fault
+eco-fault: SDC_FUNC = tests/cases/eco_fault.sdc
+eco-fault:
+	rm -rf $(ECO_FAULT) && mkdir -p $(ECO_FAULT)/reports && cp $(PART)/5_route.odb $(ECO_FAULT)/
+	$(call layout,ldpc_part,$(ECO_FAULT),eco)
+	grep -q '^result: repaired$$' $(ECO_FAULT)/reports/5_eco.rpt || { head -20 $(ECO_FAULT)/reports/5_eco.rpt; false; }
+	grep '^round [0-9]*: ' $(ECO_FAULT)/reports/5_eco.rpt
 
 part-final: part-eco
 	$(call stage,$(PART)/6_final.stamp,$(PART)/5_eco.odb $(PART_SDC) $(PART_FLOW) flow/final.tcl flow/clock_report.tcl flow/stream.py flow/picture.tcl, \
