@@ -706,6 +706,18 @@ The sign-off adds 0.4 mW for each macro to the power of its Liberty view,
 which is typical only, so every power and drop figure with macros is an
 estimate.
 
+9.4 ECO Stage
+-------------
+
+At both levels an ECO stage lies between detailed routing and the final
+stage.
+It measures setup, hold, slew, load, fanout, antennas and DRC on the
+extracted layout at the slow and fast corners, and passes a layout that
+misses nothing on unchanged.
+Otherwise it repairs only what misses, with every untouched cell locked and
+only the changed nets routed anew.
+Its runs are recorded in *ECO Stage E1 to E3*.
+
 10 Threshold Choice
 ===================
 

@@ -10,12 +10,13 @@ Runs
 Each run below was made by the make target named, in a build folder of its
 own, on the RTL of the commit given and the flow of commit ``d06d899`` (the
 runs on ``38bdbfa`` with the flow of that commit), with the tool versions
-of ``tools/README.rst`` and 8 threads (4 in runs U2 and U3, whose record
-names their flow).
+of ``tools/README.rst`` and 8 threads (4 in runs U2, U3 and E1 to E3,
+whose records name their flows).
 Timing is at the slow corner with ideal clocks and placement parasitics,
 except in runs R1 to R3, which the sign-off timed on extracted wires at
 every corner (flow of commits ``9c5b0ad`` and ``a6ade27``), and in the
 top's runs D1 to D5 and F5, timed likewise, whose record names their flows.
+Runs E1 to E3 are timed on extracted wires at the slow and fast corners.
 A run that decided something has a record of its own.
 
 .. table:: Runs
@@ -55,6 +56,10 @@ A run that decided something has a record of its own.
    F5   flat-timing          f2993a9  flat D5: +11.6 ps setup, +4.9 ps hold        top_route_d5.rst
    U2   part-units           95b2d8f  46,274 cells by unit, 36,321 flat in R4      units_u2.rst
    U3   top-units            95b2d8f  5,224 cells by unit, 4,684 flat in D4        units_u2.rst
+   E1   part-eco             95b2d8f  R4 routed: nothing to fix, database kept     eco.rst
+   E2   top-eco              95b2d8f  D6 routed: nothing to fix, database kept     eco.rst
+   E3   eco-fault            95b2d8f  R4 with 12 ps more hold uncertainty: 49      eco.rst
+                                      misses, repaired in two rounds, 0 DRC
    ===  ===================  =======  ===========================================  ==================
 
 The trial runs name a copy of the functional constraints by ``SDC_FUNC``;
