@@ -66,6 +66,26 @@ flat_timing = mkdir -p $(TOP)/logs && \
     || { tail -30 $(TOP)/logs/flat_timing_$(2).log; false; }
 
 # --------------------------------------------------------------------------
+# Hand-off: $(call handoff_sdc,level,folder,mode,corner) and
+# $(call handoff_check,folder)
+# --------------------------------------------------------------------------
+
+handoff_sdc = mkdir -p $(2)/logs && \
+    LEVEL=$(1) BUILD=$(2) MODE=$(3) CORNER=$(4) \
+    $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit \
+        -log $(2)/logs/$(1)_$(3)_$(4).log flow/handoff_sdc.tcl > /dev/null \
+    || { tail -30 $(2)/logs/$(1)_$(3)_$(4).log; false; }
+
+# One session a level; the verdicts are shown whether they pass or not
+handoff_check = mkdir -p $(1)/logs && status=0 && \
+    for level in ldpc_top ldpc_part; do \
+        LEVEL=$$level BUILD=$(1) $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit \
+            -log $(1)/logs/handoff_check_$$level.log scripts/handoff_check.tcl > /dev/null || status=1; \
+        grep -E '^(PASS|FAIL|handoff_check:)' $(1)/logs/handoff_check_$$level.log \
+            || { tail -5 $(1)/logs/handoff_check_$$level.log; status=1; }; \
+    done && [ $$status = 0 ]
+
+# --------------------------------------------------------------------------
 # Equivalence: $(call equivalence,top,sources,folder,job folder[,fault])
 # --------------------------------------------------------------------------
 
