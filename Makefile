@@ -389,3 +389,61 @@ signoff: part-signoff top-signoff
 	$(MAKE) --no-print-directory scan-sim CHECK_STAGE=6_final
 	$(MAKE) --no-print-directory xprop-sim
 	$(MAKE) --no-print-directory targets CHECK_STAGE=6_final
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+.PHONY: handoff handoff-views handoff-check handoff-faults
+
+# Views of both levels for the PHY's integration, written from the final
+# layouts and read back. handoff-views has no layout prerequisite, so that
+# it can be run on a finished build alone.
+HANDOFF         ?= build/handoff
+HANDOFF_FAULT   ?= build/handoff_fault
+HANDOFF_CORNERS  = slow typical fast
+
+handoff: top-final part-views
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views: export TOP_BUILD = $(TOP)
+handoff-views:
+	mkdir -p $(HANDOFF)
+	rm -f $(HANDOFF)/ldpc_*.* $(HANDOFF)/pin_order.csv $(HANDOFF)/notes.rst $(HANDOFF)/logs/*.log
+	cp $(TOP)/6_final.gds $(HANDOFF)/ldpc_top.gds
+	cp $(TOP)/6_final.v $(HANDOFF)/ldpc_top.v
+	cp $(TOP)/6_final.spef $(HANDOFF)/ldpc_top_rcx_typical.spef
+	cp $(PART_VIEWS) $(HANDOFF)/
+	cp $(PART)/6_final.v $(HANDOFF)/ldpc_part.v
+	cp $(PART)/6_final.spef $(HANDOFF)/ldpc_part_rcx_typical.spef
+	cp constraints/pin_order.csv $(HANDOFF)/
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(call layout,ldpc_top,$(HANDOFF),handoff,$${corner}); \
+	    for mode in func shift; do \
+	        $(call handoff_sdc,ldpc_top,$(HANDOFF),$${mode},$${corner}); \
+	        $(call handoff_sdc,ldpc_part,$(HANDOFF),$${mode},$${corner}); \
+	    done; \
+	done
+	python3 scripts/handoff_notes.py --folder $(HANDOFF) --top $(TOP) --part $(PART) \
+	    --rules $(PLATFORM)/rcx_patterns.rules --ram-lib $(PLATFORM)/lib/NLDM/fakeram7_64x28.lib
+	$(MAKE) --no-print-directory handoff-check
+
+handoff-check:
+	$(call handoff_check,$(HANDOFF))
+
+# Two bad folders, each of which the check must fail: one without the top's
+# LEF, and one whose constraints name a port that the top lacks
+handoff-faults:
+	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/no_top_lef $(HANDOFF_FAULT)/unknown_port
+	for view in $(HANDOFF)/*.*; do \
+	    ln -s $$(realpath $$view) $(HANDOFF_FAULT)/no_top_lef/; \
+	    ln -s $$(realpath $$view) $(HANDOFF_FAULT)/unknown_port/; \
+	done
+	rm $(HANDOFF_FAULT)/no_top_lef/ldpc_top.lef $(HANDOFF_FAULT)/unknown_port/ldpc_top_func_slow.sdc
+	{ cat $(HANDOFF)/ldpc_top_func_slow.sdc; echo 'set_false_path -from [get_ports llr_ready]'; } \
+	    > $(HANDOFF_FAULT)/unknown_port/ldpc_top_func_slow.sdc
+	scripts/expect_failure no_top_lef '^FAIL  views present.*ldpc_top\.lef' $(HANDOFF_FAULT)/no_top_lef.log \
+	    $(MAKE) --no-print-directory handoff-check HANDOFF=$(HANDOFF_FAULT)/no_top_lef
+	scripts/expect_failure unknown_port "^FAIL  ldpc_top_func_slow\.sdc: .*'llr_ready' not found" \
+	    $(HANDOFF_FAULT)/unknown_port.log \
+	    $(MAKE) --no-print-directory handoff-check HANDOFF=$(HANDOFF_FAULT)/unknown_port
