@@ -247,3 +247,4 @@ core period cut to 800 ps in a trial copy of the constraints (setup WNS
 No whole sign-off of the top has passed, and D5's whole run did not end.
 The top's 50 mutants ran with D4's whole run only.
 Power and drop rest on the macros' typical-only views and are estimates.
+Run D6, on a denser supply grid, is recorded in Top Power Grid D6.
