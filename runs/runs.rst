@@ -10,13 +10,15 @@ Runs
 Each run below was made by the make target named, in a build folder of its
 own, on the RTL of the commit given and the flow of commit ``d06d899`` (the
 runs on ``38bdbfa`` with the flow of that commit), with the tool versions
-of ``tools/README.rst`` and 8 threads (4 in runs U2, U3 and E1 to E3,
-whose records name their flows).
+of ``tools/README.rst`` and 8 threads (4 in runs U2, U3, E1 to E3 and G6a
+to G6d, whose records name their flows).
 Timing is at the slow corner with ideal clocks and placement parasitics,
 except in runs R1 to R3, which the sign-off timed on extracted wires at
 every corner (flow of commits ``9c5b0ad`` and ``a6ade27``), and in the
-top's runs D1 to D5 and F5, timed likewise, whose record names their flows.
-Runs E1 to E3 are timed on extracted wires at the slow and fast corners.
+top's runs D1 to D6, F5 and F6, timed likewise, whose records name their
+flows.
+Runs E1 to E3 are timed on extracted wires at the slow and fast corners,
+and runs G6a to G6d on global-route wires at the same corners.
 A run that decided something has a record of its own.
 
 .. table:: Runs
@@ -54,13 +56,24 @@ A run that decided something has a record of its own.
    D5   top-signoff          95b2d8f  27 checks pass, levels and record among      top_route_d5.rst
                                       them; ir fails: 3.03% VDD, 2.70% VSS
    F5   flat-timing          f2993a9  flat D5: +11.6 ps setup, +4.9 ps hold        top_route_d5.rst
+   D6   top-signoff          95b2d8f  new grid: ir passes, 0.97% VDD, 0.88% VSS;   top_route_d6.rst
+                                      26 checks pass, stopped in the deck
+   F6   flat-timing          95b2d8f  flat D6: +13.8 ps setup, +5.4 ps hold        top_route_d6.rst
    U2   part-units           95b2d8f  46,274 cells by unit, 36,321 flat in R4      units_u2.rst
    U3   top-units            95b2d8f  5,224 cells by unit, 4,684 flat in D4        units_u2.rst
    E1   part-eco             95b2d8f  R4 routed: nothing to fix, database kept     eco.rst
    E2   top-eco              95b2d8f  D6 routed: nothing to fix, database kept     eco.rst
    E3   eco-fault            95b2d8f  R4 with 12 ps more hold uncertainty: 49      eco.rst
                                       misses, repaired in two rounds, 0 DRC
+   G6a  top-grt              95b2d8f  old grid: straps take 11.9% of M7 over the   top_route_d6.rst
+                                      upper row, +60.7 ps setup
+   G6b  top-grt              95b2d8f  new grid: 23.7% of M7, +14.0 ps setup, on a  top_route_d6.rst
+                                      placement of its own
+   G6c  grid swap            95b2d8f  G6a placed, new grid: +53.6 ps setup         top_route_d6.rst
+   G6d  grid swap            95b2d8f  G6b placed, old grid: +17.9 ps setup         top_route_d6.rst
    ===  ===================  =======  ===========================================  ==================
 
 The trial runs name a copy of the functional constraints by ``SDC_FUNC``;
 their records say what the copy changed.
+Runs G6c and G6d ran the clock tree and global-route stages' scripts on
+another run's placement under the other grid, as their record says.
