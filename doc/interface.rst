@@ -143,23 +143,34 @@ Unlisted bits read 0.
                                          [8] CORE_RESET
    =======  ========  ====  ===========  =========================================
 
+The fields are given below with their bits, access and reset values.
+
 .. table:: Fields
 
-   ===========  ===============================================================
-   Field        Meaning
-   ===========  ===============================================================
-   STOP_EN      1 enables early stop
-   THRESH       Threshold T of the split-row rule, 0 to 15
-   OFFSET       Offset subtracted from corrected magnitudes, 0 to 3
-   DONE         Blocks output since the core reset, modulo 65,536
-   FAILED       Of those, blocks whose delivered word fails a check
-   OVERRUN      Blocks dropped by the 320-cycle rule, modulo 65,536
-   TRUNCATED    Blocks dropped by ``llr_first``, modulo 65,536
-   ITER         Iterations behind the last delivered word, 0 to 6
-   LAST.FAILED  1 when the last delivered word fails a check
-   STOPPED      1 when the last block stopped early
-   CORE_RESET   1 while the core is in reset, as seen by the register domain
-   ===========  ===============================================================
+   ===========  ========  =====  ======  ==========  =====================================================
+   Field        Register  Bits   Access  Reset       Meaning
+   ===========  ========  =====  ======  ==========  =====================================================
+   ID           ID        31:0   RO      0x4C445043  Identifier, "LDPC" in ASCII
+   STOP_EN      CTRL      0      RW      1           1 enables early stop
+   THRESH       CTRL      7:4    RW      7           Threshold T of the split-row rule, 0 to 15
+   OFFSET       CTRL      9:8    RW      3           Offset subtracted from corrected magnitudes, 0 to 3
+   DONE         BLOCKS    15:0   RO      0           Blocks output since the core reset, modulo 65,536
+   FAILED       BLOCKS    31:16  RO      0           Of those, blocks whose delivered word fails a check,
+                                                     modulo 65,536
+   OVERRUN      DROPS     15:0   RO      0           Blocks dropped by the 320-cycle rule, modulo 65,536
+   TRUNCATED    DROPS     31:16  RO      0           Blocks dropped by ``llr_first``, modulo 65,536
+   ITER         LAST      2:0    RO      0           Iterations behind the last delivered word, 0 to 6
+   FAILED       LAST      3      RO      0           1 when the last delivered word fails a check
+   STOPPED      LAST      4      RO      0           1 when the last block stopped early
+   CORE_RESET   LAST      8      RO      1           1 while the core is in reset, as seen by the register
+                                                     domain
+   ===========  ========  =====  ======  ==========  =====================================================
+
+The testbench's ``registers`` run reads every register after the register
+reset, with the core still in reset, and compares each with its reset value
+above.
+It then writes every CTRL field and checks that writes to read-only and
+unlisted addresses are ignored and that unlisted bits read 0.
 
 CORE_RESET is set by ``reg_rst_n`` and otherwise shows the core's reset
 state, synchronized into the register domain; after a register reset it
