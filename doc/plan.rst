@@ -355,6 +355,10 @@ top's output register at S + 652.
 
 The limit given to the PCS is 700 cycles.
 The testbench measures the latency of every block.
+In its workload run the largest latency of the twelve blocks is 671
+cycles, which the sign-off's bench records as its decode latency (runs R4
+and D6, RTL ``95b2d8f``), and its twelve runs together show every value
+from 670 to 673.
 
 4.8 Block acceptance
 --------------------
@@ -377,9 +381,20 @@ block's start.
 The store is ten ``fakeram7_64x28`` macros read and written as one 280-bit
 word.
 Macro q holds bits 28 q + 27 to 28 q of the word.
-The address is {slot, layer[2:0], group[1:0]}, so 48 of the 64 words are
-used.
-Row lane l takes bits 16 l + 15 to 16 l.
+The word address is given below, and 48 of the 64 words are used.
+
+.. table:: Check-state store address
+
+   =====  =======  ==========================================================
+   Bits   Field    Content
+   =====  =======  ==========================================================
+   5      slot     0 for slot A, 1 for slot B
+   4:2    layer    Layer i, 0 to 5
+   1:0    group    Row group g within the layer, 0 to 3
+   =====  =======  ==========================================================
+
+Row lane l takes bits 16 l + 15 to 16 l of the word, in the layout below.
+Bits 279 to 256 are written 0.
 
 .. table:: Check state of one row (16 bits)
 
@@ -394,9 +409,16 @@ Row lane l takes bits 16 l + 15 to 16 l.
    15       spare      Written 0
    =======  =========  ========================================================
 
-Bits 279 to 256 are written 0.
-The state is read for R_old in the next pass.
-Pass 1 of a block ignores it.
+A group's state is written in its store write (tau + 6) and read for R_old
+at the group's next store read, in the next pass.
+The store has no reset.
+Pass 1 of a block ignores the words that it reads and writes all 24 words
+of its slot before pass 2 reads them.
+
+Every run of the testbench (workload, frame, converge, sixth, params,
+core_reset, reg_reset, overrun, truncate, registers, backtoback and hard)
+compares each decoded word bit-exactly with the reference model, so a field
+that is written in other bits than it is read from fails them.
 
 5.2 LLR buffers
 ---------------
@@ -404,11 +426,27 @@ Pass 1 of a block ignores it.
 Three ``fakeram7_64x28`` macros hold channel LLRs, four a word.
 The top names the buffer that a block loads into, and the buffers rotate:
 one loads while two belong to the slots.
-Word address 16 m + u holds addresses t = 4 u to 4 u + 3 of local block m,
-lane x in bits 6 x + 5 to 6 x.
-Bits 27 to 24 are written 0.
+The word is given below.
+
+.. table:: LLR buffer word
+
+   ====================  ====================================================
+   Bits                  Content
+   ====================  ====================================================
+   Address 5:4           Local block m, 0 to 3
+   Address 3:0           Word u of the block, 0 to 15
+   Data 6 x + 5 to 6 x   LLR of address t = 4 u + x of block m (lane x = 0
+                         to 3), 6-bit two's complement
+   Data 27:24            Written 0
+   ====================  ====================================================
+
+The load staging writes the 16 words of a local block after its eighth beat
+(section 5.3), and the sweep starts after the last of them (section 4.7),
+so the buffers need no reset.
 A buffer is read only by its block's sweep.
 An LLR buffer is enabled only in cycles that access it.
+The comparison of every decoded word in the testbench's runs (section 5.1)
+exercises this layout as well.
 
 5.3 Load staging
 ----------------
