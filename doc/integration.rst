@@ -1,0 +1,402 @@
+..
+   ==========================================================================
+   integration.rst : placing, connecting and timing the decoder in the PHY
+   ==========================================================================
+
+===============================
+Congaree-LDPC Integration Guide
+===============================
+
+1 Design
+========
+
+Congaree-LDPC decodes the (2048,1723) LDPC code of one 10GBASE-T port
+(IEEE 802.3, Clause 55), one block every 320 cycles of its 943 ps core clock
+with six iterations, and delivers a block's first word 670 to 673 cycles
+after its last LLR.
+The PHY places eight decoders, one for each port.
+Each decoder is the hardened top ``ldpc_top``, which holds eight copies of
+the hardened partition ``ldpc_part`` and its own logic in a band along the
+north edge.
+The ports and registers are specified in Congaree-LDPC Interface, and the
+floorplan and power grid in Congaree-LDPC Decoder Specification, section 9.
+
+The figures below come from run D7 of the top and run R4 of the partition,
+except where a table names another run.
+The slow corner is SS at 0.63 V and 100 C.
+The memory macros have a typical timing and power view only, so every
+timing, power and drop figure that involves them is an estimate.
+
+2 Outline and Orientation
+=========================
+
+The outline is a rectangle of whole sites (0.054 um) and rows (0.270 um).
+The table below gives its boxes in um, from the lower-left corner of the
+die.
+
+.. table:: Outline of run D7
+
+   ====================  ====================================================
+   Item                  Value
+   ====================  ====================================================
+   Die                   (0, 0) to (617.976, 286.200), 176,865 um2
+   Core                  (0.540, 0.540) to (617.436, 285.660)
+   Partitions            145.800 x 126.090 each, in R0
+   Lower row             ``u_part4`` to ``u_part7``, y = 0.864
+   Upper row             ``u_part0`` to ``u_part3``, y = 137.970
+   Partition columns     x = 0.864, 157.680, 314.496 and 471.312
+   North band            y = 264.060 to 286.200, pins and top logic
+   Channels              11.016 between partitions
+   ====================  ====================================================
+
+The north edge faces the PCS, and every signal pin is on it.
+The decoder is built and checked in R0 only.
+A rotation or a mirror about the x axis would move the pins off the edge
+that faces the PCS, and a mirror about the y axis would reverse their
+order, so no other orientation is supported.
+
+3 Pins
+======
+
+3.1 Signal pins
+---------------
+
+The 266 signal pins are on M5 at the north edge, each 0.024 um wide and
+0.084 um deep, at a pitch of 0.096 um or more.
+The LLR stream, the decoded output and the register port stand in the
+order of the pin-order table in the constraints
+(``constraints/pin_order.csv``), west to east, which the pin placement
+reads and which is kept fixed.
+The clocks, resets and ``scan_en`` stand between the decoded output and the
+register port.
+The scan pins are placed near the partitions that they serve.
+The table below gives the pins' x positions in run D7.
+
+.. table:: Signal pins of run D7, west to east, x in um
+
+   ======================  ===============================================  =====  ========  ========
+   Group                   Pins in order                                    Count  From x    To x
+   ======================  ===============================================  =====  ========  ========
+   Top scan inputs         ``scan_in[50]``, ``[49]``, ``[48]``              3      0.780     0.972
+   Scan, column 0          chains 0 to 5 and 24 to 29                       24     136.044   138.252
+   LLR stream              ``llr_valid``, ``llr_first``, ``llr_data[0]``    50     154.668   159.372
+                           to ``llr_data[47]``
+   Decoded output          ``dec_valid``, ``dec_first``, ``dec_data[0]``    34     256.332   259.500
+                           to ``dec_data[31]``
+   Clocks and resets       ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``,  5      290.028   290.412
+                           ``scan_en``
+   Scan, column 1          chains 6 to 11 and 30 to 35                      24     292.812   295.020
+   Register port           ``reg_req``, ``reg_write``, ``reg_addr[0]`` to   75     302.892   309.996
+                           ``[7]``, ``reg_wdata[0]`` to ``[31]``,
+                           ``reg_ack``, ``reg_rdata[0]`` to ``[31]``
+   Top scan outputs        ``scan_out[48]`` to ``[50]``                     3      311.820   312.012
+   Scan, column 2          chains 12 to 17 and 36 to 41                     24     449.676   451.884
+   Scan, column 3          chains 18 to 23 and 42 to 47                     24     606.444   608.652
+   ======================  ===============================================  =====  ========  ========
+
+Every signal port is buffered inside the decoder.
+
+3.2 Supply pins
+---------------
+
+The supply pins are the M9 straps of the top's mesh, 57 for VDD and 57 for
+VSS, each 1.6 um wide and running from y = 0.531 to 285.669 um.
+The PHY's grid connects to them on M9.
+The table below gives the centre lines of the M9 pins and of the M8 straps
+below them, in um from the die's lower-left corner (k counts from 0).
+
+.. table:: Supply mesh of run D7 (``flow/pdn_top.tcl``)
+
+   =====  ==========  =====  =====  ==========================  ==========================
+   Layer  Direction   Width  Pitch  VSS centre lines            VDD centre lines
+   =====  ==========  =====  =====  ==========================  ==========================
+   M9     vertical    1.6    10.8   x = 2.54 + 10.8 k, k <= 56  x = 5.14 + 10.8 k, k <= 56
+   M8     horizontal  1.6    10.8   y = 2.54 + 10.8 k, k <= 26  y = 5.14 + 10.8 k, k <= 25
+   =====  ==========  =====  =====  ==========================  ==========================
+
+The die width is not a multiple of 10.8 um, so a PHY mesh that continues
+these straps meets every decoder only if the decoders' x origins differ
+by multiples of 10.8 um.
+Below the mesh, M7 straps join it to the partitions' M6 supply pins at a
+5.4 um pitch and to the band's and channels' own M5 and M6 straps at
+10.8 um.
+
+The requirements allow a static drop of 3% of the supply on VDD and on VSS.
+Of this, the decoder's limits give 2.0% to the top's grid, from the M9 pins
+to the partitions' pins, and 1.0% to each partition's grid, and the drops of
+the two levels add.
+Section 9 gives the measured drops.
+They are computed with ideal supplies at the M9 pins, so the drop in the
+PHY's grid adds to them.
+
+4 Layers
+========
+
+Every metal layer from M1 to M9 is used over the whole outline, so the PHY
+can route no signal across a decoder.
+The uses are given below.
+
+.. table:: Layers
+
+   ======  ================================================================
+   Layer   Use
+   ======  ================================================================
+   M1, M2  Cell rails at both levels, and signals from M2 up
+   M2-M6   Partition signals, the partition's clock on M4 to M6
+   M2-M7   Top signals in the band and channels, the top's clock on M4 to M7
+   M5      Signal pins of the top and of the partitions
+   M5, M6  Supply straps of the partitions, the band and the channels; the
+           partitions' M6 straps are their supply pins
+   M7      Top signals over the partitions, supply straps to the mesh
+   M8, M9  Supply mesh only; the M9 straps are the supply pins
+   ======  ================================================================
+
+5 Clocks
+========
+
+The decoder has two clocks, given below.
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode, and
+cells and nets are derated by 5% early and late.
+
+.. table:: Clocks
+
+   ===========  ==========  ==========  =====================================
+   Clock        Functional  Scan shift  Use
+   ===========  ==========  ==========  =====================================
+   ``clk``      943 ps      10 ns       Core, partitions, LLR stream and
+                                        decoded output
+   ``reg_clk``  10 ns       10 ns       Register port, asynchronous to
+                                        ``clk`` in the functional mode and in
+                                        phase with it in scan shift
+   ===========  ==========  ==========  =====================================
+
+The clock trees start at the ``clk`` and ``reg_clk`` pins.
+The tables below give the latency from the pin to the registers' clock
+pins, the mean of the early and late arrival with extracted parasitics (one
+set of RC rules for every corner).
+The figures for all registers and for the partitions come from the flow's
+clock report of run D7.
+Those for the port registers, the registers behind the ports of each
+interface, come from ``scripts/port_clocks.tcl`` on the same layout.
+The partitions' figure adds the mean latency of the partition's own
+registers in run R4 to the arrival at each partition's clock pin.
+
+.. table:: Latency of ``clk`` in run D7, ps
+
+   ========  ====================  ====================  ====================  ==========
+   Corner    All top registers     LLR input registers   Decoded-output        Partitions'
+             (1,860), mean, skew   (50), mean, skew      registers (34), mean  registers
+                                                         and skew
+   ========  ====================  ====================  ====================  ==========
+   Slow      596.1, 38.0           598.4, 7.6            603.0, 6.9            587.3
+   Typical   439.8, 32.4           435.7, 15.5           448.5, 5.2            433.1
+   Fast      350.3, 31.9           342.4, 19.7           359.6, 4.4            345.4
+   ========  ====================  ====================  ====================  ==========
+
+.. table:: Latency of ``reg_clk`` in run D7, ps
+
+   ========  ====================  ====================  ====================
+   Corner    All registers (124),  Register-port input   Register-port output
+             mean, skew            registers (40)        registers (33)
+   ========  ====================  ====================  ====================
+   Slow      602.5, 1.5            602.5, 1.4            602.6, 1.4
+   Typical   443.3, 2.6            444.2, 1.1            444.2, 1.1
+   Fast      348.8, 2.8            349.8, 1.0            349.9, 0.9
+   ========  ====================  ====================  ====================
+
+Every port register is within 10.7 ps of the mean of its clock's
+registers.
+``llr_valid`` also enables the clock gate of the LLR input register, which
+sits earlier in the tree and is left out of the latency above.
+The port budgets of section 6 count from the mean latency of the port's
+clock, so the PHY's clock tree should treat ``clk`` and ``reg_clk`` as
+macro clock pins with these mean insertion delays.
+
+In scan shift the two clocks are timed as one, and the decoder's reg_clk
+tree has a delay chain that brings its mean latency to that of clk.
+The PHY must therefore deliver them in phase at the pins.
+The hold slack of the paths between them gives the skew that the pins may
+see, as listed below.
+
+.. table:: Hold slack between the clocks in scan shift, run D7, ps
+
+   ========  ================================  ================================
+   Corner    ``clk`` to ``reg_clk``, bounds    ``reg_clk`` to ``clk``, bounds
+             how late ``reg_clk`` may come     how late ``clk`` may come
+   ========  ================================  ================================
+   Slow      24.3                              212.2
+   Typical   12.6                              138.0
+   Fast      8.2                               88.2
+   ========  ================================  ================================
+
+6 Port Budgets
+==============
+
+The constraints give each interface the delay outside the decoder shown
+below, in the functional mode.
+A budget counts from the mean clock arrival at the decoder's registers of
+its clock (section 5), not from the clock pin.
+Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and every output carries
+5 fF.
+
+.. table:: Port budgets, functional mode
+
+   ===========================  ===================================  ========  =========  ======
+   Interface                    Ports                                Clock     Max        Min
+   ===========================  ===================================  ========  =========  ======
+   LLR stream, input            ``llr_valid``, ``llr_first``,        clk       380 ps     0
+                                ``llr_data``
+   Decoded output               ``dec_valid``, ``dec_first``,        clk       425 ps     0
+                                ``dec_data``
+   Register port, input         ``reg_req``, ``reg_write``,          reg_clk   5 ns       0
+                                ``reg_addr``, ``reg_wdata``
+   Register port, output        ``reg_ack``, ``reg_rdata``           reg_clk   5 ns       0
+   Scan, input and output       ``scan_en``, chains 0 to 49          clk       471.5 ps   0
+   Scan, input and output       chain 50                             reg_clk   5 ns       0
+   ===========================  ===================================  ========  =========  ======
+
+``rst_n`` and ``reg_rst_n`` are asynchronous.
+Each is bounded to 943 ps from its pin to the first stage of its
+synchronizer, with no hold check.
+The crossings between the two clocks lie inside the decoder, where the
+constraints bound them to one core cycle.
+In scan shift every port has 5 ns of the 10 ns period outside.
+
+The slack of run D7 on the paths from and to each interface is given below,
+timed by ``scripts/port_clocks.tcl`` with the decoder's constraints.
+
+.. table:: Port slack of run D7, functional mode, ps
+
+   =====================  ======  =======  ======  ======  =======  ======
+   Interface              Setup                    Hold
+   =====================  ======  =======  ======  ======  =======  ======
+   Corner                 Slow    Typical  Fast    Slow    Typical  Fast
+   LLR stream             107.4   249.4    353.8   85.8    59.0     16.7
+   Decoded output         206.7   299.9    322.0   192.3   130.4    118.2
+   Register port, input   4358.4  4567.2   4677.3  62.1    37.4     20.1
+   Register port, output  4825.9  4871.2   4898.8  101.5   66.2     46.0
+   =====================  ======  =======  ======  ======  =======  ======
+
+7 Resets
+========
+
+``rst_n`` resets the core and ``reg_rst_n`` the register logic.
+Both are active low and asynchronous at the pins, and each passes a
+two-stage synchronizer in its own clock domain and then acts synchronously,
+because the kit's scan flop has no asynchronous reset.
+Each reset's clock must therefore run while the reset is low.
+The partitions register the core reset once more.
+
+.. table:: Resets
+
+   =============  ========================  ======================================  ==================
+   Reset          Synchronizer              Clears                                  Leaves alone
+   =============  ========================  ======================================  ==================
+   ``rst_n``      ``u_core_reset``, clk     Beats and blocks in flight, the         CTRL, the register
+                                            output, counters and LAST               port
+   ``reg_rst_n``  ``u_register_reset``,     CTRL (to 0x00000371) and the status     Decoding
+                  reg_clk                   copies, which read 0 until renewed
+   =============  ========================  ======================================  ==================
+
+The two resets need no order, because each acts in its own domain only.
+At power-up both are held low with both clocks running, and they may be
+released in either order.
+While the core alone is in reset the register port works as usual, a CTRL
+write is kept for the next block, and LAST reads CORE_RESET at 1.
+After a register reset alone, blocks whose last beat comes 40 reg_clk
+cycles or more after it take the reset value of CTRL.
+The edges at which each reset takes effect are given in Congaree-LDPC
+Interface, section 5.
+
+8 Scan
+======
+
+Every flop of the decoder is on one of 51 chains, listed below.
+Chain c of partition p runs from ``scan_in[6 p + c]`` to
+``scan_out[6 p + c]``.
+
+.. table:: Scan chains
+
+   =======  =====================================  ========  ==========================  ===
+   Chains   Ports                                  Clock     Flops in each chain         Run
+   =======  =====================================  ========  ==========================  ===
+   0 to 47  ``scan_in[6 p + c]`` to                clk       1,943 for c = 0, 1,944      R4
+            ``scan_out[6 p + c]``                            for c = 1 to 5
+   48, 49   ``scan_in[48]``, ``scan_in[49]`` to    clk       930                         D7
+            ``scan_out[48]``, ``scan_out[49]``
+   50       ``scan_in[50]`` to ``scan_out[50]``    reg_clk   124                         D7
+   =======  =====================================  ========  ==========================  ===
+
+The decoder has no test-mode pin.
+``scan_en`` at 1 selects the shift path of every scan flop and opens every
+clock gate, whose test enable it drives.
+In the functional mode ``scan_en`` must be 0.
+Shift runs both clocks at 100 MHz, in phase at the pins (section 5).
+A chain may invert its data, because the kit's scan flop has only an
+inverted output.
+The partitions' chains are ordered by clock leaf after the clock tree is
+built, and the top's by location.
+
+9 Power and IR Drop
+===================
+
+The sign-off takes the power of the testbench's workload run (a block every
+320 cycles with clk at 943 ps) at the typical corner, with the activity of a
+simulation without cell delays, so glitch power is left out.
+Each of the 13 macros of a partition counts with its typical Liberty power
+and 0.4 mW more.
+The drop is static, with ideal supplies at the level's supply pins.
+Every figure below is therefore an estimate.
+
+.. table:: Power and static drop (estimates)
+
+   ===========================  ===============  ===============
+   Figure                       Partition (R4)   Decoder (D6)
+   ===========================  ===============  ===============
+   Power, workload, typical     52.56 mW         427 mW
+   Of it, macros                44.09 mW         -
+   Static drop, VDD             0.57%            0.97%
+   Static drop, VSS             0.58%            0.88%
+   Drop limit                   1.0%             2.0%
+   ===========================  ===============  ===============
+
+The decoder's figures come from the drop analysis of run D6's sign-off, in
+which each partition draws the 52.6 mW of its own run.
+The decoder's drop runs from its M9 pins to the partitions' M6 pins, and the
+partition's from its M6 pins to its cells, so a cell in a partition sees at
+most 1.54% on VDD and 1.46% on VSS below the decoder's pins.
+Eight decoders draw about 3.4 W.
+Run D7 has the power grid of run D6, wire for wire, but its own power and
+drop have not been analysed.
+
+10 Not Checked
+==============
+
+The items below were not checked, or were checked only in part.
+
+* The kit has no layout of the SRAM macro ``fakeram7_64x28``, so DRC and
+  LVS take it by its LEF pins, and its timing and power rest on a
+  typical-only view.
+* The kit has no LVS deck.
+  The sign-off traced the GDS's metal and vias to the cells' pins and
+  extracted no device, and at the top it traced the partitions to their
+  pins only.
+* The DRC deck runs on a sample of the die's windows (39 of 195 for the
+  partition in run R4), and markers in the rules that the kit's own cells
+  break are not judged.
+* Run D6's whole sign-off was stopped while its DRC deck ran, and run D7
+  has had none.
+* The kit has no antenna rules.
+* The drop is static only.
+  Dynamic drop and electromigration were not analysed.
+* One set of RC rules serves the slow and the fast corner.
+* Equivalence between the RTL and the layouts' netlists was checked with
+  ``scan_en`` at 0 only, and the scan outputs were not compared.
+* The parity-check matrix has not been compared with the matrix that the
+  standard publishes (Congaree-LDPC Decoder Specification, section 12).
+* Only R0 has been built and checked (section 2).
+
+11 Hand-off Views
+=================
+
+The views for the PHY are built by ``make handoff`` into ``build/handoff``.
