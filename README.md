@@ -84,5 +84,6 @@ step. The build folder `build/` may be a link to a cache folder.
 
 - `doc/plan.rst`: the specification (code, algorithm, schedule, memories, floorplan)
 - `doc/interface.rst`: ports, registers, resets and outcomes
+- `doc/integration.rst`: outline, pins, supply mesh, clocks, port budgets, scan and power for placing the decoder in the PHY
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `runs/`: the runs table and the records of runs that decided something
