@@ -94,7 +94,9 @@ The table below gives the pins' x positions in run D7.
    Scan, column 3          chains 18 to 23 and 42 to 47                     24     606.444   608.652
    ======================  ===============================================  =====  ========  ========
 
-Every signal port is buffered inside the decoder.
+Each signal pin connects to one buffer inside the decoder, except the 25
+``reg_wdata`` bits that no CTRL field holds (bits 1 to 3 and 10 to 31),
+which connect to nothing.
 
 3.2 Supply pins
 ---------------
@@ -138,18 +140,19 @@ The uses are given below.
 
 .. table:: Layers
 
-   ======  ================================================================
-   Layer   Use
-   ======  ================================================================
-   M1, M2  Cell rails at both levels, and signals from M2 up
-   M2-M6   Partition signals, the partition's clock on M4 to M6
-   M2-M7   Top signals in the band and channels, the top's clock on M4 to M7
-   M5      Signal pins of the top and of the partitions
-   M5, M6  Supply straps of the partitions, the band and the channels; the
-           partitions' M6 straps are their supply pins
-   M7      Top signals over the partitions, supply straps to the mesh
-   M8, M9  Supply mesh only; the M9 straps are the supply pins
-   ======  ================================================================
+   ==========  ==============================================================
+   Layer       Use
+   ==========  ==============================================================
+   M1, M2      Cell rails at both levels, and signals from M2 up
+   M2 to M6    Partition signals, with the partition's clock on M4 to M6
+   M2 to M7    Top signals in the band and channels, with the top's clock on
+               M4 to M7
+   M5          Signal pins of the top and of the partitions
+   M5, M6      Supply straps of the partitions, the band and the channels,
+               whose M6 straps are the partitions' supply pins
+   M7          Top signals over the partitions, and supply straps to the mesh
+   M8, M9      Supply mesh only, whose M9 straps are the supply pins
+   ==========  ==============================================================
 
 5 Clocks
 ========
@@ -236,8 +239,8 @@ The constraints give each interface the delay outside the decoder shown
 below, in the functional mode.
 A budget counts from the mean clock arrival at the decoder's registers of
 its clock (section 5), not from the clock pin.
-Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and every output carries
-5 fF.
+The constraints drive every input with a ``BUFx4_ASAP7_75t_R`` and load
+every output with 5 fF.
 
 .. table:: Port budgets, functional mode
 
