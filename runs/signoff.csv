@@ -18,16 +18,16 @@ ldpc_part,wire_length_um,384070
 ldpc_top,bench_block_interval_cycles,320
 ldpc_top,bench_block_iterations,6
 ldpc_top,bench_decode_latency_cycles,671
-ldpc_top,cell_area_um2,1822.6
+ldpc_top,cell_area_um2,1861.34
 ldpc_top,core_area_um2,97438.7
 ldpc_top,die_area_um2,176865
 ldpc_top,excepted_endpoints,162
 ldpc_top,exceptions,9
-ldpc_top,hold_slack_ns,0.00633
+ldpc_top,hold_slack_ns,0.009077
 ldpc_top,max_delays_ns,0.943
 ldpc_top,period_ns,0.943
-ldpc_top,power_mw,426.546
-ldpc_top,setup_slack_ns,0.08269
-ldpc_top,synth_cells,4695
+ldpc_top,power_mw,426.295
+ldpc_top,setup_slack_ns,0.062661
+ldpc_top,synth_cells,4680
 ldpc_top,timed_endpoints,12046
-ldpc_top,wire_length_um,299578
+ldpc_top,wire_length_um,301491
