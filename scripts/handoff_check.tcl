@@ -37,7 +37,7 @@ proc finish {} {
     exit [expr {$failures ? 1 : 0}]
 }
 
-# Runs a reading command and returns its warnings and errors
+# Warnings and errors of a read
 proc messages_of {command} {
     utl::teeStringBegin
     set failed [catch {uplevel #0 $command} message]
@@ -95,7 +95,7 @@ if {[llength $missing]} {
 # GDS
 # --------------------------------------------------------------------------
 
-# A whole stream opens with a HEADER record and closes with ENDLIB
+# HEADER and ENDLIB records
 if {$level eq "ldpc_top"} {
     set stream [open [view ldpc_top.gds] rb]
     set head [read $stream 4]
@@ -160,7 +160,7 @@ if {$level eq "ldpc_top"} {
     check "ldpc_top.lef: [llength $pins] signal pins on the north edge" \
         [expr {[llength $pins] && ![llength $off_edge]}] "off the edge: [lrange [lsort -unique $off_edge] 0 9]"
 
-    # Blockages close M1 to M7 over the outline and leave M8 and M9 open
+    # Blockages of M1 to M7 only
     set closed {}
     set partial {}
     foreach box [$master getObstructions] {
@@ -179,7 +179,7 @@ if {$level eq "ldpc_top"} {
         [expr {$closed eq {M1 M2 M3 M4 M5 M6 M7} && ![llength $partial]}] \
         "closed: $closed, partly blocked: [lsort -unique $partial]"
 
-    # The pin order names pins of the abstract
+    # Pin order against the abstract
     set order [open [view pin_order.csv]]
     set unknown {}
     foreach line [lrange [split [string trim [read $order]] \n] 1 end] {
@@ -196,7 +196,7 @@ if {$level eq "ldpc_top"} {
 # Liberty
 # --------------------------------------------------------------------------
 
-# Each view holds the level's cell, with the abstract's signal pins
+# Views of each corner
 define_corners {*}$corners
 foreach corner $corners {
     foreach lib [corner_libraries $corner] { read_liberty -corner $corner $lib }
