@@ -403,3 +403,44 @@ The items below were not checked, or were checked only in part.
 =================
 
 The views for the PHY are built by ``make handoff`` into ``build/handoff``.
+The target takes both levels' final stages as prerequisites and only
+writes views when they are up to date.
+``make handoff-views`` writes the same folder from a finished build alone,
+and ``TOP``, ``PART`` and ``HANDOFF`` may name other folders.
+Each view is then read back in a fresh session of the layout tool, one for
+each level, and a missing view or a failed read fails the target.
+The folder holds the views below, with ``<corner>`` one of slow, typical
+and fast, and ``<mode>`` func or shift.
+
+.. table:: Hand-off views
+
+   ================================  ==========================================
+   File                              Contents
+   ================================  ==========================================
+   ``ldpc_top.gds``                  Merged GDS with the partitions, in which
+                                     the memory macros are empty
+   ``ldpc_top.lef``                  Outline, signal pins on M5, supply pins
+                                     on M8 and M9, M1 to M7 blocked
+   ``ldpc_top_<corner>.lib``         Timing view of the functional mode, with
+                                     ``clk`` and ``reg_clk`` and no input
+                                     drivers
+   ``ldpc_part.lef``,                The partition's views, as the top reads
+   ``ldpc_part_<corner>.lib``        them
+   ``ldpc_top.v``, ``ldpc_part.v``   Final netlists with scan, fill and taps
+   ``<level>_rcx_typical.spef``      Extracted parasitics of each level
+   ``<level>_<mode>_<corner>.sdc``   Constraints with numeric values
+   ``pin_order.csv``                 The pin order of section 3.1, unchanged
+   ``notes.rst``                     Builds, commit, corners and estimates
+   ================================  ==========================================
+
+The abstract blocks M1 to M7 over the whole outline and holds only the
+supply pins on M8 and M9.
+The timing views are written without the constraints' input drivers,
+because the PHY times its own, and they leave out the bounds between
+``clk`` and ``reg_clk``.
+The constraints come one file to a corner, because each port budget refers
+to the register whose clock arrives nearest the mean at that corner.
+Both SPEF files come from the platform's only set of RC rules, which names
+no corner and is taken as typical.
+Every timing figure of these views that passes the memory macros rests on
+their typical-only view and is an estimate.
