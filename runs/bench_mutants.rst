@@ -59,9 +59,98 @@ output under any input that the interface document allows.
                                                which the top never sends, would show it
    ========  ================================  ===========================================
 
-3 Not Checked
+3 Window Checks
+===============
+
+Run MT1, the sign-off's mutant check of the top on the frozen RTL, caught 29
+of 30 mutants of all modules and 18 of 20 of the control logic, and proved
+two others equivalent.
+It left the three survivors of section 2, and its proof of each ran out of
+time without a verdict.
+
+No port of the top shows any of the three under the stimulus that the
+interface document allows, so a directed run cannot catch them.
+The testbench therefore binds a checker into every partition, which compares
+the state of both slots with the block's window as the specification gives
+it, timed from the partition's own ``ctl_start``.
+Its checks are listed below and hold in every cycle from S + 2 of a block.
+
+.. table:: Window checks of each slot
+
+   ===========  =============  ===============================================
+   Check        Specification  Expected state
+   ===========  =============  ===============================================
+   Tag          4.5            The ``ctl_tag`` that came with the slot's start
+   Pass         4.2            1 + r / 24 (integer part) after r group reads,
+                               until group 143 is read or a stop arrives
+   Store reads  4.2, 5.1       A read of address {slot, layer, group} of group
+                               k at S + 68 + 4 k and no other read of the
+                               slot's words, until a stop arrives
+   ===========  =============  ===============================================
+
+A slot is armed by its first start after a reset, so that the random start
+state of a netlist run is never checked.
+Each run prints the number of starts and store reads that it checked.
+
+On the unmutated RTL the twelve runs pass and check 912 slot starts and
+91,680 store reads (run MT2).
+Line and branch coverage stay at 671 of 671 and 249 of 249 (run MT8).
+The twelve runs also pass in the four-state simulator with the same counts
+(run MT9).
+
+Each mutant was then made by hand in a copy of the repository at commit
+``14d401c``, and the bench was run on the copy.
+For the mutants inside ``part_seq`` the copy gives that module one more
+input, which ``ldpc_part`` drives from ``part_id``, so that only the named
+instance changes.
+Run MT6 sets another bit of the same comparison as mutant 4, which no drawn
+mutant does, to show that the store-read check fails on a wrong group
+schedule.
+The results are given in the table below.
+
+.. table:: Bench on the mutated copies
+
+   ===  ==========================  ========  =================================
+   Run  Change                      Runs      First failure
+                                    failed
+   ===  ==========================  ========  =================================
+   MT3  Mutant 4                    0 of 12   None
+   MT4  Mutant 92                   12 of 12  ``u_part5``: slot 1 holds pass 3
+                                              at S + 2, expected pass 1
+   MT5  Mutant 97                   12 of 12  ``u_part0``: slot 0 holds tag 1,
+                                              its block started with tag 0
+                                              (S + 2)
+   MT6  ``count[6]`` stuck at 1 in  12 of 12  ``u_part3``: slot 1 store read
+        ``count >= 65``, partition            at S + 4, outside the group
+        3, slot B                             schedule
+   ===  ==========================  ========  =================================
+
+Every failure that runs MT4 and MT5 print comes from the window checks.
+The workload run of the four-state simulator fails on the same two copies,
+with 1,118 and 5,019 failed checks as in Verilator (run MT9).
+In run MT6 an assertion of the RTL stops each run right after the
+checker's first failure.
+
+Mutant 4 is not caught and stays a listed miss.
+Forcing ``count[3]`` to 1 changes ``count >= 65`` only at count 64, where
+``count[1:0]`` is 00 and the group issue is 0 in both designs.
+The issue is therefore the same in every state, and no check of the design
+can tell the mutant from it.
+
+4 Not Checked
 =============
 
+The sign-off's mutant check simulates one flat netlist of the mutated top,
+which holds no ``ldpc_part`` instance and no names of the partitions'
+registers, so the checker is not bound there.
+Its verdict on mutants 92 and 97 therefore cannot change with the window
+checks.
+Run MT7, that check with the new testbench at one job, was still running
+when this record was written.
+A first attempt at two jobs was stopped after the machine ran out of memory
+in its proofs, beside another sign-off.
+The top's gate-level bench models each partition by its RTL, so the checker
+is bound there too, but that bench was not run with it.
 The survivors' hand analysis is not a proof.
 Mutants of the partition drawn by the partition's own configuration run in
 CI (``make ci``); the top's 50 mutants take about 20 minutes and run with

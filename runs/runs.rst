@@ -71,9 +71,25 @@ A run that decided something has a record of its own.
                                       placement of its own
    G6c  grid swap            95b2d8f  G6a placed, new grid: +53.6 ps setup         top_route_d6.rst
    G6d  grid swap            95b2d8f  G6b placed, old grid: +17.9 ps setup         top_route_d6.rst
+   MT2  bench                95b2d8f  12 runs pass, 912 slot starts and 91,680     bench_mutants.rst
+                                      store reads in the window checks
+   MT3  bench, mutant 4      95b2d8f  12 runs pass: mutant 4 is not caught         bench_mutants.rst
+   MT4  bench, mutant 92     95b2d8f  12 runs fail: pass 3 held at S + 2           bench_mutants.rst
+   MT5  bench, mutant 97     95b2d8f  12 runs fail: tag 1 held for a tag-0 block   bench_mutants.rst
+   MT6  bench, count[6]      95b2d8f  12 runs fail: a store read outside the       bench_mutants.rst
+                                      group schedule
+   MT7  sign-off mutants     95b2d8f  running                                      bench_mutants.rst
+   MT8  sign-off coverage    95b2d8f  671 of 671 lines, 249 of 249 branches        bench_mutants.rst
+   MT9  bench, four states   95b2d8f  12 runs pass with MT2's counts, workload     bench_mutants.rst
+                                      fails on the copies of MT4 and MT5
    ===  ===================  =======  ===========================================  ==================
 
 The trial runs name a copy of the functional constraints by ``SDC_FUNC``;
 their records say what the copy changed.
 Runs G6c and G6d ran the clock tree and global-route stages' scripts on
 another run's placement under the other grid, as their record says.
+Runs MT2 to MT8 are the sign-off's bench, coverage and mutant checks with
+the testbench of commit ``14d401c``, and run MT9 is the same bench in the
+four-state simulator.
+Runs MT3 to MT6 use a copy of the repository with one change made by hand
+in the RTL, as their record says.
