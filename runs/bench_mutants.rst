@@ -70,10 +70,12 @@ time without a verdict.
 
 No port of the top shows any of the three under the stimulus that the
 interface document allows, so a directed run cannot catch them.
-The testbench therefore binds a checker into every partition, which compares
-the state of both slots with the block's window as the specification gives
-it, timed from the partition's own ``ctl_start``.
-Its checks are listed below and hold in every cycle from S + 2 of a block.
+The testbench therefore binds a checker to both slot sequencers of every
+partition, which compares the slot's state with the block's window as the
+specification gives it, timed from the partition's own ``ctl_start``.
+Only the RTL holds the sequencers, so a netlist of the partition or the top
+binds no checker and compiles as before.
+The checks are listed below and hold in every cycle from S + 2 of a block.
 
 .. table:: Window checks of each slot
 
@@ -98,8 +100,8 @@ Line and branch coverage stay at 671 of 671 and 249 of 249 (run MT8).
 The twelve runs also pass in the four-state simulator with the same counts
 (run MT9).
 
-Each mutant was then made by hand in a copy of the repository at commit
-``14d401c``, and the bench was run on the copy.
+Each mutant was then made by hand in a copy of the repository with the
+testbench of commit ``bab7165``, and the bench was run on the copy.
 For the mutants inside ``part_seq`` the copy gives that module one more
 input, which ``ldpc_part`` drives from ``part_id``, so that only the named
 instance changes.
@@ -115,12 +117,12 @@ The results are given in the table below.
                                     failed
    ===  ==========================  ========  =================================
    MT3  Mutant 4                    0 of 12   None
-   MT4  Mutant 92                   12 of 12  ``u_part5``: slot 1 holds pass 3
-                                              at S + 2, expected pass 1
-   MT5  Mutant 97                   12 of 12  ``u_part0``: slot 0 holds tag 1,
+   MT4  Mutant 92                   12 of 12  ``u_part5.u_seq_b``: holds pass
+                                              3 at S + 2, expected pass 1
+   MT5  Mutant 97                   12 of 12  ``u_part0.u_seq_a``: holds tag 1,
                                               its block started with tag 0
                                               (S + 2)
-   MT6  ``count[6]`` stuck at 1 in  12 of 12  ``u_part3``: slot 1 store read
+   MT6  ``count[6]`` stuck at 1 in  12 of 12  ``u_part3.u_seq_b``: store read
         ``count >= 65``, partition            at S + 4, outside the group
         3, slot B                             schedule
    ===  ==========================  ========  =================================
@@ -141,8 +143,8 @@ can tell the mutant from it.
 =============
 
 The sign-off's mutant check simulates one flat netlist of the mutated top,
-which holds no ``ldpc_part`` instance and no names of the partitions'
-registers, so the checker is not bound there.
+which holds no sequencer and no names of the partitions' registers, so the
+checker is not bound there.
 Its verdict on mutants 92 and 97 therefore cannot change with the window
 checks.
 Run MT7, that check with the new testbench at one job, was still running
@@ -151,6 +153,8 @@ A first attempt at two jobs was stopped after the machine ran out of memory
 in its proofs, beside another sign-off.
 The top's gate-level bench models each partition by its RTL, so the checker
 is bound there too, but that bench was not run with it.
+The partition's own sign-off runs the same testbench and was not run with
+it either.
 The survivors' hand analysis is not a proof.
 Mutants of the partition drawn by the partition's own configuration run in
 CI (``make ci``); the top's 50 mutants take about 20 minutes and run with

@@ -89,7 +89,7 @@ their records say what the copy changed.
 Runs G6c and G6d ran the clock tree and global-route stages' scripts on
 another run's placement under the other grid, as their record says.
 Runs MT2 to MT8 are the sign-off's bench, coverage and mutant checks with
-the testbench of commit ``14d401c``, and run MT9 is the same bench in the
+the testbench of commit ``bab7165``, and run MT9 is the same bench in the
 four-state simulator.
 Runs MT3 to MT6 use a copy of the repository with one change made by hand
 in the RTL, as their record says.
