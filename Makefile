@@ -266,7 +266,7 @@ top-eco: top-route
 # GDS is merged into it after; the picture is drawn from the merged GDS
 top-final: top-eco
 	$(call stage,$(TOP)/6_final.stamp,$(TOP)/5_eco.odb $(PART_VIEWS) $(PART)/reports/6_final.clock.rpt $(PART)/6_final.gds $(TOP_SDC) $(TOP_FLOW) flow/final_top.tcl flow/clock_report_top.tcl flow/stream.py flow/merge_gds.py flow/gds_picture.py, \
-	    $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.gds, \
+	    $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.gds $(TOP)/reports/6_final.reference, \
 	    $(call layout,ldpc_top,$(TOP),final_top) && $(stream_top) && \
 	    klayout -zz -r flow/gds_picture.py -rd gds=$(TOP)/6_final.gds -rd out=$(TOP)/reports/6_final_gds.png \
 	        -rd width=1200 -rd height=560 >> $(TOP)/logs/stream.log 2>&1)

@@ -32,3 +32,21 @@ report_stage 6_final
 report_corner_summary 6_final $final_corners
 report_top_clock_tree 6_final $final_corners
 report_design_area
+
+# --------------------------------------------------------------------------
+# Port budget references
+# --------------------------------------------------------------------------
+
+# The register that each clock's port budgets are placed against, chosen
+# among the top's own registers with the partitions as blocks. Flat timing
+# places its budgets on the same registers.
+set reference [open [file join $build reports 6_final.reference] w]
+foreach clock {clk reg_clk} {
+    set budget [at_mean_arrival $clock]
+    set index [lsearch -exact $budget -reference_pin]
+    if {$index < 0} {
+        error "final_top: no reference register for $clock"
+    }
+    puts $reference "$clock [get_full_name [lindex $budget [expr {$index + 1}]]]"
+}
+close $reference

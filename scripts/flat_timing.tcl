@@ -57,8 +57,54 @@ foreach pattern {u_exchange.flag_q*/D u_exchange.flag_in*/CLK} {
     }
 }
 
+# Port budgets on the top's own registers
+# The constraints place each port budget against the register nearest the
+# clock's mean arrival. Flat, that search also takes in the partitions'
+# registers and lands inside a partition, whose clock arrives about 60 ps
+# before the top's registers at the slow corner. A copy of the constraints
+# therefore places the budgets on the registers that the top's final stage
+# chose with the partitions as blocks, as the top's own timing does.
+set reference_file [file join $build reports 6_final.reference]
+if {![file isfile $reference_file]} {
+    fail "missing input $reference_file"
+}
+set channel [open $reference_file]
+set ::references [read $channel]
+close $channel
+foreach clock {clk reg_clk} {
+    if {![dict exists $references $clock]} {
+        fail "$reference_file names no reference register for $clock"
+    }
+}
+
+set channel [open $sdc]
+set text [read $channel]
+close $channel
+set text [string map [list {[file dirname [info script]]} [list [file normalize [file dirname $sdc]]]] $text]
+set anchored 0
+set lines {}
+foreach line [split $text \n] {
+    lappend lines $line
+    if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $line]} {
+        lappend lines {proc at_mean_arrival {clock} {list -clock $clock -reference_pin [get_pins [dict get $::references $clock]]}}
+        incr anchored
+    }
+}
+if {$anchored != 1} {
+    fail "$sdc: found $anchored lines that load the port budget helper, not one"
+}
+set flat_sdc [file join $build reports flat_timing_$mode.sdc]
+set channel [open $flat_sdc w]
+puts $channel [join $lines \n]
+close $channel
+
 set clock_tree_built 1
-read_sdc $sdc
+read_sdc $flat_sdc
+foreach clock {clk reg_clk} {
+    if {[llength [get_pins -quiet [dict get $references $clock]]] != 1} {
+        fail "reference register [dict get $references $clock] of $clock is not in the flat netlist"
+    }
+}
 
 # The memory macro has a typical view only
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x28]
