@@ -26,3 +26,18 @@ XPROP_MODELS = -v $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 
 xprop_command = $(SIM_TOOL) sim $(1) $(XPROP_MODELS) --top xprop_tb --threads $(SIM_THREADS) \
                 $(if $(3),--no-assert) $(2)
+
+# --------------------------------------------------------------------------
+# Slot windows: $(call window_build,sources,folder) and
+# $(call window_run,folder,test)
+# --------------------------------------------------------------------------
+
+# The testbench runs in two states with the sign-off bench's options, and
+# the build takes the simulator's Verilator interface for them.
+WINDOW_OPTIONS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+                 -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique
+
+window_build = mkdir -p $(2) && $(SIM_TOOL) verilate $(WINDOW_OPTIONS) --top-module ldpc_tb --Mdir $(2)/obj \
+                   -o bench -j $(SIM_THREADS) $(1) > $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; false; }
+
+window_run = $(1)/obj/bench +verilator+seed+1 +test=$(2)
