@@ -357,7 +357,7 @@ The limit given to the PCS is 700 cycles.
 The testbench measures the latency of every block.
 In its workload run the largest latency of the twelve blocks is 671
 cycles, which the sign-off's bench records as its decode latency (runs R4
-and D6, RTL ``95b2d8f``), and its twelve runs together show every value
+and D7, RTL ``95b2d8f``), and its twelve runs together show every value
 from 670 to 673.
 
 4.8 Block acceptance
