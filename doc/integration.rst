@@ -23,6 +23,8 @@ floorplan and power grid in Congaree-LDPC Decoder Specification, section 9.
 
 The figures below come from run D7 of the top and run R4 of the partition,
 except where a table names another run.
+Both runs pass the project's whole sign-off, in both modes and at the
+slow, typical and fast corners.
 The slow corner is SS at 0.63 V and 100 C.
 The memory macros have a typical timing and power view only, so every
 timing, power and drop figure that involves them is an estimate.
@@ -101,9 +103,11 @@ which connect to nothing.
 3.2 Supply pins
 ---------------
 
-The supply pins are the M9 straps of the top's mesh, 57 for VDD and 57 for
-VSS, each 1.6 um wide and running from y = 0.531 to 285.669 um.
-The PHY's grid connects to them on M9.
+In the layout the supply pins are the M9 straps of the top's mesh, 57 for
+VDD and 57 for VSS, each 1.6 um wide and running from y = 0.531 to
+285.669 um.
+The hand-off abstract also makes the M8 straps supply pins (section 11).
+The PHY's grid connects to the decoder on M9.
 The table below gives the centre lines of the M9 pins and of the M8 straps
 below them, in um from the die's lower-left corner (k counts from 0).
 
@@ -209,6 +213,10 @@ registers in run R4 to the arrival at each partition's clock pin.
 
 Every port register is within 10.7 ps of the mean of its clock's
 registers.
+The sign-off, which extracts the layout afresh, puts the mean of clk's
+registers at 609.9, 451.5 and 360.5 ps and that of reg_clk's at 600.0,
+441.7 and 347.7 ps (slow, typical, fast), and every register on a port path
+of either clock within 21.0 ps of its clock's mean, in run D7.
 ``llr_valid`` also enables the clock gate of the LLR input register, which
 sits earlier in the tree and is left out of the latency above.
 The port budgets of section 6 count from the mean latency of the port's
@@ -354,23 +362,21 @@ Every figure below is therefore an estimate.
 .. table:: Power and static drop (estimates)
 
    ===========================  ===============  ===============
-   Figure                       Partition (R4)   Decoder (D6)
+   Figure                       Partition (R4)   Decoder (D7)
    ===========================  ===============  ===============
-   Power, workload, typical     52.56 mW         427 mW
-   Of it, macros                44.09 mW         -
-   Static drop, VDD             0.57%            0.97%
-   Static drop, VSS             0.58%            0.88%
+   Power, workload, typical     52.56 mW         426.3 mW
+   Of it, macros                44.09 mW         420.5 mW
+   Static drop, VDD             0.574%           0.974%
+   Static drop, VSS             0.579%           0.884%
    Drop limit                   1.0%             2.0%
    ===========================  ===============  ===============
 
-The decoder's figures come from the drop analysis of run D6's sign-off, in
-which each partition draws the 52.6 mW of its own run.
+The decoder's macros are its eight partitions, each counted with the
+52.56 mW of run R4.
 The decoder's drop runs from its M9 pins to the partitions' M6 pins, and the
 partition's from its M6 pins to its cells, so a cell in a partition sees at
-most 1.54% on VDD and 1.46% on VSS below the decoder's pins.
-Eight decoders draw about 3.4 W.
-Run D7 has the power grid of run D6, wire for wire, but its own power and
-drop have not been analysed.
+most 1.548% on VDD and 1.463% on VSS below the decoder's pins.
+Eight decoders draw about 3.41 W.
 
 10 Not Checked
 ==============
@@ -384,11 +390,10 @@ The items below were not checked, or were checked only in part.
   The sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no device, and at the top it traced the partitions to their
   pins only.
-* The DRC deck runs on a sample of the die's windows (39 of 195 for the
-  partition in run R4), and markers in the rules that the kit's own cells
-  break are not judged.
-* Run D6's whole sign-off was stopped while its DRC deck ran, and run D7
-  has had none.
+* The DRC deck runs on a sample of the die's windows, 39 of 195 for the
+  partition in run R4 and 360 of 1,798 for the top in run D7.
+  Markers in the rules that the kit's own cells break too (11 rules in the
+  partition, 16 at the top) are not judged.
 * The kit has no antenna rules.
 * The drop is static only.
   Dynamic drop and electromigration were not analysed.
