@@ -149,6 +149,8 @@ Its verdict on mutants 92 and 97 therefore cannot change with the window
 checks.
 Run MT7, that check with the new testbench at one job, was still running
 when this record was written.
+Its testbench compiled with the flat netlist, and its twelve runs of the
+unmutated netlist passed, each printing 0 slot starts and 0 store reads.
 A first attempt at two jobs was stopped after the machine ran out of memory
 in its proofs, beside another sign-off.
 The top's gate-level bench models each partition by its RTL, so the checker
