@@ -213,12 +213,12 @@ registers in run R4 to the arrival at each partition's clock pin.
 
 Every port register is within 10.7 ps of the mean of its clock's
 registers.
+``llr_valid`` also enables the clock gate of the LLR input register, which
+sits earlier in the tree and is left out of the latency above.
 The sign-off, which extracts the layout afresh, puts the mean of clk's
 registers at 609.9, 451.5 and 360.5 ps and that of reg_clk's at 600.0,
 441.7 and 347.7 ps (slow, typical, fast), and every register on a port path
 of either clock within 21.0 ps of its clock's mean, in run D7.
-``llr_valid`` also enables the clock gate of the LLR input register, which
-sits earlier in the tree and is left out of the latency above.
 The port budgets of section 6 count from the mean latency of the port's
 clock, so the PHY's clock tree should treat ``clk`` and ``reg_clk`` as
 macro clock pins with these mean insertion delays.
