@@ -140,6 +140,9 @@ PHY's grid adds to them.
 
 Every metal layer from M1 to M9 is used over the whole outline, so the PHY
 can route no signal across a decoder.
+The abstract in the hand-off views blocks M1 to M7 over the outline and
+gives the M8 and M9 straps as supply pins, so that the PHY's own M8 and M9
+mesh, which carries power only, can meet them.
 The uses are given below.
 
 .. table:: Layers
