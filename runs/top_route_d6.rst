@@ -284,25 +284,30 @@ corner in both modes, under the repair's 8 ps margin.
 At the slow corner the six buffers take about 200 ps, and they leave 11.6
 and 13.8 ps of the half period.
 
-The budget is the wrong one.
+The budget itself stays.
 The scan outputs are don't-care in the functional mode (Congaree-LDPC
-Interface, section 7), no functional path reads them, and the tester
-reads them only while it shifts at 100 MHz.
-The shift mode's budget is the right one, 5,000 ps or half the 10 ns shift
-period with the same 0 ps minimum, and F5 and F6 meet it by more than 2.2
-ns.
-Without the functional budget on ``scan_out``, the worst functional setup
-of F5 and F6 is +31.4 ps, at ``u_check.g_hold[1].hold_q[342]`` inside the
-partitions.
+Interface, section 7), but the specification's limits hold every port
+without a budget of its own to half the period in the functional mode, and
+the sign-off's constraint check reads them so.
+An output delay of 0 ps on these ports was tried on the layout of run D7
+and failed that check, so it was dropped.
 
-Changing it would replace the two functional output delays of the core
-chains' scan outputs by a false path to those ports, with its written
-reason, and keep the shift mode as it is.
-The hold buffers stay for the shift mode's minimum, but they then cost no
-setup.
-The top would be run again from placement, since the repairs read both
-modes, then through its whole sign-off, whose count of exceptions grows by
-one and of excepted endpoints by 50 (9 and 162 in D5), and flat timing.
+The margin is least here for a second reason, which lies in the flat
+timing itself.
+The constraints place each port budget against the register nearest the
+clock's mean arrival.
+In the flat netlist that search also takes in the partitions' registers,
+whose clock arrives earlier than the top's own, and it chose a partition
+register 506.9 ps and 510.0 ps after the clock edge, where the top's own
+timing uses a top register near 596 ps.
+The flat check thus held the scan outputs and every other port to a budget
+about 90 ps tighter than the top's sign-off does.
+On the layout of the clean rebuild S1 it missed by 10.5 ps on
+``scan_out[39]``.
+The flat timing now places the budgets on the registers that the top's
+final stage chose with the partitions as blocks (``make top-final`` writes
+them into ``reports/6_final.reference``), and the same layout then reads
++48.0 ps of setup at the slow corner (run F7, in the release record).
 
 6 Sign-off
 ==========
