@@ -302,7 +302,7 @@ register 506.9 ps and 510.0 ps after the clock edge, where the top's own
 timing uses a top register near 596 ps.
 The flat check thus held the scan outputs and every other port to a budget
 about 90 ps tighter than the top's sign-off does.
-On the layout of the clean rebuild S1 it missed by 10.5 ps on
+On the layout of the clean rebuild C1 it missed by 10.5 ps on
 ``scan_out[39]``.
 The flat timing now places the budgets on the registers that the top's
 final stage chose with the partitions as blocks (``make top-final`` writes
