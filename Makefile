@@ -116,6 +116,8 @@ ci:
 	$(CI_STEP) floorplan-faults scripts/check_floorplan_faults $(PART)/3_gplace.def
 	$(CI_STEP) xprop-sim $(MAKE) --no-print-directory xprop-sim
 	$(CI_STEP) xprop-sim-faults $(MAKE) --no-print-directory xprop-sim-faults
+	$(CI_STEP) window-sim $(MAKE) --no-print-directory window-sim
+	$(CI_STEP) window-sim-faults $(MAKE) --no-print-directory window-sim-faults
 	$(CI_STEP) scan-sim $(MAKE) --no-print-directory scan-sim-part CHECK_STAGE=3_gplace
 	$(CI_STEP) scan-sim-faults $(MAKE) --no-print-directory scan-sim-faults CHECK_STAGE=3_gplace
 
@@ -378,6 +380,51 @@ targets-faults:
 	scripts/check_targets_faults $(PART_CHECK_DEF) $(TOP_CHECK_DEF) $(PART_LEF)
 
 # --------------------------------------------------------------------------
+# Slot windows of every partition, outside the sign-off bench
+# --------------------------------------------------------------------------
+
+.PHONY: window-sim window-sim-faults
+
+# The testbench with a checker bound to each slot sequencer, which the
+# sign-off bench may not hold because it reaches inside the design. The
+# runs fill both slots, stop blocks early and reset the core mid-block.
+WINDOW         = $(CHECKS)/window
+WINDOW_TESTS   = converge hard core_reset
+WINDOW_SOURCE ?= rtl
+WINDOW_OUT    ?= $(WINDOW)/rtl
+WINDOW_RTL     = $(TOP_RTL) $(sort $(wildcard rtl/part_*.sv)) $(sort $(wildcard rtl/models/*.sv))
+window_sources = $(patsubst rtl/%,$(1)/%,$(WINDOW_RTL)) tb/ldpc_tb.sv tb/window_checks.sv
+
+window-sim:
+	$(call window_build,$(call window_sources,$(WINDOW_SOURCE)),$(WINDOW_OUT))
+	status=0; for test in $(WINDOW_TESTS); do \
+	    log=$(WINDOW_OUT)/$$test.log; \
+	    $(call window_run,$(WINDOW_OUT),$$test) > $$log 2>&1 \
+	        && grep -q '^BENCH PASS$$' $$log && grep -q '^WINDOW PASS$$' $$log \
+	        && echo "pass  $$test: $$(grep -m 1 '^CHECKED partition windows' $$log)" \
+	        || { status=1; echo "FAIL  $$test"; grep -m 1 -E 'WINDOW FAIL|BENCH FAIL' $$log || tail -n 5 $$log; }; \
+	done; [ $$status = 0 ]
+
+# Copies of the RTL with one change of the sign-off's three surviving
+# mutants each. The checker must fail on mutants 92 and 97. Mutant 4 is
+# equivalent, so its copy must pass.
+window_copy = rm -rf $(WINDOW)/$(1) && mkdir -p $(WINDOW)/$(1) && cp -r rtl $(WINDOW)/$(1)/ \
+    && patch -s -p1 -d $(WINDOW)/$(1) < tests/cases/$(1).patch
+window_mutant = $(MAKE) --no-print-directory window-sim WINDOW_SOURCE=$(WINDOW)/$(1)/rtl WINDOW_OUT=$(WINDOW)/$(1)
+
+window-sim-faults:
+	$(call window_copy,mutant_92)
+	scripts/expect_failure mutant_92 'WINDOW FAIL.*u_part5\.u_seq_b' $(WINDOW)/mutant_92.log \
+	    $(call window_mutant,mutant_92)
+	$(call window_copy,mutant_97)
+	scripts/expect_failure mutant_97 'WINDOW FAIL.*u_part0\.u_seq_' $(WINDOW)/mutant_97.log \
+	    $(call window_mutant,mutant_97)
+	$(call window_copy,mutant_4)
+	$(call window_mutant,mutant_4) > $(WINDOW)/mutant_4.log 2>&1 \
+	    && echo "passed  mutant_4: equivalent, not caught" \
+	    || { tail -n 10 $(WINDOW)/mutant_4.log; echo "window-sim-faults: mutant 4 failed the checker"; false; }
+
+# --------------------------------------------------------------------------
 # Sign-off of both levels
 # --------------------------------------------------------------------------
 
@@ -388,6 +435,7 @@ signoff: part-signoff top-signoff
 	$(MAKE) --no-print-directory flat-timing
 	$(MAKE) --no-print-directory scan-sim CHECK_STAGE=6_final
 	$(MAKE) --no-print-directory xprop-sim
+	$(MAKE) --no-print-directory window-sim
 	$(MAKE) --no-print-directory targets CHECK_STAGE=6_final
 
 # --------------------------------------------------------------------------
