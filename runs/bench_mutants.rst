@@ -3,9 +3,9 @@
    bench_mutants.rst : coverage and mutants of the top-level testbench
    ==========================================================================
 
-===========================
+==============================
 Testbench Coverage and Mutants
-===========================
+==============================
 
 1 Run
 =====
@@ -70,11 +70,9 @@ time without a verdict.
 
 No port of the top shows any of the three under the stimulus that the
 interface document allows, so a directed run cannot catch them.
-The testbench therefore binds a checker to both slot sequencers of every
-partition, which compares the slot's state with the block's window as the
-specification gives it, timed from the partition's own ``ctl_start``.
-Only the RTL holds the sequencers, so a netlist of the partition or the top
-binds no checker and compiles as before.
+A checker is therefore bound to both slot sequencers of every partition.
+It compares the slot's state with the block's window as the specification
+gives it, timed from the partition's own ``ctl_start``.
 The checks are listed below and hold in every cycle from S + 2 of a block.
 
 .. table:: Window checks of each slot
@@ -92,25 +90,112 @@ The checks are listed below and hold in every cycle from S + 2 of a block.
 
 A slot is armed by its first start after a reset, so that the random start
 state of a netlist run is never checked.
-Each run prints the number of starts and store reads that it checked.
+Each run prints the number of starts and store reads that it checked, and
+fails if it checked no start.
+The first failed check is reported as an error and ends the run.
 
-On the unmutated RTL the twelve runs pass and check 912 slot starts and
+The checker reaches inside the design, which the sign-off's design check
+does not allow in the sign-off bench.
+On the testbench of commit ``bab7165``, which held the checker, that check
+reported ``bench/inside: tb/ldpc_tb.sv:1598 bind part_seq``.
+The checker is therefore a project check of its own.
+It is kept in a source file outside the sign-off bench's file list, and
+``make window-sim`` builds it with the testbench and the RTL, with the
+sign-off bench's two-state simulator options.
+The testbench holds no reference into the design and passes the sign-off's
+design and bench checks without the checker (run W4, 14 of 14 and 16 of
+16 items).
+
+4 Results
+=========
+
+``make window-sim`` runs three of the testbench's twelve runs.
+The converge run puts an early stop into each slot, the hard run fills both
+slots with blocks that stop early and blocks that take six passes, and the
+core_reset run resets the core in the middle of a block.
+``make window-sim-faults`` applies each survivor's change as a patch to a
+copy of the RTL and runs the same three runs on the copy.
+For mutants 4 and 92 the copy gives ``part_seq`` one more input, which
+``ldpc_part`` drives from ``part_id``, so that only the named instance
+changes.
+For mutant 97 the copy holds ``ctl_tag_q`` at 1 in the partition whose
+``part_id`` is 0.
+Both targets are CI steps.
+
+Runs W1 and W2 are the two targets on commit ``19c24a2``, on the frozen
+RTL, with 4 threads.
+Run W1 took 10 s and run W2 19 s, each including its builds.
+The counts of run W1 are given in the table below.
+
+.. table:: Window checks on the RTL (run W1)
+
+   ==========  ===========  ===========  ======
+   Run         Slot starts  Store reads  Result
+   ==========  ===========  ===========  ======
+   converge    112          8,928        Pass
+   hard        288          35,808       Pass
+   core_reset  56           3,464        Pass
+   ==========  ===========  ===========  ======
+
+The results on the mutated copies are given in the table below.
+
+.. table:: Window checks on the mutated copies (run W2)
+
+   ======  =======  ================================================
+   Mutant  Runs     First failure
+           failed
+   ======  =======  ================================================
+   4       0 of 3   None, with the counts of run W1
+   92      3 of 3   ``u_part5.u_seq_b`` holds pass 3 at S + 2,
+                    expected pass 1
+   97      3 of 3   ``u_part0.u_seq_a`` holds tag 1, its block
+                    started with tag 0 (S + 2)
+   ======  =======  ================================================
+
+The first failures of the converge run on mutants 92 and 97 read as
+follows::
+
+   WINDOW FAIL at 896.322 ns, ldpc_tb.dut.u_part5.u_seq_b.u_window_check:
+       holds pass 3 at S + 2, 0 groups read, expected pass 1
+   WINDOW FAIL at 1197.139 ns, ldpc_tb.dut.u_part0.u_seq_a.u_window_check:
+       holds tag 1, its block started with tag 0 (S + 2)
+
+Run W3 built the same four designs from the files of commit ``19c24a2`` in
+Verilator, the sign-off's simulator, and ran the same three runs on each.
+It gave the counts of run W1 on the RTL and on mutant 4, and the same first
+failures in every run of mutants 92 and 97.
+Each build took 55 s there.
+
+Mutant 4 is not caught and stays a listed miss.
+Forcing ``count[3]`` to 1 changes ``count >= 65`` only at count 64, because
+the counts 57 to 63 already have bit 3 set and every lower count stays
+below 65 with it.
+At count 64, ``count[1:0]`` is 00, so the group issue is 0 in both designs.
+The issue is therefore the same in every state, and no check of the design
+can tell the mutant from it.
+
+5 Earlier Runs in the Testbench
+===============================
+
+Before it was taken out, the checker was bound from the testbench of commit
+``bab7165``, and runs MT2 to MT9 were made with that testbench on the
+frozen RTL.
+Those runs are not sign-off results, because the sign-off bench no longer
+holds the checker.
+On the unmutated RTL the twelve runs passed and checked 912 slot starts and
 91,680 store reads (run MT2).
-Line and branch coverage stay at 671 of 671 and 249 of 249 (run MT8).
-The twelve runs also pass in the four-state simulator with the same counts
+Line and branch coverage stayed at 671 of 671 and 249 of 249 (run MT8).
+The twelve runs also passed in the four-state simulator with the same counts
 (run MT9).
 
-Each mutant was then made by hand in a copy of the repository with the
-testbench of commit ``bab7165``, and the bench was run on the copy.
-For the mutants inside ``part_seq`` the copy gives that module one more
-input, which ``ldpc_part`` drives from ``part_id``, so that only the named
-instance changes.
+Mutants 4, 92 and 97 were made by hand in a copy of the repository with
+that testbench, with the changes that the patches of section 4 now hold.
 Run MT6 sets another bit of the same comparison as mutant 4, which no drawn
 mutant does, to show that the store-read check fails on a wrong group
 schedule.
 The results are given in the table below.
 
-.. table:: Bench on the mutated copies
+.. table:: Testbench of commit ``bab7165`` on the mutated copies
 
    ===  ==========================  ========  =================================
    Run  Change                      Runs      First failure
@@ -127,37 +212,35 @@ The results are given in the table below.
         3, slot B                             schedule
    ===  ==========================  ========  =================================
 
-Every failure that runs MT4 and MT5 print comes from the window checks.
-The workload run of the four-state simulator fails on the same two copies,
-with 1,118 and 5,019 failed checks as in Verilator (run MT9).
-In run MT6 an assertion of the RTL stops each run right after the
+The workload run of the four-state simulator failed on the copies of runs
+MT4 and MT5, with 1,118 and 5,019 failed checks as in Verilator (run MT9).
+In run MT6 an assertion of the RTL stopped each run right after the
 checker's first failure.
 
-Mutant 4 is not caught and stays a listed miss.
-Forcing ``count[3]`` to 1 changes ``count >= 65`` only at count 64, where
-``count[1:0]`` is 00 and the group issue is 0 in both designs.
-The issue is therefore the same in every state, and no check of the design
-can tell the mutant from it.
-
-4 Not Checked
+6 Not Checked
 =============
 
+The window check is not part of the sign-off, so the sign-off's counts stay
+29 of 30 and 18 of 20 (run MT1).
+Mutants 4, 92 and 97 stay survivors there, and the sign-off's proof of each
+is still undecided.
+Mutants 92 and 97 are caught by the window check only, which shows that
+they change state that the specification fixes but not that any output of
+the top changes.
 The sign-off's mutant check simulates one flat netlist of the mutated top,
-which holds no sequencer and no names of the partitions' registers, so the
-checker is not bound there.
-Its verdict on mutants 92 and 97 therefore cannot change with the window
-checks.
-Run MT7, that check with the new testbench at one job, was still running
-when this record was written.
+which holds no sequencer, so the checker could not be bound there either.
+Run MT7, that check with the testbench of commit ``bab7165`` at one job,
+was still running when this record was written.
 Its testbench compiled with the flat netlist, and its twelve runs of the
 unmutated netlist passed, each printing 0 slot starts and 0 store reads.
 A first attempt at two jobs was stopped after the machine ran out of memory
 in its proofs, beside another sign-off.
-The top's gate-level bench models each partition by its RTL, so the checker
-is bound there too, but that bench was not run with it.
-The partition's own sign-off runs the same testbench and was not run with
-it either.
-The survivors' hand analysis is not a proof.
-Mutants of the partition drawn by the partition's own configuration run in
-CI (``make ci``); the top's 50 mutants take about 20 minutes and run with
-the whole sign-off only.
+
+``make window-sim`` runs three of the twelve runs, and the other nine were
+run with the checker only in runs MT2 and MT9.
+The checker binds to the RTL's sequencers, and no netlist of the partition
+or the top was run with it.
+The partition's mutants, drawn by its own configuration, run in CI
+(``make ci``).
+The top's 50 mutants take about 20 minutes and run with the whole sign-off
+only.

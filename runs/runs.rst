@@ -71,17 +71,26 @@ A run that decided something has a record of its own.
                                       placement of its own
    G6c  grid swap            95b2d8f  G6a placed, new grid: +53.6 ps setup         top_route_d6.rst
    G6d  grid swap            95b2d8f  G6b placed, old grid: +17.9 ps setup         top_route_d6.rst
-   MT2  bench                95b2d8f  12 runs pass, 912 slot starts and 91,680     bench_mutants.rst
+   MT2  bench of bab7165     95b2d8f  12 runs pass, 912 slot starts and 91,680     bench_mutants.rst
                                       store reads in the window checks
-   MT3  bench, mutant 4      95b2d8f  12 runs pass: mutant 4 is not caught         bench_mutants.rst
-   MT4  bench, mutant 92     95b2d8f  12 runs fail: pass 3 held at S + 2           bench_mutants.rst
-   MT5  bench, mutant 97     95b2d8f  12 runs fail: tag 1 held for a tag-0 block   bench_mutants.rst
-   MT6  bench, count[6]      95b2d8f  12 runs fail: a store read outside the       bench_mutants.rst
-                                      group schedule
+   MT3  bench of bab7165     95b2d8f  mutant 4: 12 runs pass, not caught           bench_mutants.rst
+   MT4  bench of bab7165     95b2d8f  mutant 92: 12 runs fail, pass 3 held at      bench_mutants.rst
+                                      S + 2
+   MT5  bench of bab7165     95b2d8f  mutant 97: 12 runs fail, tag 1 held for a    bench_mutants.rst
+                                      tag-0 block
+   MT6  bench of bab7165     95b2d8f  count[6]: 12 runs fail, a store read         bench_mutants.rst
+                                      outside the group schedule
    MT7  sign-off mutants     95b2d8f  running                                      bench_mutants.rst
    MT8  sign-off coverage    95b2d8f  671 of 671 lines, 249 of 249 branches        bench_mutants.rst
-   MT9  bench, four states   95b2d8f  12 runs pass with MT2's counts, workload     bench_mutants.rst
-                                      fails on the copies of MT4 and MT5
+   MT9  bench of bab7165     95b2d8f  four states: 12 runs pass with MT2's         bench_mutants.rst
+                                      counts, workload fails on MT4's and MT5's
+                                      copies
+   W1   window-sim           95b2d8f  3 runs pass, 456 slot starts and 48,200      bench_mutants.rst
+                                      store reads, 10 s
+   W2   window-sim-faults    95b2d8f  mutants 92 and 97 fail 3 of 3 runs, mutant   bench_mutants.rst
+                                      4 passes, 19 s
+   W3   window, Verilator    95b2d8f  W1's counts and W2's failures                bench_mutants.rst
+   W4   sign-off bench       95b2d8f  design and bench pass without the checker    bench_mutants.rst
    ===  ===================  =======  ===========================================  ==================
 
 The trial runs name a copy of the functional constraints by ``SDC_FUNC``;
@@ -89,7 +98,13 @@ their records say what the copy changed.
 Runs G6c and G6d ran the clock tree and global-route stages' scripts on
 another run's placement under the other grid, as their record says.
 Runs MT2 to MT8 are the sign-off's bench, coverage and mutant checks with
-the testbench of commit ``bab7165``, and run MT9 is the same bench in the
-four-state simulator.
+the testbench of commit ``bab7165``, which held the slot-window checker, and
+run MT9 is the same testbench in the four-state simulator.
+The sign-off bench no longer holds the checker, so runs MT2 to MT6 and MT9
+are not sign-off results.
 Runs MT3 to MT6 use a copy of the repository with one change made by hand
 in the RTL, as their record says.
+Runs W1 to W4 were made on commit ``19c24a2`` with 4 threads.
+Runs W1 and W2 are the project's own window check on the RTL and on
+patched copies of it, and run W3 is the same check built in Verilator.
+Run W4 is the sign-off's design and bench checks alone.

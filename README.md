@@ -54,7 +54,7 @@ of both levels, the self-checking testbench (twelve runs, 100% line and
 branch coverage, mutants caught 29 of 30 and 18 of 20), constraints for the
 `func` and `shift` modes, both levels through routing and GDS with scan
 chains, the partition's views, flat timing, and the project's scan shift,
-four-state and target checks.
+four-state, slot-window and target checks.
 
 Open, each listed in `signoff/pending` or below:
 
@@ -70,7 +70,7 @@ Open, each listed in `signoff/pending` or below:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the RTL and bench at both levels (coverage, and the partition's mutants), the partition through global placement, equivalence, early sign-off, the floorplan check and the four-state and scan shift simulations |
+| `make ci` | The test command: sign-off of the RTL and bench at both levels (coverage, and the partition's mutants), the partition through global placement, equivalence, early sign-off, the floorplan check, the four-state and scan shift simulations and the slot-window check |
 | `make signoff` | Both levels to GDS, their whole sign-off, flat timing and the project's own checks (hours; the top's deck alone takes about 70 minutes) |
 | `make part-final` / `make top-final` | Synthesis and layout of the partition and of the top to GDS |
 | `python3 model/gen_code.py` | Builds and checks the parity-check matrix |
