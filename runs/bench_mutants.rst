@@ -230,11 +230,14 @@ the top changes.
 The sign-off's mutant check simulates one flat netlist of the mutated top,
 which holds no sequencer, so the checker could not be bound there either.
 Run MT7, that check with the testbench of commit ``bab7165`` at one job,
-was still running when this record was written.
+shows this.
 Its testbench compiled with the flat netlist, and its twelve runs of the
 unmutated netlist passed, each printing 0 slot starts and 0 store reads.
-A first attempt at two jobs was stopped after the machine ran out of memory
-in its proofs, beside another sign-off.
+Of the 40 mutants that it ran, 35 failed the bench, and mutants 0, 4, 8, 92
+and 97 passed it, as in run MT1.
+Run MT7 gave no verdict, because it was stopped in the proof of mutant 92
+when the machine's free memory fell to 1 GB beside another sign-off.
+A first attempt at two jobs had been stopped in the same way.
 
 ``make window-sim`` runs three of the twelve runs, and the other nine were
 run with the checker only in runs MT2 and MT9.

@@ -80,7 +80,8 @@ A run that decided something has a record of its own.
                                       tag-0 block
    MT6  bench of bab7165     95b2d8f  count[6]: 12 runs fail, a store read         bench_mutants.rst
                                       outside the group schedule
-   MT7  sign-off mutants     95b2d8f  running                                      bench_mutants.rst
+   MT7  sign-off mutants     95b2d8f  stopped for memory after 40 of 50 mutants:   bench_mutants.rst
+                                      4, 92 and 97 pass the bench as in MT1
    MT8  sign-off coverage    95b2d8f  671 of 671 lines, 249 of 249 branches        bench_mutants.rst
    MT9  bench of bab7165     95b2d8f  four states: 12 runs pass with MT2's         bench_mutants.rst
                                       counts, workload fails on MT4's and MT5's
