@@ -601,7 +601,9 @@ The flat synthesis of run D4 holds 4,684 cells against U3's 5,224.
    Standard cells                                                                 5,224   1,984   841.6
    ===============================  ============================================  ======  ======  ========
 
-The decoder's totals against the estimate are given in the table below.
+The decoder's totals against the estimate are given in the table below,
+from the clean rebuild C2 that release 1.0 signs off.
+Its partition is the layout of run R4, rebuilt exactly.
 Placed counts are the sign-off's and leave out filler, taps, end caps,
 macros and partitions.
 
@@ -610,10 +612,10 @@ macros and partitions.
    ===============================  =============  ===========  =======  ======
    Level                            Estimate       Synthesized  Placed   Run
    ===============================  =============  ===========  =======  ======
-   Partition                        about 26,000   36,321       42,652   R4
-   Top, own cells                   about 14,000   4,684        14,043   D4
-   Decoder, 8 partitions and top    about 222,000  295,252      355,259  R4, D4
-   Macros, partition and decoder    13, 104        13, 104      13, 104  R4, D4
+   Partition                        about 26,000   36,321       42,652   C2
+   Top, own cells                   about 14,000   4,680        14,590   C2
+   Decoder, 8 partitions and top    about 222,000  295,248      355,806  C2
+   Macros, partition and decoder    13, 104        13, 104      13, 104  C2
    ===============================  =============  ===========  =======  ======
 
 The partition gains 6,331 cells between synthesis and the routed layout of
@@ -621,8 +623,11 @@ run R4: 2,338 hold buffers, 1,629 clock tree buffers, 2,461 repair and port
 buffers, 51 tie cells and 1,417 gates of timing repair, which replaced
 1,565 synthesized ones.
 The scan swap replaces each flop by a scan flop and adds no cell.
-The top gains 9,359 cells in run D4, and all but a few are buffers: 5,934
-repair and port buffers, 3,067 hold buffers and 303 clock tree buffers.
+The top gained 9,359 cells in run D4, and all but a few were buffers:
+5,934 repair and port buffers, 3,067 hold buffers and 303 clock tree
+buffers.
+In run C2, on the partition of run R4 and the denser supply grid, it
+gains 9,910.
 
 7 Partition Ports
 =================
