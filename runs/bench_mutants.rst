@@ -245,5 +245,12 @@ The checker binds to the RTL's sequencers, and no netlist of the partition
 or the top was run with it.
 The partition's mutants, drawn by its own configuration, run in CI
 (``make ci``).
-The top's 50 mutants take about 20 minutes and run with the whole sign-off
-only.
+In the clean rebuild C2 they caught 26 of 30 and 19 of 20, and five
+survived: 7 (``ctl_offset_q[0]`` stuck at 1), 10 (``ctl_thresh_q[1]`` stuck
+at 1 in the sequencer's start branch), 11 (``u_hd.check_active`` stuck at
+1), 25 (a pipeline stage's kill condition stuck at 1) and 94 (bit 3 of the
+word check's step count inverted).
+None of the five has been analysed or given a better test yet.
+The top's 50 mutants run with the whole sign-off only: they took 68
+minutes at one job alone (run MT1) and ended 1,164 s into the top's
+sign-off of run C2 at 8 jobs, which is more than CI's 20-minute aim.

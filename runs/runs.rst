@@ -92,6 +92,20 @@ A run that decided something has a record of its own.
                                       4 passes, 19 s
    W3   window, Verilator    95b2d8f  W1's counts and W2's failures                bench_mutants.rst
    W4   sign-off bench       95b2d8f  design and bench pass without the checker    bench_mutants.rst
+   MT1  sign-off mutants     95b2d8f  alone at one job, 68 min: 29 of 30 and 18    bench_mutants.rst
+                                      of 20 caught; proof of 4, 92, 97 undecided
+   R4b  part-signoff         95b2d8f  R4 rebuilt through the ECO stage, same DEF:  release_c2.rst
+                                      SIGNOFF PASS with the die-area goal
+   D7   top-final            95b2d8f  top on R4's partition and D6's grid: +62.7   release_c2.rst
+                                      ps setup, +9.1 ps hold, 426.3 mW
+   C1   make signoff         95b2d8f  clean rebuild of b8c6bce: SIGNOFF PASS at    release_c2.rst
+                                      both levels, flat timing -10.5 ps
+   D8   top-final (trial)    95b2d8f  scan outputs at 0 ps in func: flat passes,   release_c2.rst
+                                      the sign-off's constraint check fails
+   F7   flat-timing          95b2d8f  D7, budgets on the top's registers: +48.0    release_c2.rst
+                                      ps setup, +14.9 ps hold
+   C2   make signoff         95b2d8f  clean rebuild of 189ac3d: SIGNOFF PASS at    release_c2.rst
+                                      both levels, every own check and hand-off
    ===  ===================  =======  ===========================================  ==================
 
 The trial runs name a copy of the functional constraints by ``SDC_FUNC``;
@@ -109,3 +123,7 @@ Runs W1 to W4 were made on commit ``19c24a2`` with 4 threads.
 Runs W1 and W2 are the project's own window check on the RTL and on
 patched copies of it, and run W3 is the same check built in Verilator.
 Run W4 is the sign-off's design and bench checks alone.
+Runs C1 and C2 are clean rebuilds, each from a fresh clone of the commit
+that its row names, with an empty build folder and 8 threads.
+Runs R4b, D7, D8 and F7 were made in the working build with the flow of
+their record.
