@@ -10,68 +10,84 @@ syndrome combiner, the output collector and the register port.
 
 ![Routed top: eight partitions in two rows, the top's logic in the north band and the middle channel](doc/images/ldpc_top_route.png)
 
-The picture is drawn by `flow/gds_picture.py` from the merged GDS of run D5: M3 among the cells in light blue, the top's M7 wires in dark blue and the M9 supply straps in orange.
+The picture is drawn by `flow/gds_picture.py` from the merged GDS of the
+clean rebuild C2: M3 among the cells in light blue, M7 in dark blue (the
+top's wires and, over the partitions, supply straps at 5.4 um) and the M9
+supply straps in orange.
 
-The design is **not signed off**. Both levels are routed to GDS at 943 ps
-and have been through a whole sign-off run in both modes at the slow,
-typical and fast corners. The partition gives **SIGNOFF PASS** (run R4 on
-the frozen RTL). The top's last whole run (D5) failed only its static IR
-drop, 3.03% against 2.0% once each partition draws its own measured power;
-a denser mesh is in the flow, and its whole run is still to come.
-
-RTL freeze is declared at commit `95b2d8f`. From there, a change of the RTL
-needs a reason from a report, a review or a failing test.
+**Release 1.0** (tag `v1.0`) is signed off. One run of `make signoff` from a
+fresh clone of commit `189ac3d`, with an empty build folder (run C2), rebuilt
+both levels to GDS, ECO stage included, and gave **SIGNOFF PASS** for the
+partition and for the top in both modes at the slow, typical and fast
+corners, with flat timing, scan shift, four-state and target checks passing.
+The commits after `189ac3d` up to the tag change only documents and run
+records, and add the slot-window check (`make window-sim`, runs W1 and W2
+on the same RTL) to `make signoff` and CI; the RTL, constraints, flow and
+the sign-off's testbench are unchanged. RTL freeze is at commit `95b2d8f`.
 
 ## Targets and results
 
-Figures name their run (records in `runs/`) and the commit of the RTL.
+Every figure below comes from run C2 unless the last column says otherwise
+(records in `runs/`, mainly `runs/release_c2.rst`). The RTL is `95b2d8f`.
 The macros' only timing and power view is typical, so every timing, power
 and drop figure that involves them is an estimate.
 
-| Target | Limit | Measured | Run, RTL commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, every corner | 943 ps | partition setup +37.8 ps, hold +3.4 ps; top setup +93.5 ps, hold +7.1 ps (sign-off, extracted) | partition R4 on `95b2d8f`, top D4 on `f2993a9` |
-| Flat timing, both levels | 943 ps | setup +11.6 ps (func, SS), hold +4.9 ps (func, FF); every flag hop positive | D5 on `f2993a9` |
-| Register clock, scan shift | 10 ns | met in the shift mode at every corner | R3, D4 |
-| LLR input, decoded output, register port | 380 ps, 425 ps, 5 ns | met (sign-off's port budgets) | D4 |
-| Block interval | 320 cycles | 320 | sign-off bench, workload run |
-| Decode latency, last LLR to first word | 700 cycles | 671 (largest of all blocks; 670 to 673 by design) | sign-off bench, workload run |
-| Iterations per block | 6 | 6 | sign-off bench, workload run |
-| Partition cells | about 26,000 (limit 52,000) | 36,321 after synthesis, 42,652 placed with hold and clock buffers | R4 |
-| Top cells | about 14,000 (limit 28,000) | 4,684 after synthesis, 14,043 placed | D4 |
-| Macros | 13 a partition, 104 in all, no 64x256 | 13 a partition, 104; none withdrawn | `make targets` |
-| Partition utilization | 50% | 49.7% after routing, with the scan chains ordered by clock leaf | R4 |
-| Channels between partitions | 12 um | 11.0 um | D5 |
-| SLVT share | 32% of cells | 7.7% partition, 5.7% top | `make targets` |
-| Static IR drop | 1.0% partition, 2.0% top | 0.58% partition; top 3.03% with each partition's own power: **missed** (estimates) | R4, D5 |
-| DRC and routing | no marker | 0 router violations, deck clean at both levels | R4, D5 |
-| Sign-off, every mode and corner | SIGNOFF PASS | partition: SIGNOFF PASS; top: all but ir pass | R4, D5 on `95b2d8f` |
+| Core clock, partition | 943 ps, every corner | setup +37.8 / +178.7 / +223.9 ps, hold +25.4 / +15.8 / +3.4 ps (SS / TT / FF) | C2 |
+| Core clock, top | 943 ps, every corner | setup +62.7 / +151.7 / +205.3 ps, hold +26.3 / +16.3 / +9.1 ps | C2 |
+| Flat timing, top with eight partitions | 943 ps | setup +48.0 ps (func, SS), hold +14.9 ps (func, FF); all 16 flag hops positive | C2 |
+| Register clock, scan shift | 10 ns | shift setup +2.97 ns or more, hold as above, at every corner | C2 |
+| LLR input, decoded output, register port | 380 ps, 425 ps, 5 ns | met (the sign-off's port budgets) | C2 |
+| Block interval | 320 cycles | 320 | C2, workload run |
+| Decode latency, last LLR to first word | 700 cycles | 671 (670 to 673 by design) | C2, workload run |
+| Iterations per block | 6 | 6 | C2, workload run |
+| Partition cells | about 26,000 estimated (limit 52,000) | 36,321 after synthesis, 42,652 placed | C2 |
+| Top cells | about 14,000 estimated (limit 28,000) | 4,680 after synthesis, 14,590 placed | C2 |
+| Decoder cells | about 222,000 estimated | 295,248 after synthesis, 355,806 placed; the estimate is corrected in the specification, section 6.3 | C2 |
+| Macros | 13 a partition, 104 in all, no 64x256 | 13 a partition, 104; none withdrawn | C2, `make targets` |
+| Outline | 18,400 um2 partition, 177,000 um2 top | 18,384 um2 (145.80 x 126.09 um), 176,865 um2 (617.976 x 286.2 um) | C2 |
+| Partition utilization | 50% | 49.7% | C2 |
+| Channels between partitions | 12 um | 11.0 um | C2, `make targets` |
+| SLVT share | 32% of cells | 4.0% partition, 8.9% top | C2, `make targets` |
+| Static IR drop | 1.0% partition, 2.0% top | 0.58% partition; top 0.97% VDD, 0.88% VSS, each partition at its own 52.6 mW | C2 |
+| Power, workload | none | 52.6 mW a partition, 426.3 mW the decoder | C2 |
+| DRC and routing | no marker | 0 router violations, deck clean at both levels | C2 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; top 29 of 30 and 18 of 20, partition 26 of 30 and 19 of 20 | C2 |
+| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, partition (28 checks) and top (29 checks) | C2 |
 
 ## Status
 
-Closed: specification and review record, reference model and vectors, RTL
-of both levels, the self-checking testbench (twelve runs, 100% line and
-branch coverage, mutants caught 29 of 30 and 18 of 20), constraints for the
-`func` and `shift` modes, both levels through routing and GDS with scan
-chains, the partition's views, flat timing, and the project's scan shift,
-four-state, slot-window and target checks.
+Closed at commit `189ac3d`: both levels signed off in every mode and
+corner, the ECO stage (nothing to fix on either layout), flat timing, the
+scan shift simulation through every chain of both levels, the four-state
+simulation, the target checks and the hand-off views (`make handoff`, read
+back view by view).
 
-Open, each listed in `signoff/pending` or below:
+Open, each listed in `signoff/pending` or in the records:
 
-- Top: static IR drop 3.03% (VDD) and 2.70% (VSS) against 2.0% in run D5.
-  The mesh of flow commit `93d7b98` reads 0.97% in the flow's own analysis;
-  its whole sign-off run is still to come.
 - The generated parity-check matrix has not been compared with the matrix
-  that the standard publishes (`doc/plan.rst`, section 12).
-- The top's 50 mutants take about 20 minutes and run only with the whole
-  sign-off; CI runs the partition's.
+  that the standard publishes (`code_vs_standard` in `signoff/pending`,
+  specification section 12). A column order, field polynomial or coset
+  order that differs from the standard would pass every check.
+- Three of the top's mutants survive the sign-off's mutant check, whose
+  proof of them ran out of time. The slot-window check (`make window-sim`)
+  catches 92 and 97 on mutated copies of the RTL; it binds inside the
+  design, so it stands outside the sign-off's testbench. Mutant 4 changes no
+  state that any output reads and stays a listed miss
+  (`runs/bench_mutants.rst`).
+- The top's 50 mutants do not run in CI. They took 25 minutes at 8 jobs
+  within the whole sign-off of run C1 and 68 minutes at one job alone
+  (run MT1), against CI's 20-minute aim; `make signoff` runs them. CI runs
+  the partition's mutants.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off of the RTL and bench at both levels (coverage, and the partition's mutants), the partition through global placement, equivalence, early sign-off, the floorplan check, the four-state and scan shift simulations and the slot-window check |
-| `make signoff` | Both levels to GDS, their whole sign-off, flat timing and the project's own checks (hours; the top's deck alone takes about 70 minutes) |
+| `make signoff` | Both levels to GDS with the ECO stage, their whole sign-off, flat timing and the project's own checks (about an hour on 8 threads) |
+| `make handoff` | The hand-off views into `build/handoff`, read back in fresh sessions |
 | `make part-final` / `make top-final` | Synthesis and layout of the partition and of the top to GDS |
 | `python3 model/gen_code.py` | Builds and checks the parity-check matrix |
 | `python3 model/make_vectors.py` | Writes the test vectors into `tests/cases/` |
@@ -80,9 +96,24 @@ The project needs the installed `signoff` command, which is its sign-off, and
 the tools named in `tools/README.rst`, which also says which tool runs each
 step. The build folder `build/` may be a link to a cache folder.
 
+## Hand-off views
+
+`make handoff` writes the views below from the final layouts into
+`build/handoff` and reads each back (`doc/integration.rst`, section 11).
+
+| View | Level | Files |
+|---|---|---|
+| GDS | top, with partitions and macros merged | `ldpc_top.gds` |
+| LEF | top and partition | `ldpc_top.lef`, `ldpc_part.lef` |
+| Liberty | top and partition, slow, typical and fast | `ldpc_top_<corner>.lib`, `ldpc_part_<corner>.lib` |
+| Netlist | top and partition, with scan | `ldpc_top.v`, `ldpc_part.v` |
+| SPEF | top and partition, the kit's one RC rule set | `ldpc_top_rcx_typical.spef`, `ldpc_part_rcx_typical.spef` |
+| SDC | both levels, func and shift, each corner | `ldpc_<level>_<mode>_<corner>.sdc` |
+| Pin order | top | `pin_order.csv` |
+
 ## Documents
 
-- `doc/plan.rst`: the specification (code, algorithm, schedule, memories, floorplan)
+- `doc/plan.rst`: the specification (code, algorithm, schedule, memories, floorplan, sizing)
 - `doc/interface.rst`: ports, registers, resets and outcomes
 - `doc/integration.rst`: outline, pins, supply mesh, clocks, port budgets, scan and power for placing the decoder in the PHY
 - `doc/design_review.rst`: review findings and the tests that cover them
