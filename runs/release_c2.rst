@@ -1,10 +1,10 @@
 ..
    ==========================================================================
-   release_c2.rst : clean rebuilds C1 and C2 and release 1.0
+   release_c2.rst : clean rebuilds C1 to C3 and release 1.0
    ==========================================================================
 
 ===================================
-Clean Rebuilds C1 and C2
+Clean Rebuilds C1 to C3
 ===================================
 
 1 Runs
@@ -15,7 +15,7 @@ commit below, with an empty build folder, then ``make handoff``.
 Both levels were synthesized, laid out to GDS through the ECO stage and
 signed off, and the project's flat timing, scan shift, four-state and
 target checks followed.
-The table below gives the two runs.
+The table below gives the three runs.
 
 .. table:: Clean rebuilds
 
@@ -28,16 +28,18 @@ The table below gives the two runs.
    C2   189ac3d  01:35 UTC    44 min    SIGNOFF PASS at both levels, every
                                         own check passes, make handoff
                                         passes in 19 s
+   C3   a39383c  02:29 UTC    57 min    as C2, with the slot-window check;
+                                        make handoff passes in 24 s
    ===  =======  ===========  ========  =====================================
 
-Both runs rebuilt the partition's layout of run R4 exactly (the same DEF),
+Each run rebuilt the partition's layout of run R4 exactly (the same DEF),
 and the top's layout of run D7, the top on that partition with the supply
 grid of run D6.
 The ECO stage found nothing to fix at either level and passed each routed
 database on unchanged.
 ``make signoff`` writes the sign-off's main figures into
-``runs/signoff.csv``; after C2 that file was unchanged, so the committed
-figures are C2's.
+``runs/signoff.csv``; after C2 and after C3 that file was unchanged, so the
+committed figures are those of both runs.
 
 2 C1: Flat Timing on Another Reference
 ======================================
@@ -167,11 +169,38 @@ The target checks passed: 49.7% partition utilization, channels of
 order on the north edge, 13 macros a partition and 104 in all, and no
 netlist or DEF holding the withdrawn 64x256 macro.
 
-5 Not Run or Left Open
+5 C3: The Release Commit
+========================
+
+C3 rebuilt commit ``a39383c``, whose RTL, constraints, flow and sign-off
+testbench are those of C2's commit, on a machine with no earlier build.
+``make signoff`` added the slot-window check (``make window-sim``) to
+C2's steps.
+Every sign-off figure of section 3, the flat timing of section 4, the
+scan chains, the four-state cycle counts and the target checks came out as
+in C2, digit for digit, and ``runs/signoff.csv`` was unchanged.
+The run took 57 minutes against C2's 44, because CI at 8 jobs and other runs
+at 4 jobs shared the machine during it.
+
+.. code-block:: text
+
+   SIGNOFF PASS ldpc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ldpc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   pass  converge: CHECKED partition windows: 112 slot starts, 8928 store reads in schedule
+   pass  hard: CHECKED partition windows: 288 slot starts, 35808 store reads in schedule
+   pass  core_reset: CHECKED partition windows: 56 slot starts, 3464 store reads in schedule
+   targets: 8 passed, 0 failed
+   handoff_check: ldpc_top: 0 failures
+
+The top's proof of its three surviving mutants was again stopped by the
+system for lack of memory (Yosys ended by signal 9), so 4, 92 and 97 stay
+survivors without a proof.
+CI (``.ci/run``) from a fresh clone of the same commit, with an empty
+HOME, passed its 17 steps in 618 s (run CI3).
+
+6 Not Run or Left Open
 ======================
 
-The slot-window check (``make window-sim``) joined ``make signoff`` after
-C2's commit; it ran on the same RTL as runs W1 and W2.
 The partition's own mutant draw leaves five survivors (7, 10, 11, 25 and
 94), within the bars; they have had no analysis or better test yet.
 The top's three survivors are discussed in ``bench_mutants.rst``.

@@ -106,6 +106,10 @@ A run that decided something has a record of its own.
                                       ps setup, +14.9 ps hold
    C2   make signoff         95b2d8f  clean rebuild of 189ac3d: SIGNOFF PASS at    release_c2.rst
                                       both levels, every own check and hand-off
+   C3   make signoff         95b2d8f  clean rebuild of a39383c: C2's figures, the   release_c2.rst
+                                      window check passes, hand-off passes
+   CI3  .ci/run              95b2d8f  fresh clone of a39383c: 17 of 17 steps pass   release_c2.rst
+                                      in 618 s
    ===  ===================  =======  ===========================================  ==================
 
 The trial runs name a copy of the functional constraints by ``SDC_FUNC``;
@@ -123,7 +127,8 @@ Runs W1 to W4 were made on commit ``19c24a2`` with 4 threads.
 Runs W1 and W2 are the project's own window check on the RTL and on
 patched copies of it, and run W3 is the same check built in Verilator.
 Run W4 is the sign-off's design and bench checks alone.
-Runs C1 and C2 are clean rebuilds, each from a fresh clone of the commit
+Runs C1 to C3 are clean rebuilds, each from a fresh clone of the commit
 that its row names, with an empty build folder and 8 threads.
+Run CI3 is the CI script run from a fresh clone with an empty HOME.
 Runs R4b, D7, D8 and F7 were made in the working build with the flow of
 their record.

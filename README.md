@@ -16,53 +16,54 @@ top's wires and, over the partitions, supply straps at 5.4 um) and the M9
 supply straps in orange.
 
 **Release 1.0** (tag `v1.0`) is signed off. One run of `make signoff` from a
-fresh clone of commit `189ac3d`, with an empty build folder (run C2), rebuilt
+fresh clone of commit `a39383c`, with an empty build folder (run C3), rebuilt
 both levels to GDS, ECO stage included, and gave **SIGNOFF PASS** for the
 partition and for the top in both modes at the slow, typical and fast
-corners, with flat timing, scan shift, four-state and target checks passing.
-The commits after `189ac3d` up to the tag change only documents and run
-records, and add the slot-window check (`make window-sim`, runs W1 and W2
-on the same RTL) to `make signoff` and CI; the RTL, constraints, flow and
-the sign-off's testbench are unchanged. RTL freeze is at commit `95b2d8f`.
+corners, with flat timing, scan shift, four-state, slot-window and target
+checks passing. It repeated every figure of the earlier clean rebuild C2
+(commit `189ac3d`) exactly. The commits after `a39383c` up to the tag change
+only documents and run records. RTL freeze is at commit `95b2d8f`.
 
 ## Targets and results
 
-Every figure below comes from run C2 unless the last column says otherwise
-(records in `runs/`, mainly `runs/release_c2.rst`). The RTL is `95b2d8f`.
+Every figure below comes from run C3 unless the last column says otherwise
+(records in `runs/`, mainly `runs/release_c2.rst`), and run C2 gave the
+same. The RTL is `95b2d8f`.
 The macros' only timing and power view is typical, so every timing, power
 and drop figure that involves them is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 943 ps, every corner | setup +37.8 / +178.7 / +223.9 ps, hold +25.4 / +15.8 / +3.4 ps (SS / TT / FF) | C2 |
-| Core clock, top | 943 ps, every corner | setup +62.7 / +151.7 / +205.3 ps, hold +26.3 / +16.3 / +9.1 ps | C2 |
-| Flat timing, top with eight partitions | 943 ps | setup +48.0 ps (func, SS), hold +14.9 ps (func, FF); all 16 flag hops positive | C2 |
-| Register clock, scan shift | 10 ns | shift setup +2.97 ns or more, hold as above, at every corner | C2 |
-| LLR input, decoded output, register port | 380 ps, 425 ps, 5 ns | met (the sign-off's port budgets) | C2 |
-| Block interval | 320 cycles | 320 | C2, workload run |
-| Decode latency, last LLR to first word | 700 cycles | 671 (670 to 673 by design) | C2, workload run |
-| Iterations per block | 6 | 6 | C2, workload run |
-| Partition cells | about 26,000 estimated (limit 52,000) | 36,321 after synthesis, 42,652 placed | C2 |
-| Top cells | about 14,000 estimated (limit 28,000) | 4,680 after synthesis, 14,590 placed | C2 |
-| Decoder cells | about 222,000 estimated | 295,248 after synthesis, 355,806 placed; the estimate is corrected in the specification, section 6.3 | C2 |
-| Macros | 13 a partition, 104 in all, no 64x256 | 13 a partition, 104; none withdrawn | C2, `make targets` |
-| Outline | 18,400 um2 partition, 177,000 um2 top | 18,384 um2 (145.80 x 126.09 um), 176,865 um2 (617.976 x 286.2 um) | C2 |
-| Partition utilization | 50% | 49.7% | C2 |
-| Channels between partitions | 12 um | 11.0 um | C2, `make targets` |
-| SLVT share | 32% of cells | 4.0% partition, 8.9% top | C2, `make targets` |
-| Static IR drop | 1.0% partition, 2.0% top | 0.58% partition; top 0.97% VDD, 0.88% VSS, each partition at its own 52.6 mW | C2 |
-| Power, workload | none | 52.6 mW a partition, 426.3 mW the decoder | C2 |
-| DRC and routing | no marker | 0 router violations, deck clean at both levels | C2 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; top 29 of 30 and 18 of 20, partition 26 of 30 and 19 of 20 | C2 |
-| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, partition (28 checks) and top (29 checks) | C2 |
+| Core clock, partition | 943 ps, every corner | setup +37.8 / +178.7 / +223.9 ps, hold +25.4 / +15.8 / +3.4 ps (SS / TT / FF) | C3 |
+| Core clock, top | 943 ps, every corner | setup +62.7 / +151.7 / +205.3 ps, hold +26.3 / +16.3 / +9.1 ps | C3 |
+| Flat timing, top with eight partitions | 943 ps | setup +48.0 ps (func, SS), hold +14.9 ps (func, FF); all 16 flag hops positive | C3 |
+| Register clock, scan shift | 10 ns | shift setup +2.97 ns or more, hold as above, at every corner | C3 |
+| LLR input, decoded output, register port | 380 ps, 425 ps, 5 ns | met (the sign-off's port budgets) | C3 |
+| Block interval | 320 cycles | 320 | C3, workload run |
+| Decode latency, last LLR to first word | 700 cycles | 671 (670 to 673 by design) | C3, workload run |
+| Iterations per block | 6 | 6 | C3, workload run |
+| Partition cells | about 26,000 estimated (limit 52,000) | 36,321 after synthesis, 42,652 placed | C3 |
+| Top cells | about 14,000 estimated (limit 28,000) | 4,680 after synthesis, 14,590 placed | C3 |
+| Decoder cells | about 222,000 estimated | 295,248 after synthesis, 355,806 placed; the estimate is corrected in the specification, section 6.3 | C3 |
+| Macros | 13 a partition, 104 in all, no 64x256 | 13 a partition, 104; none withdrawn | C3, `make targets` |
+| Outline | 18,400 um2 partition, 177,000 um2 top | 18,384 um2 (145.80 x 126.09 um), 176,865 um2 (617.976 x 286.2 um) | C3 |
+| Partition utilization | 50% | 49.7% | C3 |
+| Channels between partitions | 12 um | 11.0 um | C3, `make targets` |
+| SLVT share | 32% of cells | 4.0% partition, 8.9% top | C3, `make targets` |
+| Static IR drop | 1.0% partition, 2.0% top | 0.58% partition; top 0.97% VDD, 0.88% VSS, each partition at its own 52.6 mW | C3 |
+| Power, workload | none | 52.6 mW a partition, 426.3 mW the decoder | C3 |
+| DRC and routing | no marker | 0 router violations, deck clean at both levels | C3 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; top 29 of 30 and 18 of 20, partition 26 of 30 and 19 of 20 | C3 |
+| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, partition (28 checks) and top (29 checks) | C3 |
 
 ## Status
 
-Closed at commit `189ac3d`: both levels signed off in every mode and
+Closed at commit `a39383c`: both levels signed off in every mode and
 corner, the ECO stage (nothing to fix on either layout), flat timing, the
 scan shift simulation through every chain of both levels, the four-state
-simulation, the target checks and the hand-off views (`make handoff`, read
-back view by view).
+simulation, the slot-window check, the target checks and the hand-off views
+(`make handoff`, read back view by view). CI passes from a fresh clone of
+that commit with an empty HOME, 17 steps in 618 s (run CI3).
 
 Open, each listed in `signoff/pending` or in the records:
 
@@ -70,14 +71,18 @@ Open, each listed in `signoff/pending` or in the records:
   that the standard publishes (`code_vs_standard` in `signoff/pending`,
   specification section 12). A column order, field polynomial or coset
   order that differs from the standard would pass every check.
-- Three of the top's mutants survive the sign-off's mutant check, whose
-  proof of them ran out of time. The slot-window check (`make window-sim`)
+- Three of the top's mutants survive the sign-off's mutant check. Its
+  proof of them was stopped for lack of memory in runs C2 and C3, and was
+  undecided after 68 minutes alone at one job (run MT1). The slot-window check (`make window-sim`)
   catches 92 and 97 on mutated copies of the RTL; it binds inside the
   design, so it stands outside the sign-off's testbench. Mutant 4 changes no
   state that any output reads and stays a listed miss
   (`runs/bench_mutants.rst`).
+- Five of the partition's own mutants survive its draw, within the bars
+  (7, 10, 11, 25 and 94); they have had no analysis or better test at this
+  commit.
 - The top's 50 mutants do not run in CI. They took 25 minutes at 8 jobs
-  within the whole sign-off of run C1 and 68 minutes at one job alone
+  within the whole sign-off of run C3 and 68 minutes at one job alone
   (run MT1), against CI's 20-minute aim; `make signoff` runs them. CI runs
   the partition's mutants.
 
