@@ -385,9 +385,10 @@ targets-faults:
 
 .PHONY: window-sim window-sim-faults
 
-# The testbench with a checker bound to each slot sequencer, which the
-# sign-off bench may not hold because it reaches inside the design. The
-# runs fill both slots, stop blocks early and reset the core mid-block.
+# The testbench with a checker bound to each slot sequencer and one to each
+# partition's xchg_syn, which the sign-off bench may not hold because they
+# reach inside the design. The runs fill both slots, stop blocks early and
+# reset the core mid-block.
 WINDOW         = $(CHECKS)/window
 WINDOW_TESTS   = converge hard core_reset
 WINDOW_SOURCE ?= rtl
@@ -405,9 +406,9 @@ window-sim:
 	        || { status=1; echo "FAIL  $$test"; grep -m 1 -E 'WINDOW FAIL|BENCH FAIL' $$log || tail -n 5 $$log; }; \
 	done; [ $$status = 0 ]
 
-# Copies of the RTL with one change of the sign-off's three surviving
-# mutants each. The checker must fail on mutants 92 and 97. Mutant 4 is
-# equivalent, so its copy must pass.
+# Copies of the RTL with one change of a sign-off's surviving mutants each:
+# the top's 4, 92 and 97 and the partition's 11. The checkers must fail on
+# mutants 92, 97 and 11. Mutant 4 is equivalent, so its copy must pass.
 window_copy = rm -rf $(WINDOW)/$(1) && mkdir -p $(WINDOW)/$(1) && cp -r rtl $(WINDOW)/$(1)/ \
     && patch -s -p1 -d $(WINDOW)/$(1) < tests/cases/$(1).patch
 window_mutant = $(MAKE) --no-print-directory window-sim WINDOW_SOURCE=$(WINDOW)/$(1)/rtl WINDOW_OUT=$(WINDOW)/$(1)
@@ -419,6 +420,9 @@ window-sim-faults:
 	$(call window_copy,mutant_97)
 	scripts/expect_failure mutant_97 'WINDOW FAIL.*u_part0\.u_seq_' $(WINDOW)/mutant_97.log \
 	    $(call window_mutant,mutant_97)
+	$(call window_copy,mutant_11)
+	scripts/expect_failure mutant_11 'WINDOW FAIL.*u_part[0-7]\.u_syn_check: xchg_syn' $(WINDOW)/mutant_11.log \
+	    $(call window_mutant,mutant_11)
 	$(call window_copy,mutant_4)
 	$(call window_mutant,mutant_4) > $(WINDOW)/mutant_4.log 2>&1 \
 	    && echo "passed  mutant_4: equivalent, not caught" \
