@@ -250,7 +250,148 @@ survived: 7 (``ctl_offset_q[0]`` stuck at 1), 10 (``ctl_thresh_q[1]`` stuck
 at 1 in the sequencer's start branch), 11 (``u_hd.check_active`` stuck at
 1), 25 (a pipeline stage's kill condition stuck at 1) and 94 (bit 3 of the
 word check's step count inverted).
-None of the five has been analysed or given a better test yet.
+Section 7 analyses the five and gives the tests that now catch three of
+them.
 The top's 50 mutants run with the whole sign-off only: they took 68
 minutes at one job alone (run MT1) and ended 1,164 s into the top's
 sign-off of run C2 at 8 jobs, which is more than CI's 20-minute aim.
+
+7 Partition Survivors
+=====================
+
+Run MT10 repeated the partition's mutant check,
+``signoff run signoff/ldpc_part.toml -j 4 --only mutants``, on commit
+``a39383c``.
+It caught 26 of 30 and 19 of 20, set mutant 108 aside by rule, and left
+the five survivors of section 6 with the same numbers.
+Its bench build holds the mutated netlist as the module ``ldpc_part``, so
+every one of the top's eight partitions carries the change.
+Before the new tests no set decoded with THRESH bit 1 or OFFSET bit 0 at 0
+(reset CTRL THRESH 7 OFFSET 3, params set THRESH 2 OFFSET 1), and no
+delivered word failed in only some of the word check's 24 steps.
+
+The tests are two vector sets that ``python3 model/make_vectors.py`` writes
+into ``tests/cases/`` beside the others, which it leaves unchanged.
+The tune set holds four blocks at THRESH 4 OFFSET 2 STOP_EN 1, each of
+which the model decodes to another word or status when any one bit of
+THRESH or OFFSET is inverted.
+The params run writes its CTRL after the last params block has started and
+then decodes the four blocks, in both slots.
+The word-check set holds one codeword with column 514 inverted, at LLR
+magnitude 3: with OFFSET 3 every corrected magnitude is 0, so the word
+delivered after six iterations is the word sent, and it fails only the
+column's six rows, read in steps 1, 7, 8, 14, 18 and 22.
+The backtoback run sends it after the clean set.
+The sign-off bench may hold twelve runs and already did, so both sets
+extend existing runs, which keeps the plusargs of both designs unchanged.
+
+Run MT11 is ``signoff run signoff/ldpc_part.toml -j 4 --only
+bench,coverage,mutants`` on commit ``8c38041``, which holds the new sets.
+The twelve runs pass, lines and branches stay at 313 of 313 and 133 of 133,
+and the mutants reach 28 of 30 and 20 of 20, with mutant 108 set aside as
+before.
+Run MT12, ``signoff run signoff/ldpc_top.toml -j 4 --only bench,coverage``
+on the same commit, passes the twelve runs with 671 of 671 lines and 249 of
+249 branches.
+Run MT14, the partition's design and bench checks alone
+(``--only design,bench``) on the same testbench, passed 14 of 14 and 15 of
+15 items, with no place where the bench reaches inside the design.
+The twelve runs took 13.1 s of simulation in run MT11 and 10.1 s in run
+MT12, against the sign-off's 40 s.
+The results for each survivor are given in the table below.
+
+.. table:: Survivors of the partition's mutant check (runs MT10 and MT11)
+
+   ======  ==================================  ========  ======================================
+   Mutant  Change                              Verdict   Test, or why no test can catch it
+   ======  ==================================  ========  ======================================
+   7       ``ctl_offset_q[0]`` stuck at 1      Caught    Run test=params, tune set at OFFSET 2
+           (``ldpc_part.sv:96``)                         (MT11)
+   10      ``ctl_thresh_q[1]`` stuck at 1 in   Caught    Run test=params, tune set at THRESH 4
+           ``u_seq_a``'s start branch                    (MT11)
+           (``part_seq.sv:79``)
+   11      ``u_hd.check_active`` stuck at 1    Survives  No port of the top changes; the window
+           (``part_hd.sv:111``)                          check fails on it (W6)
+   25      ``kill[stage[5].slot]`` read as     Survives  Equivalent under the top: no stop
+           ``kill[1]`` in ``write_next``                 reaches the kill while stage 5 holds a
+           (``part_pipe.sv:99``)                         group
+   94      Bit 3 of ``check_step + 5'd1``      Caught    Run test=backtoback, word-check set
+           inverted (``part_hd.sv:123``)                 (MT11)
+   ======  ==================================  ========  ======================================
+
+Mutant 94 counts the steps 0, 9, 2, 11, 4, 13, 6, 15, 24, 17, 26, 19, 28,
+21, 30 and 23, then stops, so the top's last eight reads see 0.
+Rows 6 and 7 of the coset table are 0, as row 0 is, so steps 24 to 30 read
+layer 0 again, and every partition does the same, so the combined syndromes
+stay real checks.
+The mutant therefore reads the even groups of layers 0 and 1 and the odd
+groups of layers 2 to 5 only, and the word-check block, whose failing rows
+all lie in the other twelve steps, is reported as passing.
+In run MT11 the backtoback run fails first on LAST, read as ``00000006``
+(ITER 6, FAILED 0) where ``0000000e`` is due, and then on BLOCKS, which
+counts two failed blocks instead of three.
+On mutants 7 and 10 the params run fails first on LAST, read as
+``00000013`` (ITER 3, stopped) where the first tune block gives
+``00000014``.
+
+Mutant 25 changes ``write_next``, the store write of the group in stage 5,
+only in a cycle in which a slot's kill is 1 and stage 5 holds a valid
+group.
+A kill needs ``ctl_stop`` at the partition's port, which the top sends only
+for a pass verdict, at tau' + 2 of the slot's next group tau' (specification
+4.5); the kill is then at tau' + 3 and stage 5 holds the group read at
+tau' - 2.
+Slot A reads its groups in phase 0 and slot B in phase 1 (specification
+4.3), and tau' - 2 falls in phase 2 for a stop of slot A and in phase 3 for
+one of slot B, where no group is read.
+The top starts each slot only in its own phase (its assertion
+``a_start_phase``), and a core reset clears the top's window counters and
+the partition's stages together, so no input of the top moves a stop into
+another phase.
+Only a stop at the partition's port in another phase, which the top never
+sends, would show the mutant, which is why the partition's proof cannot
+remove it.
+Mutant 25 stays a listed miss.
+
+Mutant 11 keeps the word check stepping after step 23, every fourth cycle
+until the next hard-decision load, which restarts it at step 0 as in the
+RTL, and from a reset until the first load.
+In those cycles ``xchg_syn`` carries the register's parities instead of 0.
+The top reads a partition's syndromes through its exchange register, two
+cycles after the partition's check fires, and only at the group verdicts of
+a busy slot, in that slot's group phase, and at the 24 steps of a block's
+tail, which follow the block's load.
+The extra steps fall in the word-check phases of slots A and B, or after a
+reset in the phase that the reset fixes, and no read falls there.
+No port of the top changes, so the sign-off bench cannot catch mutant 11;
+it stays a survivor of the sign-off, but the partition's port differs.
+The window check (``make window-sim``, section 3) now also binds a checker
+to every partition that requires ``xchg_syn`` to be 0 outside each block's
+group cycles (S + 71 + 4 k) and check steps (S + 653 + 4 s), timed from the
+partition's own ``ctl_start``, and ``make window-sim-faults`` applies
+mutant 11 to a copy of the RTL (``tests/cases/mutant_11.patch``).
+
+Run MT13 checked both arguments in a build of the testbench of commit
+``a39383c`` with a probe bound to every partition, kept outside the
+repository.
+Over the twelve runs a kill was 1 in 504 cycles, none with a valid group in
+stage 5.
+The probe counted 93,080 cycles in which mutant 11's check would fire and
+the RTL's does not, 11,635 of them in partition 0, and the top read the
+syndromes two cycles after none of partition 0's.
+In the converge, core_reset and hard runs it read them two cycles after
+each of the 1,274 steps that partition 0's own check drove.
+
+Runs W5 and W6 are the two window targets on commit ``ec959f4`` with 4
+threads.
+Run W5 passes the converge, core_reset and hard runs on the RTL, with the
+slot counts of run W1 and 89,616 cycles of ``xchg_syn`` checked at 0, in
+11 s.
+Run W6 fails all three runs on the copy of mutant 11, each first at S + 749
+(step 24), and gives run W2's results on mutants 92, 97 and 4, in 23 s.
+The first failure of its converge run reads as follows::
+
+   WINDOW FAIL at 1298.040 ns, ldpc_tb.dut.u_part7.u_syn_check:
+       xchg_syn 2f5b outside the group and check cycles (at S + 109 S + 428
+       S + 749)
+

@@ -23,94 +23,109 @@ A run that decided something has a record of its own.
 
 .. table:: Runs
 
-   ===  ===================  =======  ===========================================  ==================
-   Run  Target               RTL      Result                                       Record
-   ===  ===================  =======  ===========================================  ==================
-   S1   part-synth           dec224b  36,959 cells, 11,663 flops, 6,287 um2 of     part_synth_s1.rst
-                                      standard cells, 9.5% SLVT
-   U1   part-units           dec224b  area by unit, 7,676 um2 with macros          part_synth_s1.rst
-   P1   part-place (trial)   dec224b  part_id at half cycle: +63.1 ps              part_place_p2.rst
-   P2   part-place           dec224b  +55.4 ps, TNS 0, 47.4% of the core           part_place_p2.rst
-   A2   part-abstract        dec224b  LEF and slow, typical and fast views of P2   part_place_p2.rst
-   T1   top-synth            dec224b  4,678 cells, 1,984 flops, 807 um2            top_synth_t1.rst
-   G0   top-place (trial)    dec224b  scan_en free: -250.4 ps, 12 endpoints        top_place_g1.rst
-   G1   top-place            dec224b  +75.7 ps, TNS 0, 616.68 x 285.66 um          top_place_g1.rst
-   S2   part-synth           38bdbfa  36,273 cells, 11,663 flops, 6,222 um2 of
-                                      standard cells, 8.4% SLVT
-   P3   part-abstract        38bdbfa  +65.6 ps, TNS 0, 8,483 um2 placed (47%)
-   T2   top-synth            38bdbfa  4,689 cells, 1,984 flops, 808 um2
-   G2   top-place            38bdbfa  +64.6 ps, TNS 0
-   R1   part-signoff         4dd2c3d  +36.8 ps setup, +3.6 ps hold; fails V1.S.3,  part_route_r1.rst
-                                      drop 1.63%, port buffers, gatesim
-   R2   sign-off checks      -        deck, drop and ports met; shift hold         part_route_r1.rst
-                                      -32.4 ps on part_id
-   R3   part-signoff         f2993a9  +42.0 ps setup, +5.8 ps hold, drop 0.58%,    part_route_r1.rst
-                                      only gatesim fails
-   R3S  signoff (R3 layout)  95b2d8f  SIGNOFF PASS, 28 checks                      part_route_r1.rst
-   R4   part-signoff         95b2d8f  SIGNOFF PASS; scan order by leaf, 2,338      part_route_r1.rst
-                                      hold buffers, 49.7% utilization
-   D1   top-final (trial)    b9125ef  shift hold -436.4 ps between the clocks      top_route_d5.rst
-   D2   top-final (trial)    b9125ef  reg_clk 60 ps late, shift hold -64.5 ps      top_route_d5.rst
-   D3   top-final (trial)    b9125ef  +79.2 ps setup, +9.1 ps hold at sign-off     top_route_d5.rst
-   D4   top-final            f2993a9  whole sign-off: 27 checks pass, 3 fail       top_route_d5.rst
-   D5   top-signoff          95b2d8f  27 checks pass, levels and record among      top_route_d5.rst
-                                      them; ir fails: 3.03% VDD, 2.70% VSS
-   F5   flat-timing          f2993a9  flat D5: +11.6 ps setup, +4.9 ps hold        top_route_d5.rst
-   D6   top-signoff          95b2d8f  new grid: ir passes, 0.97% VDD, 0.88% VSS;   top_route_d6.rst
-                                      26 checks pass, stopped in the deck
-   F6   flat-timing          95b2d8f  flat D6: +13.8 ps setup, +5.4 ps hold        top_route_d6.rst
-   U2   part-units           95b2d8f  46,274 cells by unit, 36,321 flat in R4      units_u2.rst
-   U3   top-units            95b2d8f  5,224 cells by unit, 4,684 flat in D4        units_u2.rst
-   E1   part-eco             95b2d8f  R4 routed: nothing to fix, database kept     eco.rst
-   E2   top-eco              95b2d8f  D6 routed: nothing to fix, database kept     eco.rst
-   E3   eco-fault            95b2d8f  R4 with 12 ps more hold uncertainty: 49      eco.rst
-                                      misses, repaired in two rounds, 0 DRC
-   G6a  top-grt              95b2d8f  old grid: straps take 11.9% of M7 over the   top_route_d6.rst
-                                      upper row, +60.7 ps setup
-   G6b  top-grt              95b2d8f  new grid: 23.7% of M7, +14.0 ps setup, on a  top_route_d6.rst
-                                      placement of its own
-   G6c  grid swap            95b2d8f  G6a placed, new grid: +53.6 ps setup         top_route_d6.rst
-   G6d  grid swap            95b2d8f  G6b placed, old grid: +17.9 ps setup         top_route_d6.rst
-   MT2  bench of bab7165     95b2d8f  12 runs pass, 912 slot starts and 91,680     bench_mutants.rst
-                                      store reads in the window checks
-   MT3  bench of bab7165     95b2d8f  mutant 4: 12 runs pass, not caught           bench_mutants.rst
-   MT4  bench of bab7165     95b2d8f  mutant 92: 12 runs fail, pass 3 held at      bench_mutants.rst
-                                      S + 2
-   MT5  bench of bab7165     95b2d8f  mutant 97: 12 runs fail, tag 1 held for a    bench_mutants.rst
-                                      tag-0 block
-   MT6  bench of bab7165     95b2d8f  count[6]: 12 runs fail, a store read         bench_mutants.rst
-                                      outside the group schedule
-   MT7  sign-off mutants     95b2d8f  stopped for memory after 40 of 50 mutants:   bench_mutants.rst
-                                      4, 92 and 97 pass the bench as in MT1
-   MT8  sign-off coverage    95b2d8f  671 of 671 lines, 249 of 249 branches        bench_mutants.rst
-   MT9  bench of bab7165     95b2d8f  four states: 12 runs pass with MT2's         bench_mutants.rst
-                                      counts, workload fails on MT4's and MT5's
-                                      copies
-   W1   window-sim           95b2d8f  3 runs pass, 456 slot starts and 48,200      bench_mutants.rst
-                                      store reads, 10 s
-   W2   window-sim-faults    95b2d8f  mutants 92 and 97 fail 3 of 3 runs, mutant   bench_mutants.rst
-                                      4 passes, 19 s
-   W3   window, Verilator    95b2d8f  W1's counts and W2's failures                bench_mutants.rst
-   W4   sign-off bench       95b2d8f  design and bench pass without the checker    bench_mutants.rst
-   MT1  sign-off mutants     95b2d8f  alone at one job, 68 min: 29 of 30 and 18    bench_mutants.rst
-                                      of 20 caught; proof of 4, 92, 97 undecided
-   R4b  part-signoff         95b2d8f  R4 rebuilt through the ECO stage, same DEF:  release_c2.rst
-                                      SIGNOFF PASS with the die-area goal
-   D7   top-final            95b2d8f  top on R4's partition and D6's grid: +62.7   release_c2.rst
-                                      ps setup, +9.1 ps hold, 426.3 mW
-   C1   make signoff         95b2d8f  clean rebuild of b8c6bce: SIGNOFF PASS at    release_c2.rst
-                                      both levels, flat timing -10.5 ps
-   D8   top-final (trial)    95b2d8f  scan outputs at 0 ps in func: flat passes,   release_c2.rst
-                                      the sign-off's constraint check fails
-   F7   flat-timing          95b2d8f  D7, budgets on the top's registers: +48.0    release_c2.rst
-                                      ps setup, +14.9 ps hold
-   C2   make signoff         95b2d8f  clean rebuild of 189ac3d: SIGNOFF PASS at    release_c2.rst
-                                      both levels, every own check and hand-off
-   C3   make signoff         95b2d8f  clean rebuild of a39383c: C2's figures, the   release_c2.rst
-                                      window check passes, hand-off passes
-   CI3  .ci/run              95b2d8f  fresh clone of a39383c: 17 of 17 steps pass   release_c2.rst
-                                      in 618 s
-   ===  ===================  =======  ===========================================  ==================
+   ====  ===================  =======  ===========================================  ==================
+   Run   Target               RTL      Result                                       Record
+   ====  ===================  =======  ===========================================  ==================
+   S1    part-synth           dec224b  36,959 cells, 11,663 flops, 6,287 um2 of     part_synth_s1.rst
+                                       standard cells, 9.5% SLVT
+   U1    part-units           dec224b  area by unit, 7,676 um2 with macros          part_synth_s1.rst
+   P1    part-place (trial)   dec224b  part_id at half cycle: +63.1 ps              part_place_p2.rst
+   P2    part-place           dec224b  +55.4 ps, TNS 0, 47.4% of the core           part_place_p2.rst
+   A2    part-abstract        dec224b  LEF and slow, typical and fast views of P2   part_place_p2.rst
+   T1    top-synth            dec224b  4,678 cells, 1,984 flops, 807 um2            top_synth_t1.rst
+   G0    top-place (trial)    dec224b  scan_en free: -250.4 ps, 12 endpoints        top_place_g1.rst
+   G1    top-place            dec224b  +75.7 ps, TNS 0, 616.68 x 285.66 um          top_place_g1.rst
+   S2    part-synth           38bdbfa  36,273 cells, 11,663 flops, 6,222 um2 of
+                                       standard cells, 8.4% SLVT
+   P3    part-abstract        38bdbfa  +65.6 ps, TNS 0, 8,483 um2 placed (47%)
+   T2    top-synth            38bdbfa  4,689 cells, 1,984 flops, 808 um2
+   G2    top-place            38bdbfa  +64.6 ps, TNS 0
+   R1    part-signoff         4dd2c3d  +36.8 ps setup, +3.6 ps hold; fails V1.S.3,  part_route_r1.rst
+                                       drop 1.63%, port buffers, gatesim
+   R2    sign-off checks      -        deck, drop and ports met; shift hold         part_route_r1.rst
+                                       -32.4 ps on part_id
+   R3    part-signoff         f2993a9  +42.0 ps setup, +5.8 ps hold, drop 0.58%,    part_route_r1.rst
+                                       only gatesim fails
+   R3S   signoff (R3 layout)  95b2d8f  SIGNOFF PASS, 28 checks                      part_route_r1.rst
+   R4    part-signoff         95b2d8f  SIGNOFF PASS; scan order by leaf, 2,338      part_route_r1.rst
+                                       hold buffers, 49.7% utilization
+   D1    top-final (trial)    b9125ef  shift hold -436.4 ps between the clocks      top_route_d5.rst
+   D2    top-final (trial)    b9125ef  reg_clk 60 ps late, shift hold -64.5 ps      top_route_d5.rst
+   D3    top-final (trial)    b9125ef  +79.2 ps setup, +9.1 ps hold at sign-off     top_route_d5.rst
+   D4    top-final            f2993a9  whole sign-off: 27 checks pass, 3 fail       top_route_d5.rst
+   D5    top-signoff          95b2d8f  27 checks pass, levels and record among      top_route_d5.rst
+                                       them; ir fails: 3.03% VDD, 2.70% VSS
+   F5    flat-timing          f2993a9  flat D5: +11.6 ps setup, +4.9 ps hold        top_route_d5.rst
+   D6    top-signoff          95b2d8f  new grid: ir passes, 0.97% VDD, 0.88% VSS;   top_route_d6.rst
+                                       26 checks pass, stopped in the deck
+   F6    flat-timing          95b2d8f  flat D6: +13.8 ps setup, +5.4 ps hold        top_route_d6.rst
+   U2    part-units           95b2d8f  46,274 cells by unit, 36,321 flat in R4      units_u2.rst
+   U3    top-units            95b2d8f  5,224 cells by unit, 4,684 flat in D4        units_u2.rst
+   E1    part-eco             95b2d8f  R4 routed: nothing to fix, database kept     eco.rst
+   E2    top-eco              95b2d8f  D6 routed: nothing to fix, database kept     eco.rst
+   E3    eco-fault            95b2d8f  R4 with 12 ps more hold uncertainty: 49      eco.rst
+                                       misses, repaired in two rounds, 0 DRC
+   G6a   top-grt              95b2d8f  old grid: straps take 11.9% of M7 over the   top_route_d6.rst
+                                       upper row, +60.7 ps setup
+   G6b   top-grt              95b2d8f  new grid: 23.7% of M7, +14.0 ps setup, on a  top_route_d6.rst
+                                       placement of its own
+   G6c   grid swap            95b2d8f  G6a placed, new grid: +53.6 ps setup         top_route_d6.rst
+   G6d   grid swap            95b2d8f  G6b placed, old grid: +17.9 ps setup         top_route_d6.rst
+   MT2   bench of bab7165     95b2d8f  12 runs pass, 912 slot starts and 91,680     bench_mutants.rst
+                                       store reads in the window checks
+   MT3   bench of bab7165     95b2d8f  mutant 4: 12 runs pass, not caught           bench_mutants.rst
+   MT4   bench of bab7165     95b2d8f  mutant 92: 12 runs fail, pass 3 held at      bench_mutants.rst
+                                       S + 2
+   MT5   bench of bab7165     95b2d8f  mutant 97: 12 runs fail, tag 1 held for a    bench_mutants.rst
+                                       tag-0 block
+   MT6   bench of bab7165     95b2d8f  count[6]: 12 runs fail, a store read         bench_mutants.rst
+                                       outside the group schedule
+   MT7   sign-off mutants     95b2d8f  stopped for memory after 40 of 50 mutants:   bench_mutants.rst
+                                       4, 92 and 97 pass the bench as in MT1
+   MT8   sign-off coverage    95b2d8f  671 of 671 lines, 249 of 249 branches        bench_mutants.rst
+   MT9   bench of bab7165     95b2d8f  four states: 12 runs pass with MT2's         bench_mutants.rst
+                                       counts, workload fails on MT4's and MT5's
+                                       copies
+   W1    window-sim           95b2d8f  3 runs pass, 456 slot starts and 48,200      bench_mutants.rst
+                                       store reads, 10 s
+   W2    window-sim-faults    95b2d8f  mutants 92 and 97 fail 3 of 3 runs, mutant   bench_mutants.rst
+                                       4 passes, 19 s
+   W3    window, Verilator    95b2d8f  W1's counts and W2's failures                bench_mutants.rst
+   W4    sign-off bench       95b2d8f  design and bench pass without the checker    bench_mutants.rst
+   MT1   sign-off mutants     95b2d8f  alone at one job, 68 min: 29 of 30 and 18    bench_mutants.rst
+                                       of 20 caught; proof of 4, 92, 97 undecided
+   R4b   part-signoff         95b2d8f  R4 rebuilt through the ECO stage, same DEF:  release_c2.rst
+                                       SIGNOFF PASS with the die-area goal
+   D7    top-final            95b2d8f  top on R4's partition and D6's grid: +62.7   release_c2.rst
+                                       ps setup, +9.1 ps hold, 426.3 mW
+   C1    make signoff         95b2d8f  clean rebuild of b8c6bce: SIGNOFF PASS at    release_c2.rst
+                                       both levels, flat timing -10.5 ps
+   D8    top-final (trial)    95b2d8f  scan outputs at 0 ps in func: flat passes,   release_c2.rst
+                                       the sign-off's constraint check fails
+   F7    flat-timing          95b2d8f  D7, budgets on the top's registers: +48.0    release_c2.rst
+                                       ps setup, +14.9 ps hold
+   C2    make signoff         95b2d8f  clean rebuild of 189ac3d: SIGNOFF PASS at    release_c2.rst
+                                       both levels, every own check and hand-off
+   MT10  sign-off mutants     95b2d8f  partition, bench of a39383c: 26 of 30 and    bench_mutants.rst
+                                       19 of 20; 7, 10, 11, 25 and 94 survive
+   MT11  sign-off mutants     95b2d8f  partition, bench of 8c38041: 12 runs pass,   bench_mutants.rst
+                                       313 of 313 lines, 133 of 133 branches, 28
+                                       of 30 and 20 of 20; 11 and 25 survive
+   MT12  sign-off bench       95b2d8f  top, bench of 8c38041: 12 runs pass, 671 of  bench_mutants.rst
+                                       671 lines and 249 of 249 branches
+   MT13  bench with probe     95b2d8f  bench of a39383c: no kill with a group in    bench_mutants.rst
+                                       stage 5, no read of mutant 11's extra steps
+   MT14  sign-off bench       95b2d8f  partition, bench of 8c38041: design 14 of    bench_mutants.rst
+                                       14, bench 15 of 15, nothing reached inside
+   W5    window-sim           95b2d8f  3 runs pass, W1's counts and 89,616 cycles   bench_mutants.rst
+                                       of xchg_syn at 0, 11 s
+   W6    window-sim-faults    95b2d8f  mutants 11, 92 and 97 fail 3 of 3 runs,      bench_mutants.rst
+                                       mutant 4 passes, 23 s
+   C3    make signoff         95b2d8f  clean rebuild of a39383c: C2's figures, the  release_c2.rst
+                                       window check passes, hand-off passes
+   CI3   .ci/run              95b2d8f  fresh clone of a39383c: 17 of 17 steps pass  release_c2.rst
+                                       in 618 s
+   ====  ===================  =======  ===========================================  ==================
 
 The trial runs name a copy of the functional constraints by ``SDC_FUNC``;
 their records say what the copy changed.
@@ -127,6 +142,11 @@ Runs W1 to W4 were made on commit ``19c24a2`` with 4 threads.
 Runs W1 and W2 are the project's own window check on the RTL and on
 patched copies of it, and run W3 is the same check built in Verilator.
 Run W4 is the sign-off's design and bench checks alone.
+Runs MT10 to MT14, W5 and W6 were made with 4 threads.
+Runs MT10 to MT12 and MT14 are the sign-off's checks with the testbench of
+the commit named, and run MT13 is a build of that testbench with a probe,
+bound to the partitions, that the repository does not keep.
+Runs W5 and W6 are the window check of commit ``ec959f4``.
 Runs C1 to C3 are clean rebuilds, each from a fresh clone of the commit
 that its row names, with an empty build folder and 8 threads.
 Run CI3 is the CI script run from a fresh clone with an empty HOME.
