@@ -298,7 +298,7 @@ def word_misses(block):
     if (block["iter"], block["failed"], block["stopped"]) != (PASSES, 1, 0):
         misses.append(f"status {(block['iter'], block['failed'], block['stopped'])}")
     failing = np.flatnonzero(syndrome(sent[None, :])[0])
-    outside = sorted({step_of_row(r) for r in failing} - set(UNREAD_STEPS))
+    outside = sorted({step_of_row(int(r)) for r in failing} - set(UNREAD_STEPS))
     if failing.size == 0 or outside:
         misses.append(f"{failing.size} failing rows, steps {outside} outside the chosen ones")
     return misses
