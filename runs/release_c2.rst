@@ -1,10 +1,10 @@
 ..
    ==========================================================================
-   release_c2.rst : clean rebuilds C1 to C3 and release 1.0
+   release_c2.rst : clean rebuilds C1 to C4 and release 1.0
    ==========================================================================
 
 ===================================
-Clean Rebuilds C1 to C3
+Clean Rebuilds C1 to C4
 ===================================
 
 1 Runs
@@ -15,7 +15,7 @@ commit below, with an empty build folder, then ``make handoff``.
 Both levels were synthesized, laid out to GDS through the ECO stage and
 signed off, and the project's flat timing, scan shift, four-state and
 target checks followed.
-The table below gives the three runs.
+The table below gives the four runs.
 
 .. table:: Clean rebuilds
 
@@ -30,6 +30,8 @@ The table below gives the three runs.
                                         passes in 19 s
    C3   a39383c  02:29 UTC    57 min    as C2, with the slot-window check;
                                         make handoff passes in 24 s
+   C4   9c8cf75  03:28 UTC    52 min    as C3, with the partition's new
+                                        tests; make handoff passes in 23 s
    ===  =======  ===========  ========  =====================================
 
 Each run rebuilt the partition's layout of run R4 exactly (the same DEF),
@@ -198,9 +200,39 @@ survivors without a proof.
 CI (``.ci/run``) from a fresh clone of the same commit, with an empty
 HOME, passed its 17 steps in 618 s (run CI3).
 
-6 Not Run or Left Open
+6 C4: After the Release
+=======================
+
+C4 rebuilt commit ``9c8cf75``, which follows release 1.0 and adds the
+tests for the partition's surviving mutants (``bench_mutants.rst``,
+section 7): the tune and word-check vector sets in the params and
+backtoback runs, and the syndrome-port check in the window check.
+The layout, every sign-off figure of both levels, the flat timing and the
+project's own checks came out as in C3, and ``runs/signoff.csv`` was
+unchanged.
+The partition's mutant check caught 28 of 30 and 20 of 20, against 26 of 30
+and 19 of 20 in C3, with survivors 11 and 25 left.
+The top's stayed at 29 of 30 and 18 of 20, and its proof of the survivors
+was again stopped for lack of memory.
+
+.. code-block:: text
+
+   "93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)"
+   "100 % (at least 70), 20 of 20 caught (0 others proved equivalent, 1 set aside)"
+   note: survivor 11 (all): rtl/part_hd.sv:111: u_hd.check_active stuck at 1
+   note: survivor 25 (all): rtl/part_pipe.sv:99: u_pipe.stage[112] stuck at 1 as the condition of 'kill[stage[5].slot]', in the logic of u_pipe.write_next
+   SIGNOFF PASS ldpc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ldpc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+CI from a fresh clone of the same commit, with an empty HOME, passed its 17
+steps in 536 s (run CI4), the partition's mutants among them at 28 of 30
+and 20 of 20.
+
+7 Not Run or Left Open
 ======================
 
-The partition's own mutant draw leaves five survivors (7, 10, 11, 25 and
-94), within the bars; they have had no analysis or better test yet.
-The top's three survivors are discussed in ``bench_mutants.rst``.
+Two of the partition's mutants survive: 25 is equivalent under the top,
+and 11 changes only the partition's ``xchg_syn`` in cycles that the top
+never reads, which the window check catches (``bench_mutants.rst``,
+section 7).
+The top's three survivors are discussed in the same record.

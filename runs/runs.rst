@@ -125,6 +125,10 @@ A run that decided something has a record of its own.
                                        window check passes, hand-off passes
    CI3   .ci/run              95b2d8f  fresh clone of a39383c: 17 of 17 steps pass  release_c2.rst
                                        in 618 s
+   C4    make signoff         95b2d8f  clean rebuild of 9c8cf75: C3's figures,      release_c2.rst
+                                       partition mutants 28 of 30 and 20 of 20
+   CI4   .ci/run              95b2d8f  fresh clone of 9c8cf75: 17 of 17 steps pass  release_c2.rst
+                                       in 536 s
    ====  ===================  =======  ===========================================  ==================
 
 The trial runs name a copy of the functional constraints by ``SDC_FUNC``;
@@ -147,8 +151,8 @@ Runs MT10 to MT12 and MT14 are the sign-off's checks with the testbench of
 the commit named, and run MT13 is a build of that testbench with a probe,
 bound to the partitions, that the repository does not keep.
 Runs W5 and W6 are the window check of commit ``ec959f4``.
-Runs C1 to C3 are clean rebuilds, each from a fresh clone of the commit
+Runs C1 to C4 are clean rebuilds, each from a fresh clone of the commit
 that its row names, with an empty build folder and 8 threads.
-Run CI3 is the CI script run from a fresh clone with an empty HOME.
+Runs CI3 and CI4 are the CI script run from a fresh clone with an empty HOME.
 Runs R4b, D7, D8 and F7 were made in the working build with the flow of
 their record.

@@ -24,6 +24,10 @@ checks passing. It repeated every figure of the earlier clean rebuild C2
 (commit `189ac3d`) exactly. The commits after `a39383c` up to the tag change
 only documents and run records. RTL freeze is at commit `95b2d8f`.
 
+After the release, commit `9c8cf75` adds tests for the partition's surviving
+mutants, and its clean rebuild C4 gave SIGNOFF PASS at both levels with the
+same figures and the partition's mutants at 28 of 30 and 20 of 20.
+
 ## Targets and results
 
 Every figure below comes from run C3 unless the last column says otherwise
@@ -53,7 +57,7 @@ and drop figure that involves them is an estimate.
 | Static IR drop | 1.0% partition, 2.0% top | 0.58% partition; top 0.97% VDD, 0.88% VSS, each partition at its own 52.6 mW | C3 |
 | Power, workload | none | 52.6 mW a partition, 426.3 mW the decoder | C3 |
 | DRC and routing | no marker | 0 router violations, deck clean at both levels | C3 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; top 29 of 30 and 18 of 20, partition 26 of 30 and 19 of 20 | C3 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; top 29 of 30 and 18 of 20, partition 26 of 30 and 19 of 20 (28 of 30 and 20 of 20 after the release) | C3, C4 |
 | Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, partition (28 checks) and top (29 checks) | C3 |
 
 ## Status
@@ -72,19 +76,23 @@ Open, each listed in `signoff/pending` or in the records:
   specification section 12). A column order, field polynomial or coset
   order that differs from the standard would pass every check.
 - Three of the top's mutants survive the sign-off's mutant check. Its
-  proof of them was stopped for lack of memory in runs C2 and C3, and was
-  undecided after 68 minutes alone at one job (run MT1). The slot-window check (`make window-sim`)
-  catches 92 and 97 on mutated copies of the RTL; it binds inside the
-  design, so it stands outside the sign-off's testbench. Mutant 4 changes no
-  state that any output reads and stays a listed miss
-  (`runs/bench_mutants.rst`).
-- Five of the partition's own mutants survive its draw, within the bars
-  (7, 10, 11, 25 and 94); they have had no analysis or better test at this
-  commit.
-- The top's 50 mutants do not run in CI. They took 25 minutes at 8 jobs
-  within the whole sign-off of run C3 and 68 minutes at one job alone
-  (run MT1), against CI's 20-minute aim; `make signoff` runs them. CI runs
-  the partition's mutants.
+  proof of them was stopped for lack of memory in runs C2 to C4, and was
+  undecided after 68 minutes alone at one job (run MT1). The slot-window
+  check (`make window-sim`) catches 92 and 97 on mutated copies of the RTL;
+  it binds inside the design, so it stands outside the sign-off's
+  testbench. Mutant 4 changes no state that any output reads and stays a
+  listed miss (`runs/bench_mutants.rst`).
+- Five of the partition's own mutants survive its draw at the release,
+  within the bars (7, 10, 11, 25 and 94). After the release, new vector
+  sets catch 7, 10 and 94 (run C4). Mutant 25 is equivalent under the top
+  by a trace and a probe run, not by the tool's proof, and stays a listed
+  miss. Mutant 11 changes only the partition's `xchg_syn` in cycles that
+  the top never reads, and the slot-window check catches it
+  (`runs/bench_mutants.rst`, section 7).
+- The top's 50 mutants do not run in CI. They took 23 to 25 minutes at 8
+  jobs within the whole sign-off of runs C3 and C4, and 68 minutes at one
+  job alone (run MT1), against CI's 20-minute aim; `make signoff` runs
+  them. CI runs the partition's mutants.
 
 ## Using the repository
 
