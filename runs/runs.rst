@@ -129,6 +129,8 @@ A run that decided something has a record of its own.
                                        partition mutants 28 of 30 and 20 of 20
    CI4   .ci/run              95b2d8f  fresh clone of 9c8cf75: 17 of 17 steps pass  release_c2.rst
                                        in 536 s
+   CI5   .ci/run              95b2d8f  fresh clone of a499938: 17 of 17 steps       release_c2.rst
+                                       pass, partition mutants 28 of 30, 20 of 20
    ====  ===================  =======  ===========================================  ==================
 
 The trial runs name a copy of the functional constraints by ``SDC_FUNC``;
@@ -153,6 +155,6 @@ bound to the partitions, that the repository does not keep.
 Runs W5 and W6 are the window check of commit ``ec959f4``.
 Runs C1 to C4 are clean rebuilds, each from a fresh clone of the commit
 that its row names, with an empty build folder and 8 threads.
-Runs CI3 and CI4 are the CI script run from a fresh clone with an empty HOME.
+Runs CI3 to CI5 are the CI script run from a fresh clone with an empty HOME.
 Runs R4b, D7, D8 and F7 were made in the working build with the flow of
 their record.

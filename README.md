@@ -26,7 +26,9 @@ only documents and run records. RTL freeze is at commit `95b2d8f`.
 
 After the release, commit `9c8cf75` adds tests for the partition's surviving
 mutants, and its clean rebuild C4 gave SIGNOFF PASS at both levels with the
-same figures and the partition's mutants at 28 of 30 and 20 of 20.
+same figures and the partition's mutants at 28 of 30 and 20 of 20. The
+commits after it restructure the testbench without changing a stimulus or
+a check, and CI passes on them (run CI5); no whole sign-off was run there.
 
 ## Targets and results
 
