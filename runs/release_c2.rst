@@ -229,7 +229,7 @@ steps in 536 s (run CI4), the partition's mutants among them at 28 of 30
 and 20 of 20.
 Commit ``a499938`` then restructured the testbench and the window check
 without changing a stimulus or a check, and CI from a fresh clone of it
-passed its 17 steps with the same mutant figures (run CI5).
+passed its 17 steps in 522 s with the same mutant figures (run CI5).
 No whole sign-off was run on it.
 
 7 Not Run or Left Open
