@@ -18,6 +18,9 @@ Rows DR-1 to DR-12 come from that review.
 Rows RC-1 to RC-4 come from a second reading of the plan.
 Rows PF-n are faults found during the project's own work, and rows AR-n come
 from the review of the architecture changes in this specification.
+Rows EC-1 to EC-6 come from the review of the plan of ECO 1 (the register
+ITERS of release 1.1), read by a reviewer who had only the change request
+and that plan, before its RTL patch was written.
 
 2 Findings
 ==========
@@ -246,3 +249,49 @@ The table lists every finding with its disposition.
      - Assertions are armed by a pattern register that only a reset loads;
        the collector counts its run instead of looking back 64 cycles.
      - Sign-off gatesim check of the partition.
+   * - EC-1
+     - Filler cells are removed over the whole die and placed again, so a
+       comparison that counts them would see hundreds of removed cells
+       against a bound of 150.
+     - Serious
+     - A trial of the frozen check showed that its placement comparison
+       leaves filler cells out; the plan now says so.
+     - Sign-off frozen check of the ECO's top, with cells_removed as a
+       goal.
+   * - EC-2
+     - The room on the clock leaves depends on their buffer sizes, which
+       the plan did not give; with a BUFx4 leaf under the block gate the
+       32 new flops would not fit.
+     - Moderate
+     - The plan gives each leaf's buffer and room (35, 39 and 147 for 32
+       flops each); the layout script stops if a register finds no leaf
+       with room.
+     - The ECO's report of new clock sinks; sign-off clocks check.
+   * - EC-3
+     - Nearly doubling the load of the block gate's leaves moves the clock
+       of the old DONE, FAILED and LAST flops too, which the skew argument
+       left out.
+     - Moderate
+     - The ECO times every path at both repair corners in both modes after
+       the edit and may add hold buffers on any path into a new cell.
+     - Sign-off slack and clocks checks of the ECO's top in every mode and
+       corner; flat timing.
+   * - EC-4
+     - The mean formed from ITERS and DONE is wrong once 65,536 blocks
+       pass between two samples, because DONE wraps.
+     - Moderate
+     - The interface document limits the samples to less than 19.7 ms
+       apart.
+     - Not testable at the ports in a bench run; stated in the interface
+       document, section 4.2.
+   * - EC-5
+     - The free area of the placement region was overstated.
+     - Minor
+     - Recomputed in the plan from the layout (336 of 840 um2 used).
+     - Not applicable.
+   * - EC-6
+     - A check that the first read after a core reset returns "a value the
+       rules allow" passes a stale value; the rules allow only 0.
+     - Minor
+     - The bench expects exactly 0 in ITERS and BLOCKS in that cycle.
+     - Bench run core_reset of the ECO's configuration.

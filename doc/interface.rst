@@ -141,6 +141,7 @@ Unlisted bits read 0.
    0x03     DROPS     RO    0            [15:0] OVERRUN, [31:16] TRUNCATED
    0x04     LAST      RO    0x00000100   [2:0] ITER, [3] FAILED, [4] STOPPED,
                                          [8] CORE_RESET
+   0x05     ITERS     RO    0            [31:0] SUM (release 1.1, ECO 1)
    =======  ========  ====  ===========  =========================================
 
 The fields are given below with their bits, access and reset values.
@@ -164,6 +165,8 @@ The fields are given below with their bits, access and reset values.
    STOPPED      LAST      4      RO      0           1 when the last block stopped early
    CORE_RESET   LAST      8      RO      1           1 while the core is in reset, as seen by the register
                                                      domain
+   SUM          ITERS     31:0   RO      0           Sum of ITER over the blocks that DONE counts, modulo
+                                                     2^32 (release 1.1, ECO 1)
    ===========  ========  =====  ======  ==========  =====================================================
 
 The testbench's ``registers`` run reads every register after the register
@@ -175,14 +178,28 @@ unlisted addresses are ignored and that unlisted bits read 0.
 CORE_RESET is set by ``reg_rst_n`` and otherwise shows the core's reset
 state, synchronized into the register domain; after a register reset it
 shows the core's state within 3 reg_clk cycles.
-The counters and LAST are updated once per block, at most 150 cycles after
-the block's last decoded word.
+The counters, LAST and ITERS are updated once per block, at most 150 cycles
+after the block's last decoded word.
+ITERS adds to its sum the value that LAST.ITER shows for the block, in the
+same core cycle in which DONE counts it.
 OVERRUN and TRUNCATED are updated at most 10 cycles after the beat that
 drops the block.
-BLOCKS, DROPS and LAST are copies in the register domain, renewed at most
-40 reg_clk cycles after a change in the core.
+BLOCKS, DROPS, LAST and ITERS are copies in the register domain, renewed at
+most 40 reg_clk cycles after a change in the core.
 A read returns one consistent copy of a register, either the old or the new
 value of every field.
+
+The mean number of iterations per block is formed from ITERS and
+BLOCKS.DONE.
+A sample reads BLOCKS, then ITERS, then BLOCKS again, and is kept when the
+two BLOCKS reads agree, because ITERS and DONE change in the same core cycle
+and are copied together.
+The mean over an interval is the difference of two samples' ITERS, modulo
+2^32, over the difference of their DONE, modulo 2^16.
+Fewer than 65,536 blocks may be delivered between the two samples, so at
+one block every 320 cycles they must be less than 19.7 ms apart.
+ITERS was added by ECO 1 in release 1.1.
+In release 1.0, address 0x05 reads 0.
 
 4.3 Field application
 ---------------------
@@ -207,8 +224,8 @@ Each reset acts in its own clock domain only.
    ===========  ==================================================================
    Reset        Effect
    ===========  ==================================================================
-   rst_n        Drops all beats and blocks in flight, clears the counters and
-                LAST, and ends any output; the loader then waits for
+   rst_n        Drops all beats and blocks in flight, clears the counters,
+                LAST and ITERS, and ends any output; the loader then waits for
                 ``llr_first``. CTRL and the register port are not affected.
    reg_rst_n    Returns CTRL to its reset value (section 4.3 gives the blocks
                 that use it). The copies of the status read 0 until renewed.
@@ -225,10 +242,13 @@ one in any earlier cycle is ignored.
 
 While the core is in reset the register port works as usual.
 A CTRL write is kept and applied from the next block start.
-Reads of BLOCKS, DROPS and LAST return their reset values, with CORE_RESET
+Reads of BLOCKS, DROPS, LAST and ITERS return their reset values, with CORE_RESET
 at 1, from 10 reg_clk cycles after the core reset begins until the core has
 left reset, because the register domain holds its copies clear while it sees
 the core in reset.
+After the core leaves reset, BLOCKS, DROPS and ITERS read 0 until the first
+block is counted or dropped, so a read in the first reg_clk cycle after the
+core reset ends returns 0 in each of them.
 No beat is accepted while the core is in reset, and ``reg_ack`` is never 1
 while the register logic is in reset.
 
