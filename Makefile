@@ -292,6 +292,76 @@ flat-timing-fault: top-final
 	grep "flat_timing: error: u_part3" $(TOP)/logs/flat_timing_fault.log
 
 # --------------------------------------------------------------------------
+# ECO 1: iteration-sum register on the routed top of release 1.0
+# --------------------------------------------------------------------------
+
+.PHONY: eco1 eco1-source eco1-synth eco1-layout eco1-final eco1-signoff eco1-checks
+
+# The release's RTL and testbenches stay as they are. The ECO's changes are
+# patches, applied to a copy of the sources, and its layout is an edit of
+# the release's routed top.
+ECO            ?= build/ldpc_top_eco1
+ECO_SOURCE     ?= build/eco1_source
+ECO_PATCHES     = $(sort $(wildcard eco/eco1_*.patch))
+ECO_TOP_RTL     = $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
+ECO_SIGNOFF_OUT ?= build/signoff/ldpc_top_eco1
+
+eco1: eco1-final
+
+eco1-source:
+	$(call stage,$(ECO_SOURCE)/source.stamp,$(sort $(wildcard rtl/*.sv rtl/models/*.sv)) tb/ldpc_tb.sv tb/window_checks.sv tests/xprop_tb.sv $(ECO_PATCHES), \
+	    $(ECO_TOP_RTL) $(ECO_SOURCE)/tb/ldpc_tb.sv, \
+	    rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests && mkdir -p $(ECO_SOURCE)/tests && \
+	    cp -r rtl tb $(ECO_SOURCE)/ && cp tests/xprop_tb.sv $(ECO_SOURCE)/tests/ && \
+	    for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch; done)
+
+eco1-synth: eco1-source
+	$(call stage,$(ECO)/synth.stamp,$(ECO_TOP_RTL) $(TOP_SDC) $(PART_BOX_LIB) tools/synth.tcl tools/synth_stats.py, \
+	    $(ECO)/synth.v $(ECO)/synth.stats, \
+	    mkdir -p $(ECO) && $(call synthesize,ldpc_top,$(ECO_TOP_RTL),constraints/ldpc_top_func.sdc,$(ECO),ldpc_part,$(PART_BOX_LIB)))
+
+# The cones of the new registers and of the read data register, added to
+# the routed top, placed, stitched, clocked, repaired and routed
+eco1-layout: export ECO_START = $(TOP)/6_final.odb
+eco1-layout: top-final eco1-synth
+	$(call stage,$(ECO)/5_eco.stamp,$(TOP)/6_final.odb $(ECO)/synth.v $(TOP)/synth.v $(PART_VIEWS) $(TOP_SDC) $(TOP_FLOW) \
+	        constraints/ldpc_top_shift.sdc flow/eco1.tcl scripts/eco_cones.py, \
+	    $(ECO)/5_eco.odb, \
+	    python3 scripts/eco_cones.py --netlist $(ECO)/synth.v --release $(TOP)/synth.v --top ldpc_top \
+	        --changed 'u_regs.reg_rdata*' --prefix eco1_ --out $(ECO)/eco1_cones.tcl > $(ECO)/eco1_cones.log && \
+	    $(call layout,ldpc_top,$(ECO),eco1))
+
+# The ECO's final database, netlist, parasitics, GDS and picture, as for
+# the release's top
+stream_eco = klayout -zz -r flow/stream.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" \
+                 -rd design=$(ECO)/6_final.def -rd top=ldpc_top -rd cells="$(CELL_GDS)" \
+                 -rd allow_empty='fakeram7_.*|ldpc_part' -rd out=$(ECO)/6_final_own.gds > $(ECO)/logs/stream.log 2>&1 && \
+             klayout -zz -r flow/merge_gds.py -rd design=$(ECO)/6_final_own.gds -rd block=ldpc_part \
+                 -rd block_gds=$(PART)/6_final.gds -rd allow_empty='fakeram7_.*' -rd out=$(ECO)/6_final.gds \
+                 >> $(ECO)/logs/stream.log 2>&1 || { tail -20 $(ECO)/logs/stream.log; false; }
+
+eco1-final: eco1-layout
+	$(call stage,$(ECO)/6_final.stamp,$(ECO)/5_eco.odb $(PART_VIEWS) $(PART)/reports/6_final.clock.rpt $(PART)/6_final.gds $(TOP_SDC) $(TOP_FLOW) flow/final_top.tcl flow/clock_report_top.tcl flow/stream.py flow/merge_gds.py flow/gds_picture.py, \
+	    $(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef $(ECO)/6_final.gds $(ECO)/reports/6_final.reference, \
+	    $(call layout,ldpc_top,$(ECO),final_top) && $(stream_eco) && \
+	    klayout -zz -r flow/gds_picture.py -rd gds=$(ECO)/6_final.gds -rd out=$(ECO)/reports/6_final_gds.png \
+	        -rd width=1200 -rd height=560 >> $(ECO)/logs/stream.log 2>&1)
+
+eco1-signoff: eco1-final
+	signoff run signoff/ldpc_top_eco1.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) -D top=$(ECO) -D release=$(TOP) \
+	    -D partition=$(PART) --record
+
+# The project's own checks on the ECO's top: flat timing, scan shift through
+# every chain, the four-state simulation of the patched RTL and the targets
+ECO_CHECKS = $(ECO)/checks
+ECO_XPROP  = $(ECO_TOP_RTL) $(addprefix $(ECO_SOURCE)/,$(sort $(wildcard rtl/part_*.sv)) $(MEMORY_MODEL) tests/xprop_tb.sv)
+eco1-checks: eco1-final
+	$(MAKE) --no-print-directory flat-timing TOP=$(ECO) -o top-final
+	$(MAKE) --no-print-directory scan-sim-top TOP=$(ECO) CHECK_STAGE=6_final CHECKS=$(ECO_CHECKS)
+	$(MAKE) --no-print-directory xprop-sim XPROP_SOURCES="$(ECO_XPROP)" CHECKS=$(ECO_CHECKS)
+	$(MAKE) --no-print-directory targets TOP=$(ECO) CHECK_STAGE=6_final
+
+# --------------------------------------------------------------------------
 # Housekeeping
 # --------------------------------------------------------------------------
 
