@@ -513,6 +513,8 @@ repair_design
 repair_timing -setup -setup_margin $route_setup_margin -skip_cell_moves -skip_last_gasp
 repair_timing -hold -hold_margin 0 -hold_beyond $hold_margin -skip_cell_moves -max_buffer_percent $hold_buffer_percent
 restore_release $release_cells
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
 legalize $release_cells
 destroy_wires [changed_nets $release_pins $release_cells]
 global_route -end_incremental
