@@ -104,6 +104,8 @@ CI_STEP = scripts/ci_step
 ci:
 	$(CI_STEP) top-design signoff run signoff/ldpc_top.toml -j $(THREADS) --only lock,design,bench,coverage
 	$(CI_STEP) part-design signoff run signoff/ldpc_part.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
+	$(CI_STEP) eco1-source $(MAKE) --no-print-directory eco1-source
+	$(CI_STEP) eco1-design signoff run signoff/ldpc_top_eco1.toml -j $(THREADS) --only lock,design,bench,coverage
 	$(CI_STEP) flow $(MAKE) --no-print-directory ci-flow
 	$(CI_STEP) equivalence $(MAKE) --no-print-directory part-equiv
 	$(CI_STEP) --fails "$(EQ_FAIL_TEXT)" equivalence-fault $(MAKE) --no-print-directory part-equiv-fault
@@ -341,10 +343,10 @@ stream_eco = klayout -zz -r flow/stream.py -rd tech=$(PLATFORM)/KLayout/asap7.ly
                  >> $(ECO)/logs/stream.log 2>&1 || { tail -20 $(ECO)/logs/stream.log; false; }
 
 eco1-final: eco1-layout
-	$(call stage,$(ECO)/6_final.stamp,$(ECO)/5_eco.odb $(PART_VIEWS) $(PART)/reports/6_final.clock.rpt $(PART)/6_final.gds $(TOP_SDC) $(TOP_FLOW) flow/final_top.tcl flow/clock_report_top.tcl flow/stream.py flow/merge_gds.py flow/gds_picture.py, \
+	$(call stage,$(ECO)/6_final.stamp,$(ECO)/5_eco.odb $(PART_VIEWS) $(PART)/reports/6_final.clock.rpt $(PART)/6_final.gds $(TOP_SDC) $(TOP_FLOW) flow/final_top.tcl flow/clock_report_top.tcl flow/stream.py flow/merge_gds.py flow/top_picture.py, \
 	    $(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef $(ECO)/6_final.gds $(ECO)/reports/6_final.reference, \
 	    $(call layout,ldpc_top,$(ECO),final_top) && $(stream_eco) && \
-	    klayout -zz -r flow/gds_picture.py -rd gds=$(ECO)/6_final.gds -rd out=$(ECO)/reports/6_final_gds.png \
+	    klayout -zz -r flow/top_picture.py -rd gds=$(ECO)/6_final.gds -rd out=$(ECO)/reports/6_final_top.png \
 	        -rd width=1200 -rd height=560 >> $(ECO)/logs/stream.log 2>&1)
 
 eco1-signoff: eco1-final
@@ -503,7 +505,8 @@ window-sim-faults:
 # --------------------------------------------------------------------------
 
 # Rebuilds both levels to GDS, runs the sign-off on the partition and then
-# on the top, and the project's own checks of what the sign-off leaves out
+# on the top, and the project's own checks of what the sign-off leaves out;
+# then the same for the top of ECO 1
 .PHONY: signoff
 signoff: part-signoff top-signoff
 	$(MAKE) --no-print-directory flat-timing
@@ -511,6 +514,8 @@ signoff: part-signoff top-signoff
 	$(MAKE) --no-print-directory xprop-sim
 	$(MAKE) --no-print-directory window-sim
 	$(MAKE) --no-print-directory targets CHECK_STAGE=6_final
+	$(MAKE) --no-print-directory eco1-signoff
+	$(MAKE) --no-print-directory eco1-checks
 
 # --------------------------------------------------------------------------
 # Hand-off views
@@ -525,16 +530,20 @@ HANDOFF         ?= build/handoff
 HANDOFF_FAULT   ?= build/handoff_fault
 HANDOFF_CORNERS  = slow typical fast
 
-handoff: top-final part-views
+# The views are of release 1.1, the ECO's top, unless HANDOFF_TOP names the
+# build of release 1.0's top
+HANDOFF_TOP     ?= $(ECO)
+
+handoff: eco1-final part-views
 	$(MAKE) --no-print-directory handoff-views
 
-handoff-views: export TOP_BUILD = $(TOP)
+handoff-views: export TOP_BUILD = $(HANDOFF_TOP)
 handoff-views:
 	mkdir -p $(HANDOFF)
 	rm -f $(HANDOFF)/ldpc_*.* $(HANDOFF)/pin_order.csv $(HANDOFF)/notes.rst $(HANDOFF)/logs/*.log
-	cp $(TOP)/6_final.gds $(HANDOFF)/ldpc_top.gds
-	cp $(TOP)/6_final.v $(HANDOFF)/ldpc_top.v
-	cp $(TOP)/6_final.spef $(HANDOFF)/ldpc_top_rcx_typical.spef
+	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/ldpc_top.gds
+	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF)/ldpc_top.v
+	cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF)/ldpc_top_rcx_typical.spef
 	cp $(PART_VIEWS) $(HANDOFF)/
 	cp $(PART)/6_final.v $(HANDOFF)/ldpc_part.v
 	cp $(PART)/6_final.spef $(HANDOFF)/ldpc_part_rcx_typical.spef
@@ -546,7 +555,7 @@ handoff-views:
 	        $(call handoff_sdc,ldpc_part,$(HANDOFF),$${mode},$${corner}); \
 	    done; \
 	done
-	python3 scripts/handoff_notes.py --folder $(HANDOFF) --top $(TOP) --part $(PART) \
+	python3 scripts/handoff_notes.py --folder $(HANDOFF) --top $(HANDOFF_TOP) --part $(PART) \
 	    --rules $(PLATFORM)/rcx_patterns.rules --ram-lib $(PLATFORM)/lib/NLDM/fakeram7_64x28.lib
 	$(MAKE) --no-print-directory handoff-check
 

@@ -68,7 +68,7 @@ the difference of their DONE values, modulo 2^32 and 2^16.
 Fewer than 65,536 blocks may pass between the two samples, because DONE
 wraps after that many, so at one block every 320 cycles (301.8 ns) the
 samples must be less than 19.7 ms apart.
-ITERS itself wraps only after 2^32 / 6 blocks, about 21 minutes.
+ITERS itself wraps no sooner than after 2^32 / 6 blocks (216 s), far later than DONE.
 
 3 Crossing
 ==========

@@ -180,3 +180,30 @@ max    = 0
 figure = "nets_rerouted"
 min    = 1
 max    = 1500
+
+# --------------------------------------------------------------------------
+# Faults of the new logic
+# --------------------------------------------------------------------------
+
+# The mutant draw of this configuration took no site in the new logic, so
+# these faults of ITERS, each planted in the patched copy of the RTL, must
+# fail the bench
+[[fault]]
+name  = "eco1_sum_plus_one"
+build = "python3 tests/cases/eco1_fault.py sum_plus_one"
+fails = "bench"
+
+[[fault]]
+name  = "eco1_sum_kept_in_reset"
+build = "python3 tests/cases/eco1_fault.py sum_kept_in_reset"
+fails = "bench"
+
+[[fault]]
+name  = "eco1_copy_kept_in_reset"
+build = "python3 tests/cases/eco1_fault.py copy_kept_in_reset"
+fails = "bench"
+
+[[fault]]
+name  = "eco1_read_as_zero"
+build = "python3 tests/cases/eco1_fault.py read_as_zero"
+fails = "bench"
