@@ -20,7 +20,7 @@ FAULTS = {
                           ""),
     "copy_kept_in_reset": ("top_regs.sv",
                            "      status <= 101'd0;",
-                           "      status <= {reply_status[100:69], 69'd0};"),
+                           "      status <= {status[100:69], 69'd0};"),
     "read_as_zero": ("top_regs.sv",
                      "      ADDR_ITERS:  read_value = status[100:69];\n",
                      ""),
