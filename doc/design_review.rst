@@ -257,7 +257,7 @@ The table lists every finding with its disposition.
      - A trial of the frozen check showed that its placement comparison
        leaves filler cells out; the plan now says so.
      - Sign-off frozen check of the ECO's top, with cells_removed as a
-       goal.
+       goal; passes in run C6 (75 removed).
    * - EC-2
      - The room on the clock leaves depends on their buffer sizes, which
        the plan did not give; with a BUFx4 leaf under the block gate the
@@ -266,7 +266,8 @@ The table lists every finding with its disposition.
      - The plan gives each leaf's buffer and room (35, 39 and 147 for 32
        flops each); the layout script stops if a register finds no leaf
        with room.
-     - The ECO's report of new clock sinks; sign-off clocks check.
+     - The ECO's report of new clock sinks; sign-off clocks check; passes
+       in run C6.
    * - EC-3
      - Nearly doubling the load of the block gate's leaves moves the clock
        of the old DONE, FAILED and LAST flops too, which the skew argument
@@ -275,7 +276,7 @@ The table lists every finding with its disposition.
      - The ECO times every path at both repair corners in both modes after
        the edit and may add hold buffers on any path into a new cell.
      - Sign-off slack and clocks checks of the ECO's top in every mode and
-       corner; flat timing.
+       corner; flat timing; both pass in run C6 (hold +7.2 ps at FF).
    * - EC-4
      - The mean formed from ITERS and DONE is wrong once 65,536 blocks
        pass between two samples, because DONE wraps.
@@ -294,4 +295,5 @@ The table lists every finding with its disposition.
        rules allow" passes a stale value; the rules allow only 0.
      - Minor
      - The bench expects exactly 0 in ITERS and BLOCKS in that cycle.
-     - Bench run core_reset of the ECO's configuration.
+     - Bench run core_reset of the ECO's configuration; passes in run C6,
+       and fails on the planted fault eco1_sum_kept_in_reset, at its read in the fifth cycle after the reset.

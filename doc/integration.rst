@@ -411,10 +411,13 @@ The items below were not checked, or were checked only in part.
 =================
 
 The views for the PHY are built by ``make handoff`` into ``build/handoff``.
-The target takes both levels' final stages as prerequisites and only
-writes views when they are up to date.
+They are the views of release 1.1, whose top is the top of ECO 1
+(section 12), and of the partition, which the ECO leaves unchanged.
+The target takes the final stages of the ECO and of the partition as
+prerequisites and only writes views when they are up to date.
 ``make handoff-views`` writes the same folder from a finished build alone,
-and ``TOP``, ``PART`` and ``HANDOFF`` may name other folders.
+and ``HANDOFF_TOP``, ``PART`` and ``HANDOFF`` may name other folders.
+``HANDOFF_TOP=build/ldpc_top`` gives the views of release 1.0.
 Each view is then read back in a fresh session of the layout tool, one for
 each level, and a missing view or a failed read fails the target.
 The folder holds the views below, with ``<corner>`` one of slow, typical
@@ -452,3 +455,63 @@ Both SPEF files come from the platform's only set of RC rules, which names
 no corner and is taken as typical.
 Every timing figure of these views that passes the memory macros rests on
 their typical-only view and is an estimate.
+
+12 Release 1.1
+==============
+
+Release 1.1 is release 1.0 with ECO 1, which adds the read-only register
+ITERS at address 0x05 (Congaree-LDPC Interface, section 4.2).
+ITERS holds the sum of the iteration counts of the blocks that BLOCKS.DONE
+counts, so the PHY's firmware can form the mean number of iterations per
+block.
+The ECO was made on the routed top of release 1.0, and its plan is
+ECO 1: Iteration-Sum Register.
+Ports, pins, pin order, outline, the partitions and their placement, the
+supply layers M8 and M9, the port budgets and the clock tree, apart from
+the new sinks, are those of release 1.0, as the sign-off's frozen check of
+run C6 shows, so sections 2 to 7 hold for both releases.
+
+The table below gives what changed, from run C6, the clean rebuild of
+both releases.
+
+.. table:: Release 1.1 against release 1.0, run C6
+
+   =================================  ==============  ==============
+   Figure                             Release 1.0     Release 1.1
+   =================================  ==============  ==============
+   Top registers                      1,984           2,080
+   Top cells after synthesis          4,680           4,967
+   Top cells placed                   14,590          14,942
+   Top cell area                      1,861.3 um2     1,918.1 um2
+   Power, workload, typical           426.29 mW       426.28 mW
+   Setup slack, func, slow            62.7 ps         60.2 ps
+   Hold slack, func, fast             9.1 ps          7.2 ps
+   Static drop, VDD                   0.974%          0.974%
+   =================================  ==============  ==============
+
+The power and drop figures rest on the memory's typical-only view and are
+estimates.
+
+The top's own chains change as below, and the partitions' chains 0 to 47
+are unchanged.
+
+.. table:: Top chains of release 1.1
+
+   =======  =====================================  ========  ======  ======
+   Chain    Ports                                  Clock     1.0     1.1
+   =======  =====================================  ========  ======  ======
+   48       ``scan_in[48]`` to ``scan_out[48]``    clk       930     930
+   49       ``scan_in[49]`` to ``scan_out[49]``    clk       930     994
+   50       ``scan_in[50]`` to ``scan_out[50]``    reg_clk   124     156
+   =======  =====================================  ========  ======  ======
+
+Flat timing of release 1.1 in run C6 gives the same functional worst
+slacks as release 1.0 (setup 48.0 ps at the slow corner, hold 14.9 ps at
+the fast corner). Of the 16 flag hops, only the second of ``u_part2``
+changes, by 1.2 ps of setup at the slow corner (516.5 to 517.7 ps), and
+the shift mode's worst setup falls from 2,670.1 to 2,661.6 ps.
+The workload's power differs by 0.01 mW; the sign-off's activity run of
+release 1.1 lasts 4,963.3 ns against 4,923.3 ns, for the bench's reads of
+ITERS, so the two figures average over different windows.
+The top's clock power rises from 1.4305 to 1.4328 mW.
+

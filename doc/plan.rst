@@ -693,6 +693,8 @@ The register side loads its transfer word with CTRL and flips its toggle.
 The core synchronizes the toggle, takes the word, loads its own transfer
 word with the status, and flips its toggle back.
 Each transfer word is stable while its toggle crosses.
+From release 1.1 (ECO 1) the core's transfer word carries the iteration sum
+of the register ITERS as well, 101 bits in all (section 13).
 A second synchronizer brings the core's reset state into the register
 domain, where it clears the copy of the status.
 
@@ -777,6 +779,8 @@ OFFSET 3 is the top of its field, so a larger optimum was not explored.
 The RTL is frozen at commit ``95b2d8f``.
 From that commit on, a change of the RTL needs a reason from a report, a
 review finding or a failing test, and is recorded with it.
+Release 1.1 changes the RTL only by the patch of ECO 1 in ``eco/``, which
+make applies to a copy, so ``rtl/`` stays that of release 1.0.
 
 12 Open Points
 ===============
@@ -785,3 +789,24 @@ The generator's choices (section 2.1) are not compared with the matrix that
 the standard publishes, because no copy of it is on the machine.
 A column order, field polynomial or coset order that differs from the
 standard passes every listed check.
+
+13 Release 1.1: ECO 1
+=====================
+
+ECO 1 adds the read-only register ITERS at address 0x05, whose field SUM is
+the sum of the iteration counts of the delivered blocks, for the PHY's
+estimate of each port's link margin (Congaree-LDPC Interface, section 4.2).
+In ``top_status`` a 32-bit register adds ``block_iter`` in the cycle in
+which ``done`` counts a block, on the same clock gate.
+The core's transfer word grows from 69 to 101 bits, with the sum in bits
+100 to 69, and the register domain's copy grows with it, so the sum crosses
+in the existing toggle handshake, qualified by the same synchronized
+toggle.
+``top_regs`` reads the copy's bits 100 to 69 at address 0x05.
+The change adds 64 registers on ``clk`` and 32 on ``reg_clk``.
+
+The ECO is made on the routed top of release 1.0, as make rebuilds it.
+Its plan, with the crossing, scan stitching, clock tree sinks, placement
+region and timing of the new adder, is ECO 1: Iteration-Sum Register, and
+its review findings are rows EC-1 to EC-6 of the design review record.
+

@@ -131,6 +131,23 @@ A run that decided something has a record of its own.
                                        in 536 s
    CI5   .ci/run              95b2d8f  fresh clone of a499938: 17 of 17 steps       release_c2.rst
                                        pass, partition mutants 28 of 30, 20 of 20
+   X1    eco1-layout (trial)  95b2d8f  repair moved 2 release drivers, buffered     eco1.rst
+                                       236 release nets, padded 417 hold ends
+   X2    eco1-layout          95b2d8f  427 cells in, 75 out, none moved, 555 nets   eco1.rst
+                                       routed anew, 0 router violations
+   X3    eco1-signoff         95b2d8f  28 checks pass; grid and ir fail: new cells  eco1.rst
+                                       and filler on no supply net
+   X4    eco1-signoff faults  95b2d8f  3 of 4 planted faults of ITERS caught        eco1.rst
+   X5    eco1-signoff faults  95b2d8f  4 of 4 caught                                eco1.rst
+   X6    eco1-signoff         95b2d8f  stopped for lack of memory beside C5; every  eco1.rst
+                                       check reached passed; not a sign-off
+   C5    make signoff         95b2d8f  clean rebuild of 06ca9d0: SIGNOFF PASS for   eco1.rst
+                                       partition, top and ECO top in 99 min;
+                                       reports lost with the machine
+   C6    make signoff         95b2d8f  clean rebuild of 9850b86 in 88 min: SIGNOFF  eco1.rst
+                                       PASS for partition, top (C3's layout
+                                       figures) and ECO top; ECO +60.2 ps setup,
+                                       +7.2 ps hold; hand-off passes
    ====  ===================  =======  ===========================================  ==================
 
 The trial runs name a copy of the functional constraints by ``SDC_FUNC``;
@@ -156,5 +173,11 @@ Runs W5 and W6 are the window check of commit ``ec959f4``.
 Runs C1 to C4 are clean rebuilds, each from a fresh clone of the commit
 that its row names, with an empty build folder and 8 threads.
 Runs CI3 to CI5 are the CI script run from a fresh clone with an empty HOME.
+Runs X1 to X6 were made in the working build with 4 threads, while the
+ECO's scripts went from commit ``1a42732`` to ``06ca9d0``, and runs C5 and
+C6 with 8 threads; all of them are on the RTL of ``95b2d8f`` with ECO 1's
+patch of commit ``d4c9a82`` applied to a copy (``eco/eco1_rtl.patch``).
+Runs C1 to C4 above built release 1.0 only; runs C5 and C6 rebuilt it and
+then ECO 1.
 Runs R4b, D7, D8 and F7 were made in the working build with the flow of
 their record.

@@ -31,3 +31,19 @@ ldpc_top,setup_slack_ns,0.062661
 ldpc_top,synth_cells,4680
 ldpc_top,timed_endpoints,12046
 ldpc_top,wire_length_um,301491
+ldpc_top_eco1,bench_block_interval_cycles,320
+ldpc_top_eco1,bench_block_iterations,6
+ldpc_top_eco1,bench_decode_latency_cycles,671
+ldpc_top_eco1,cell_area_um2,1918.07
+ldpc_top_eco1,core_area_um2,97438.7
+ldpc_top_eco1,die_area_um2,176865
+ldpc_top_eco1,excepted_endpoints,226
+ldpc_top_eco1,exceptions,9
+ldpc_top_eco1,hold_slack_ns,0.007192
+ldpc_top_eco1,max_delays_ns,0.943
+ldpc_top_eco1,period_ns,0.943
+ldpc_top_eco1,power_mw,426.283
+ldpc_top_eco1,setup_slack_ns,0.060181
+ldpc_top_eco1,synth_cells,4967
+ldpc_top_eco1,timed_endpoints,12526
+ldpc_top_eco1,wire_length_um,305417

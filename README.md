@@ -6,70 +6,89 @@ every 320 cycles with six iterations, at 1.06 GHz (943 ps) on the ASAP7 kit at
 SS, 0.63 V, 100 C. One hardened partition, `ldpc_part`, with ten 64x28 SRAM
 macros of check state and three of channel LLRs, is placed eight times under
 the top, `ldpc_top`, which holds the LLR loader, the flag exchange, the
-syndrome combiner, the output collector and the register port.
+syndrome combiner, the output collector and the register port. Release 1.1
+adds the register ITERS, the sum of the iteration counts of the delivered
+blocks, by an ECO on the routed top of release 1.0.
 
-![Routed top: eight partitions in two rows, the top's logic in the north band and the middle channel](doc/images/ldpc_top_route.png)
+![Routed top of release 1.1: eight partitions in two rows, the top's logic in the north band and the middle channel, pins on the north edge](doc/images/ldpc_top_eco1.png)
 
-The picture is drawn by `flow/gds_picture.py` from the merged GDS of the
-clean rebuild C2: M3 among the cells in light blue, M7 in dark blue (the
-top's wires and, over the partitions, supply straps at 5.4 um) and the M9
-supply straps in orange.
+The picture is drawn by `flow/top_picture.py` from the merged GDS of
+release 1.1 in run C6. The eight partitions are drawn in pale blue in two
+rows of four, under the band of top logic along the north edge and on
+either side of the middle channel. The top's own cells are orange and its
+signal wires green (M3, M4), violet (M5, M6) and light blue (M7); the
+signal pins are marked in red on the north edge, and all supply wiring is
+left out.
 
-**Release 1.0** (tag `v1.0`) is signed off. One run of `make signoff` from a
-fresh clone of commit `a39383c`, with an empty build folder (run C3), rebuilt
-both levels to GDS, ECO stage included, and gave **SIGNOFF PASS** for the
-partition and for the top in both modes at the slow, typical and fast
-corners, with flat timing, scan shift, four-state, slot-window and target
-checks passing. It repeated every figure of the earlier clean rebuild C2
-(commit `189ac3d`) exactly. The commits after `a39383c` up to the tag change
-only documents and run records. RTL freeze is at commit `95b2d8f`.
+## Releases
 
-After the release, commit `9c8cf75` adds tests for the partition's surviving
-mutants, and its clean rebuild C4 gave SIGNOFF PASS at both levels with the
-same figures and the partition's mutants at 28 of 30 and 20 of 20. The
-commits after it restructure the testbench without changing a stimulus or
-a check, and CI passes on them (run CI5); no whole sign-off was run there.
+Each release is named by the commit that its clean rebuild signed off; the
+repository carries no tags. `make signoff` on the latest commit rebuilds
+both: the levels of release 1.0 exactly as they were, and then ECO 1 on
+release 1.0's routed top.
+
+| Release | Commit | Signed off by | Change |
+|---|---|---|---|
+| 1.0 | `a39383c` | Clean rebuild C3 of `a39383c`: SIGNOFF PASS for the partition and the top | The check-state store on 64x28 SRAM macros, closed at 1.06 GHz |
+| 1.1 | `9850b86` | Clean rebuild C6 of `9850b86`: SIGNOFF PASS for the partition, the top of release 1.0 and the top of ECO 1 | ECO 1: the read-only register ITERS at address 0x05 (`doc/eco1.rst`, `runs/eco1.rst`) |
+
+The commits after `9850b86` change only documents and run records. Release
+1.1 changes no port, pin, partition, port budget or existing register, and
+the ECO's frozen check holds its top to release 1.0's ports, pins, pin
+order, outline, placement, clock tree and M8 and M9 layers, with 75 removed
+cells and 96 new clock sinks listed as exceptions.
 
 ## Targets and results
 
-Every figure below comes from run C3 unless the last column says otherwise
-(records in `runs/`, mainly `runs/release_c2.rst`), and run C2 gave the
-same. The RTL is `95b2d8f`.
+Every figure below comes from run C6, the clean rebuild of `9850b86` with
+an empty build folder on 8 threads (records in `runs/`, mainly
+`runs/release_c2.rst` and `runs/eco1.rst`). C6 rebuilt release 1.0 with every figure of runs C2 and C3 except the top's
+mutant count (see Status), and then ECO 1. The RTL of release 1.0 is
+`95b2d8f`; release 1.1 is that RTL with `eco/eco1_rtl.patch`. Where the
+two releases differ, the table gives 1.0 first and 1.1 after the arrow.
 The macros' only timing and power view is typical, so every timing, power
 and drop figure that involves them is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 943 ps, every corner | setup +37.8 / +178.7 / +223.9 ps, hold +25.4 / +15.8 / +3.4 ps (SS / TT / FF) | C3 |
-| Core clock, top | 943 ps, every corner | setup +62.7 / +151.7 / +205.3 ps, hold +26.3 / +16.3 / +9.1 ps | C3 |
-| Flat timing, top with eight partitions | 943 ps | setup +48.0 ps (func, SS), hold +14.9 ps (func, FF); all 16 flag hops positive | C3 |
-| Register clock, scan shift | 10 ns | shift setup +2.97 ns or more, hold as above, at every corner | C3 |
-| LLR input, decoded output, register port | 380 ps, 425 ps, 5 ns | met (the sign-off's port budgets) | C3 |
-| Block interval | 320 cycles | 320 | C3, workload run |
-| Decode latency, last LLR to first word | 700 cycles | 671 (670 to 673 by design) | C3, workload run |
-| Iterations per block | 6 | 6 | C3, workload run |
-| Partition cells | about 26,000 estimated (limit 52,000) | 36,321 after synthesis, 42,652 placed | C3 |
-| Top cells | about 14,000 estimated (limit 28,000) | 4,680 after synthesis, 14,590 placed | C3 |
-| Decoder cells | about 222,000 estimated | 295,248 after synthesis, 355,806 placed; the estimate is corrected in the specification, section 6.3 | C3 |
-| Macros | 13 a partition, 104 in all, no 64x256 | 13 a partition, 104; none withdrawn | C3, `make targets` |
-| Outline | 18,400 um2 partition, 177,000 um2 top | 18,384 um2 (145.80 x 126.09 um), 176,865 um2 (617.976 x 286.2 um) | C3 |
-| Partition utilization | 50% | 49.7% | C3 |
-| Channels between partitions | 12 um | 11.0 um | C3, `make targets` |
-| SLVT share | 32% of cells | 4.0% partition, 8.9% top | C3, `make targets` |
-| Static IR drop | 1.0% partition, 2.0% top | 0.58% partition; top 0.97% VDD, 0.88% VSS, each partition at its own 52.6 mW | C3 |
-| Power, workload | none | 52.6 mW a partition, 426.3 mW the decoder | C3 |
-| DRC and routing | no marker | 0 router violations, deck clean at both levels | C3 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; top 29 of 30 and 18 of 20, partition 26 of 30 and 19 of 20 (28 of 30 and 20 of 20 after the release) | C3, C4 |
-| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, partition (28 checks) and top (29 checks) | C3 |
+| Core clock, partition | 943 ps, every corner | setup +37.8 / +178.7 / +223.9 ps, hold +25.4 / +15.8 / +3.4 ps (SS / TT / FF) | C6 |
+| Core clock, top | 943 ps, every corner | setup +62.7 / +151.7 / +205.3 ps, hold +26.3 / +16.3 / +9.1 ps; 1.1: setup +60.2 / +151.2 / +204.5 ps, hold +18.4 / +12.2 / +7.2 ps | C6 |
+| Flat timing, top with eight partitions | 943 ps | setup +48.0 ps (func, SS), hold +14.9 ps (func, FF), both releases; all 16 flag hops positive | C6 |
+| Register clock, scan shift | 10 ns | shift setup +2.97 ns (1.1: +2.96 ns) or more, hold as above, at every corner | C6 |
+| LLR input, decoded output, register port | 380 ps, 425 ps, 5 ns | met (the sign-off's port budgets) | C6 |
+| Block interval | 320 cycles | 320 | C6, workload run |
+| Decode latency, last LLR to first word | 700 cycles | 671 (670 to 673 by design) | C6, workload run |
+| Iterations per block | 6 | 6 | C6, workload run |
+| Partition cells | about 26,000 estimated (limit 52,000) | 36,321 after synthesis, 42,652 placed | C6 |
+| Top cells | about 14,000 estimated (limit 28,000) | 4,680 → 4,967 after synthesis, 14,590 → 14,942 placed | C6 |
+| Decoder cells | about 222,000 estimated | 295,248 → 295,535 after synthesis, 355,806 → 356,158 placed; the estimate is corrected in the specification, section 6.3 | C6 |
+| ECO 1 | goals of its plan: 96 to 800 cells added, at most 150 removed, none moved, 1 to 1,500 nets rerouted | 427 added, 75 removed, 0 resized, 0 moved, 826 nets rerouted; frozen check 10 of 10 | C6 |
+| Macros | 13 a partition, 104 in all, no 64x256 | 13 a partition, 104; none withdrawn | C6, `make targets` |
+| Outline | 18,400 um2 partition, 177,000 um2 top | 18,384 um2 (145.80 x 126.09 um), 176,865 um2 (617.976 x 286.2 um) | C6 |
+| Partition utilization | 50% | 49.7% | C6 |
+| Channels between partitions | 12 um | 11.0 um | C6, `make targets` |
+| SLVT share | 32% of cells | 4.0% partition, 8.9% top (both releases) | C6, `make targets` |
+| Static IR drop | 1.0% partition, 2.0% top | 0.58% partition; top 0.97% VDD, 0.88% VSS, each partition at its own 52.6 mW (both releases) | C6 |
+| Power, workload | none | 52.6 mW a partition, 426.3 mW the decoder (both releases) | C6 |
+| DRC and routing | no marker | 0 router violations, deck clean at both levels and on ECO 1's top | C6 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; partition 28 of 30 and 20 of 20; top of 1.0 27 of 30 and 18 of 20 (29 of 30 in C3, see Status); top of 1.1 29 of 30 and 18 of 20 | C3, C6 |
+| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, partition (28 checks), top of 1.0 (29 checks), top of 1.1 (31 checks) | C6 |
 
 ## Status
 
-Closed at commit `a39383c`: both levels signed off in every mode and
-corner, the ECO stage (nothing to fix on either layout), flat timing, the
-scan shift simulation through every chain of both levels, the four-state
-simulation, the slot-window check, the target checks and the hand-off views
-(`make handoff`, read back view by view). CI passes from a fresh clone of
-that commit with an empty HOME, 17 steps in 618 s (run CI3).
+Closed at commit `9850b86` (release 1.1, run C6): one `make signoff` from
+a fresh clone with an empty build folder, in 88 minutes on 8 threads,
+rebuilt release 1.0 with its layout and sign-off figures unchanged and
+then ECO 1, and gave
+SIGNOFF PASS for the partition, the top of release 1.0 and the top of
+release 1.1 in every mode and corner. For release 1.1 that includes the
+frozen check against release 1.0's routed top, the ECO's goals, its four
+planted faults of ITERS, the crossing check with the wider transfer word
+and equivalence of the final netlist with the patched RTL's synthesis. Flat
+timing, the scan shift simulation (51 chains, chains 49 and 50 at 994 and
+156 flops), the four-state simulation and the target checks pass on both
+tops, and `make handoff` builds and reads back the views of release 1.1.
+CI passes from a fresh clone of the final commit (run CI6).
 
 Open, each listed in `signoff/pending` or in the records:
 
@@ -77,32 +96,37 @@ Open, each listed in `signoff/pending` or in the records:
   that the standard publishes (`code_vs_standard` in `signoff/pending`,
   specification section 12). A column order, field polynomial or coset
   order that differs from the standard would pass every check.
-- Three of the top's mutants survive the sign-off's mutant check. Its
-  proof of them was stopped for lack of memory in runs C2 to C4, and was
-  undecided after 68 minutes alone at one job (run MT1). The slot-window
-  check (`make window-sim`) catches 92 and 97 on mutated copies of the RTL;
-  it binds inside the design, so it stands outside the sign-off's
-  testbench. Mutant 4 changes no state that any output reads and stays a
-  listed miss (`runs/bench_mutants.rst`).
-- Five of the partition's own mutants survive its draw at the release,
-  within the bars (7, 10, 11, 25 and 94). After the release, new vector
-  sets catch 7, 10 and 94 (run C4). Mutant 25 is equivalent under the top
-  by a trace and a probe run, not by the tool's proof, and stays a listed
-  miss. Mutant 11 changes only the partition's `xchg_syn` in cycles that
-  the top never reads, and the slot-window check catches it
-  (`runs/bench_mutants.rst`, section 7).
-- The top's 50 mutants do not run in CI. They took 23 to 25 minutes at 8
-  jobs within the whole sign-off of runs C3 and C4, and 68 minutes at one
-  job alone (run MT1), against CI's 20-minute aim; `make signoff` runs
-  them. CI runs the partition's mutants.
+- The sign-off's mutant draw on ECO 1's configuration took no site in the
+  new logic of ITERS. Four planted faults of ITERS stand in for it (the
+  `[[fault]]` entries of `signoff/ldpc_top_eco1.toml`), and the bench
+  catches all four; no mutant of the new logic was drawn or tried.
+- Three of the top's mutants (4, 92 and 97) survive the sign-off's mutant
+  check, in both releases' draws. Its proof of them was stopped for lack
+  of memory in runs C2 to C6, and was undecided after 68 minutes alone at
+  one job (run MT1). In C6 the proof on release 1.0's top was stopped
+  before it tried any survivor, so mutants 0 and 8, which it proved
+  equivalent in C2 to C4 and in C6's run on release 1.1, count as
+  survivors there too (27 of 30, above the bar of 26). The slot-window check (`make window-sim`) catches 92 and 97 on
+  mutated copies of the RTL; it binds inside the design, so it stands
+  outside the sign-off's testbench. Mutant 4 changes no state that any
+  output reads and stays a listed miss (`runs/bench_mutants.rst`).
+- Two of the partition's own mutants survive its draw (25 and 11). Mutant
+  25 is equivalent under the top by a trace and a probe run, not by the
+  tool's proof, and stays a listed miss. Mutant 11 changes only the
+  partition's `xchg_syn` in cycles that the top never reads, and the
+  slot-window check catches it (`runs/bench_mutants.rst`, section 7).
+- The tops' mutants do not run in CI. They take about 25 minutes at 8
+  jobs within the whole sign-off, against CI's 20-minute aim; `make
+  signoff` runs them. CI runs the partition's mutants, and for ECO 1 the
+  design, bench and coverage checks, but no early layout check.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the RTL and bench at both levels (coverage, and the partition's mutants), the partition through global placement, equivalence, early sign-off, the floorplan check, the four-state and scan shift simulations and the slot-window check |
-| `make signoff` | Both levels to GDS with the ECO stage, their whole sign-off, flat timing and the project's own checks (about an hour on 8 threads) |
-| `make handoff` | The hand-off views into `build/handoff`, read back in fresh sessions |
+| `make ci` | The test command: sign-off of the RTL and bench at both levels (coverage, and the partition's mutants), the partition through global placement, equivalence, early sign-off, the floorplan check, the four-state and scan shift simulations and the slot-window check; for ECO 1, the patched sources and the sign-off of its RTL and bench with coverage |
+| `make signoff` | Both levels of release 1.0 to GDS with the ECO stage, then ECO 1 on the routed top; the whole sign-off of the partition and of both tops, flat timing and the project's own checks (about 90 minutes on 8 threads) |
+| `make handoff` | The hand-off views of release 1.1 (the top of ECO 1) into `build/handoff`, read back in fresh sessions; `HANDOFF_TOP=build/ldpc_top` gives release 1.0's |
 | `make part-final` / `make top-final` | Synthesis and layout of the partition and of the top to GDS |
 | `python3 model/gen_code.py` | Builds and checks the parity-check matrix |
 | `python3 model/make_vectors.py` | Writes the test vectors into `tests/cases/` |
