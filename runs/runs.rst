@@ -148,6 +148,9 @@ A run that decided something has a record of its own.
                                        PASS for partition, top (C3's layout
                                        figures) and ECO top; ECO +60.2 ps setup,
                                        +7.2 ps hold; hand-off passes
+   CI6   .ci/run              95b2d8f  fresh clone of 07bb2fc: 19 of 19 steps pass  eco1.rst
+                                       in 694 s, ECO 1's RTL and bench among them;
+                                       partition mutants 28 of 30, 20 of 20
    ====  ===================  =======  ===========================================  ==================
 
 The trial runs name a copy of the functional constraints by ``SDC_FUNC``;
@@ -172,7 +175,7 @@ bound to the partitions, that the repository does not keep.
 Runs W5 and W6 are the window check of commit ``ec959f4``.
 Runs C1 to C4 are clean rebuilds, each from a fresh clone of the commit
 that its row names, with an empty build folder and 8 threads.
-Runs CI3 to CI5 are the CI script run from a fresh clone with an empty HOME.
+Runs CI3 to CI6 are the CI script run from a fresh clone with an empty HOME.
 Runs X1 to X6 were made in the working build with 4 threads, while the
 ECO's scripts went from commit ``1a42732`` to ``06ca9d0``, and runs C5 and
 C6 with 8 threads; all of them are on the RTL of ``95b2d8f`` with ECO 1's
