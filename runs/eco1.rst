@@ -1,6 +1,6 @@
 ..
    ==========================================================================
-   eco1.rst : ECO 1 on the routed top, runs X1 to X6, C5 and C6
+   eco1.rst : ECO 1 on the routed top, runs X1 to X6, C5, C6 and CI6
    ==========================================================================
 
 =============================================
@@ -212,6 +212,11 @@ figures are estimates.
 The sign-off's proof of the mutant survivors was stopped by the system
 for lack of memory (Yosys ended by signal 9) in both tops' runs, as in
 runs C2 to C4.
+
+Run CI6, the CI script from a fresh clone of commit ``07bb2fc`` with an
+empty HOME, passed its 19 steps in 694 s, among them the patched sources
+(``eco1-source``) and the sign-off of ECO 1's RTL and bench with coverage
+(``eco1-design``).
 
 
 4 Weaknesses Left

@@ -88,7 +88,8 @@ and equivalence of the final netlist with the patched RTL's synthesis. Flat
 timing, the scan shift simulation (51 chains, chains 49 and 50 at 994 and
 156 flops), the four-state simulation and the target checks pass on both
 tops, and `make handoff` builds and reads back the views of release 1.1.
-CI passes from a fresh clone of the final commit (run CI6).
+CI passes from a fresh clone of commit `07bb2fc` with an empty HOME, 19
+steps in 694 s (run CI6).
 
 Open, each listed in `signoff/pending` or in the records:
 
