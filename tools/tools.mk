@@ -66,6 +66,15 @@ flat_timing = mkdir -p $(TOP)/logs && \
     || { tail -30 $(TOP)/logs/flat_timing_$(2).log; false; }
 
 # --------------------------------------------------------------------------
+# A routed level timed under a grade's constraints, with the failing
+# endpoints by class: $(call measure_level,level,build,out,grade)
+# --------------------------------------------------------------------------
+
+measure_level = mkdir -p $(3) && LEVEL=$(1) BUILD=$(2) OUT=$(3) GRADE=$(4) \
+    $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit -log $(3)/$(1).log scripts/measure_level.tcl > /dev/null \
+    || { tail -30 $(3)/$(1).log; false; }
+
+# --------------------------------------------------------------------------
 # Hand-off: $(call handoff_sdc,level,folder,mode,corner) and
 # $(call handoff_check,folder)
 # --------------------------------------------------------------------------
