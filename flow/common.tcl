@@ -13,6 +13,13 @@ set flow_dir [file dirname [info script]]
 
 source [file join $flow_dir $level.cfg.tcl]
 
+# A speed grade (GRADE, such as 1150 for 1.15 GHz) changes some of the
+# level's settings in a file of its own
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+if {$grade ne ""} {
+    source [file join $flow_dir ${level}_$grade.cfg.tcl]
+}
+
 file mkdir [file join $build reports]
 
 # --------------------------------------------------------------------------
@@ -93,4 +100,71 @@ proc report_corner_summary {stage corners} {
     puts $file [format "\nfailing setup endpoints %d, hold endpoints %d (ps)" \
         [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
     close $file
+}
+
+# --------------------------------------------------------------------------
+# Port budgets on named registers
+# --------------------------------------------------------------------------
+
+# The SDC's lines, with each file that it sources from its own folder
+# written in its place
+proc sdc_lines {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set text [string map [list {[file dirname [info script]]} [list [file normalize [file dirname $path]]]] $text]
+    set lines {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*source\s+\[file join (\S+) (\S+\.sdc)\]\s*$} $line -> folder name]} {
+            lappend lines "# $line" {*}[sdc_lines [file join $folder $name]]
+        } else {
+            lappend lines $line
+        }
+    }
+    return $lines
+}
+
+# A copy of the SDC whose port budgets count from the registers that the
+# dict ::references names for each clock, in place of the one that the
+# budget helper would pick in this session
+proc write_sdc_at_references {sdc out} {
+    set anchored 0
+    set lines {}
+    foreach line [sdc_lines $sdc] {
+        lappend lines $line
+        if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $line]} {
+            lappend lines {proc at_mean_arrival {clock} {list -clock $clock -reference_pin [get_pins [dict get $::references $clock]]}}
+            incr anchored
+        }
+    }
+    if {$anchored != 1} {
+        error "$sdc: found $anchored lines that load the port budget helper, not one"
+    }
+    set channel [open $out w]
+    puts $channel [join $lines \n]
+    close $channel
+}
+
+# The SDC read with its port budgets on the registers of a reference file
+# (a line "clock register" each), which the references step writes
+proc read_sdc_at_references {sdc file} {
+    global build
+    if {![file isfile $file]} {
+        error "missing reference file $file"
+    }
+    set channel [open $file]
+    set ::references [read $channel]
+    close $channel
+    foreach clock {clk reg_clk} {
+        if {![dict exists $::references $clock]} {
+            error "$file names no reference register for $clock"
+        }
+    }
+    set copy [file join $build reports [file rootname [file tail $file]]_at_references.sdc]
+    write_sdc_at_references $sdc $copy
+    read_sdc $copy
+
+    # The budget helper, which would propagate the clocks through the built
+    # tree, is replaced in the copy
+    set_propagated_clock [all_clocks]
 }

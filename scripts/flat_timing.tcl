@@ -77,29 +77,22 @@ foreach clock {clk reg_clk} {
     }
 }
 
-set channel [open $sdc]
-set text [read $channel]
-close $channel
-set text [string map [list {[file dirname [info script]]} [list [file normalize [file dirname $sdc]]]] $text]
-set anchored 0
-set lines {}
-foreach line [split $text \n] {
-    lappend lines $line
-    if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $line]} {
-        lappend lines {proc at_mean_arrival {clock} {list -clock $clock -reference_pin [get_pins [dict get $::references $clock]]}}
-        incr anchored
-    }
-}
-if {$anchored != 1} {
-    fail "$sdc: found $anchored lines that load the port budget helper, not one"
-}
 set flat_sdc [file join $build reports flat_timing_$mode.sdc]
-set channel [open $flat_sdc w]
-puts $channel [join $lines \n]
-close $channel
+if {[catch {write_sdc_at_references $sdc $flat_sdc} message]} {
+    fail $message
+}
 
 set clock_tree_built 1
 read_sdc $flat_sdc
+
+# Clocks run through the routed trees of the top and of each partition.
+# The budget helper that would propagate them is replaced above.
+set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+    if {![$clock is_propagated]} {
+        fail "clock [get_name $clock] is ideal"
+    }
+}
 foreach clock {clk reg_clk} {
     if {[llength [get_pins -quiet [dict get $references $clock]]] != 1} {
         fail "reference register [dict get $references $clock] of $clock is not in the flat netlist"
@@ -175,6 +168,12 @@ foreach instance $part_order {
     }
 }
 close $file
+
+# Endpoints that miss setup at the slow corner, by class, when any do
+if {[worst_slack -max -scene slow] < 0} {
+    source [file join [file dirname [info script]] endpoint_classes.tcl]
+    report_endpoint_classes [file join $build reports flat_timing_${mode}_classes.rpt] slow " of the flat netlist"
+}
 
 set text [open $report]
 puts [read $text]
