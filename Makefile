@@ -12,6 +12,24 @@ PART ?= build/ldpc_part
 TOP  ?= build/ldpc_top
 export PART_BUILD = $(PART)
 
+# A speed grade other than the first (1.06 GHz) names its settings' files
+# by its frequency in MHz; empty for the first grade
+GRADE ?=
+export GRADE
+
+# A top whose pins must stand where an earlier release's have them names
+# that release's DEF here (see the grade's section)
+PIN_REFERENCE ?=
+export PIN_REFERENCE
+
+# A top whose routed repair and flat timing count the port budgets from
+# the registers picked at one corner alone names that corner here; the
+# references step writes them before the repair and after the final stage
+PORT_REFERENCE_CORNER ?=
+port_references = $(if $(PORT_REFERENCE_CORNER),export REFERENCE_STAGE=$(2) && \
+    $(call layout,ldpc_top,$(1),references,$(PORT_REFERENCE_CORNER)) &&)
+REFERENCE_FLOW = $(if $(PORT_REFERENCE_CORNER),flow/references.tcl)
+
 # Cells barred everywhere: the kit's smallest sizes (routing congestion),
 # scan flops and clock gates (placed by the flow or the RTL only), and
 # flops without a scan twin, with a low-active clock or with asynchronous
@@ -53,12 +71,20 @@ PART_RTL = rtl/ldpc_pkg.sv $(sort $(wildcard rtl/part_*.sv)) rtl/ldpc_part.sv $(
 TOP_RTL  = rtl/ldpc_pkg.sv $(sort $(wildcard rtl/top_*.sv)) rtl/ldpc_top.sv rtl/ldpc_part.sv $(WRAPPERS)
 
 SDC_SHARED = constraints/derates.sdc
-PART_SDC   = constraints/ldpc_part_func.sdc $(SDC_SHARED)
-TOP_SDC    = constraints/ldpc_top_func.sdc $(SDC_SHARED) constraints/pin_order.csv
+# Functional constraints of each level, and its sign-off configuration; a
+# speed grade names its own (see the grade's section below)
+PART_FUNC_SDC ?= constraints/ldpc_part_func.sdc
+TOP_FUNC_SDC  ?= constraints/ldpc_top_func.sdc
+PART_CONFIG   ?= signoff/ldpc_part.toml
+TOP_CONFIG    ?= signoff/ldpc_top.toml
+PART_SDC   = $(sort $(PART_FUNC_SDC) constraints/ldpc_part_func.sdc) $(SDC_SHARED)
+TOP_SDC    = $(sort $(TOP_FUNC_SDC) constraints/ldpc_top_func.sdc) $(SDC_SHARED) constraints/pin_order.csv
 
 FLOW_COMMON = flow/common.tcl flow/scan.tcl flow/pins.tcl
-PART_FLOW   = $(FLOW_COMMON) flow/ldpc_part.cfg.tcl flow/macros_ldpc_part.tcl flow/pdn_part.tcl
-TOP_FLOW    = $(FLOW_COMMON) flow/ldpc_top.cfg.tcl flow/macros_ldpc_top.tcl flow/pdn_top.tcl
+PART_FLOW   = $(FLOW_COMMON) flow/ldpc_part.cfg.tcl flow/macros_ldpc_part.tcl flow/pdn_part.tcl \
+              $(if $(GRADE),flow/ldpc_part_$(GRADE).cfg.tcl)
+TOP_FLOW    = $(FLOW_COMMON) flow/ldpc_top.cfg.tcl flow/macros_ldpc_top.tcl flow/pdn_top.tcl \
+              $(if $(GRADE),flow/ldpc_top_$(GRADE).cfg.tcl $(PIN_REFERENCE))
 
 PART_VIEWS = $(PART)/abstract/ldpc_part.lef \
              $(foreach corner,slow typical fast,$(PART)/abstract/ldpc_part_$(corner).lib)
@@ -137,13 +163,13 @@ check-floorplan:
 part-synth:
 	$(call stage,$(PART)/synth.stamp,$(PART_RTL) $(PART_SDC) tools/synth.tcl tools/synth_stats.py, \
 	    $(PART)/synth.v $(PART)/synth.stats, \
-	    $(call synthesize,ldpc_part,$(PART_RTL),constraints/ldpc_part_func.sdc,$(PART)))
+	    $(call synthesize,ldpc_part,$(PART_RTL),$(PART_FUNC_SDC),$(PART)))
 
 # Area of each unit, from a build that keeps every module
 part-units:
 	$(call stage,$(PART)/units/units.stamp,$(PART_RTL) $(PART_SDC) tools/synth.tcl, \
 	    $(PART)/units/synth.log, \
-	    $(call synthesize_units,ldpc_part,$(PART_RTL),constraints/ldpc_part_func.sdc,$(PART)/units))
+	    $(call synthesize_units,ldpc_part,$(PART_RTL),$(PART_FUNC_SDC),$(PART)/units))
 
 # The partition's netlist against its RTL, and a copy with one gate
 # changed, which must fail
@@ -217,7 +243,7 @@ part-abstract: part-views
 # figures go to runs/signoff.csv
 SIGNOFF_OUT ?= build/signoff/ldpc_part
 part-signoff: part-views
-	signoff run signoff/ldpc_part.toml -j $(THREADS) --out $(SIGNOFF_OUT) -D layout=$(PART)/6_final --record
+	signoff run $(PART_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) -D layout=$(PART)/6_final --record
 
 # --------------------------------------------------------------------------
 # Top, with the partition's placed views
@@ -229,13 +255,13 @@ PART_BOX_LIB = $$(ls $(PART)/abstract/ldpc_part_slow.lib 2>/dev/null)
 top-synth:
 	$(call stage,$(TOP)/synth.stamp,$(TOP_RTL) $(TOP_SDC) $(PART_BOX_LIB) tools/synth.tcl tools/synth_stats.py, \
 	    $(TOP)/synth.v $(TOP)/synth.stats, \
-	    $(call synthesize,ldpc_top,$(TOP_RTL),constraints/ldpc_top_func.sdc,$(TOP),ldpc_part,$(PART_BOX_LIB)))
+	    $(call synthesize,ldpc_top,$(TOP_RTL),$(TOP_FUNC_SDC),$(TOP),ldpc_part,$(PART_BOX_LIB)))
 
 # Area of each of the top's units, from a build that keeps every module
 top-units:
 	$(call stage,$(TOP)/units/units.stamp,$(TOP_RTL) $(TOP_SDC) $(PART_BOX_LIB) tools/synth.tcl, \
 	    $(TOP)/units/synth.log, \
-	    $(call synthesize_units,ldpc_top,$(TOP_RTL),constraints/ldpc_top_func.sdc,$(TOP)/units,ldpc_part,$(PART_BOX_LIB)))
+	    $(call synthesize_units,ldpc_top,$(TOP_RTL),$(TOP_FUNC_SDC),$(TOP)/units,ldpc_part,$(PART_BOX_LIB)))
 
 top-floorplan: part-abstract top-synth
 	$(call stage,$(TOP)/2_floorplan.stamp,$(TOP)/synth.v $(PART_VIEWS) $(TOP_SDC) $(TOP_FLOW) flow/floorplan.tcl, \
@@ -263,15 +289,15 @@ top-route: top-grt
 	    $(TOP)/5_route.odb, $(call layout,ldpc_top,$(TOP),route_top))
 
 top-eco: top-route
-	$(call stage,$(TOP)/5_eco.stamp,$(TOP)/5_route.odb $(PART_VIEWS) $(TOP_SDC) $(TOP_FLOW) flow/eco.tcl, \
-	    $(TOP)/5_eco.odb, $(call layout,ldpc_top,$(TOP),eco))
+	$(call stage,$(TOP)/5_eco.stamp,$(TOP)/5_route.odb $(PART_VIEWS) $(TOP_SDC) $(TOP_FLOW) flow/eco.tcl $(REFERENCE_FLOW), \
+	    $(TOP)/5_eco.odb, $(call port_references,$(TOP),5_route) $(call layout,ldpc_top,$(TOP),eco))
 
 # The top's own GDS leaves the partition empty, and the partition's routed
 # GDS is merged into it after; the picture is drawn from the merged GDS
 top-final: top-eco
-	$(call stage,$(TOP)/6_final.stamp,$(TOP)/5_eco.odb $(PART_VIEWS) $(PART)/reports/6_final.clock.rpt $(PART)/6_final.gds $(TOP_SDC) $(TOP_FLOW) flow/final_top.tcl flow/clock_report_top.tcl flow/stream.py flow/merge_gds.py flow/gds_picture.py, \
+	$(call stage,$(TOP)/6_final.stamp,$(TOP)/5_eco.odb $(PART_VIEWS) $(PART)/reports/6_final.clock.rpt $(PART)/6_final.gds $(TOP_SDC) $(TOP_FLOW) flow/final_top.tcl flow/clock_report_top.tcl flow/stream.py flow/merge_gds.py flow/gds_picture.py $(REFERENCE_FLOW), \
 	    $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.gds $(TOP)/reports/6_final.reference, \
-	    $(call layout,ldpc_top,$(TOP),final_top) && $(stream_top) && \
+	    $(call layout,ldpc_top,$(TOP),final_top) && $(call port_references,$(TOP),6_final) $(stream_top) && \
 	    klayout -zz -r flow/gds_picture.py -rd gds=$(TOP)/6_final.gds -rd out=$(TOP)/reports/6_final_gds.png \
 	        -rd width=1200 -rd height=560 >> $(TOP)/logs/stream.log 2>&1)
 
@@ -279,7 +305,7 @@ top-final: top-eco
 # go to runs/signoff.csv
 TOP_SIGNOFF_OUT ?= build/signoff/ldpc_top
 top-signoff: top-final
-	signoff run signoff/ldpc_top.toml -j $(THREADS) --out $(TOP_SIGNOFF_OUT) -D top=$(TOP) -D partition=$(PART) --record
+	signoff run $(TOP_CONFIG) -j $(THREADS) --out $(TOP_SIGNOFF_OUT) -D top=$(TOP) -D partition=$(PART) --record
 
 # Top and partitions timed as one netlist, in both modes at the slow and
 # fast corners, and a top netlist without u_part3, which must fail
@@ -364,6 +390,76 @@ eco1-checks: eco1-final
 	$(MAKE) --no-print-directory targets TOP=$(ECO) CHECK_STAGE=6_final
 
 # --------------------------------------------------------------------------
+# Speed grade 1.15 GHz: release 1.1's decoder closed at 869 ps
+# --------------------------------------------------------------------------
+
+.PHONY: grade grade-measure grade-part grade-part-gplace grade-part-equiv grade-part-signoff grade-top grade-top-signoff grade-checks
+
+# The grade builds release 1.1's RTL (release 1.0's with ECO 1's patch) to
+# GDS anew at both levels, in folders of its own, with its own functional
+# constraints, sign-off configurations and the layout settings that differ
+# (flow/*_1150.cfg.tcl). The top is built on the grade's partition.
+GRADE_PART ?= build/ldpc_part_1150
+GRADE_TOP  ?= build/ldpc_top_1150
+GRADE_VARS  = GRADE=1150 PART=$(GRADE_PART) TOP=$(GRADE_TOP) \
+              PART_FUNC_SDC=constraints/ldpc_part_1150_func.sdc TOP_FUNC_SDC=constraints/ldpc_top_1150_func.sdc \
+              PART_CONFIG=signoff/ldpc_part_1150.toml TOP_CONFIG=signoff/ldpc_top_1150.toml \
+              SIGNOFF_OUT=build/signoff/ldpc_part_1150 TOP_SIGNOFF_OUT=build/signoff/ldpc_top_1150 \
+              TOP_RTL="$(ECO_TOP_RTL)" CHECKS=$(GRADE_TOP)/checks PIN_REFERENCE=$(ECO)/6_final.def \
+              PORT_REFERENCE_CORNER=slow
+grade_make  = $(MAKE) --no-print-directory $(GRADE_VARS) $(1)
+
+grade: grade-top
+
+# Release 1.1's routed partition, ECO 1's routed top and the flat design
+# timed under the grade's constraints, as the grade's plan starts from
+# them: each must miss 869 ps, and the reports give the failing endpoints
+# by class
+GRADE_MEASURE ?= build/grade_1150_measure
+grade-measure: eco1-final
+	$(call measure_level,ldpc_part,$(PART),$(GRADE_MEASURE),1150)
+	$(call measure_level,ldpc_top,$(ECO),$(GRADE_MEASURE),1150)
+	scripts/expect_failure partition_at_869 '^ +fail setup/func/SS' $(GRADE_MEASURE)/signoff_part.log \
+	    signoff run signoff/ldpc_part_1150.toml --only slack -j $(THREADS) --out $(GRADE_MEASURE)/signoff_part \
+	        -D layout=$(PART)/6_final
+	scripts/expect_failure top_at_869 '^ +fail setup/func/SS' $(GRADE_MEASURE)/signoff_top.log \
+	    signoff run signoff/ldpc_top_1150.toml --only slack -j $(THREADS) --out $(GRADE_MEASURE)/signoff_top \
+	        -D top=$(ECO) -D partition=$(PART)
+	mkdir -p $(GRADE_MEASURE)/flat/reports
+	ln -sf $(realpath $(ECO))/6_final.v $(realpath $(ECO))/6_final.spef $(GRADE_MEASURE)/flat/
+	cp $(ECO)/reports/6_final.reference $(GRADE_MEASURE)/flat/reports/
+	scripts/expect_failure flat_at_869 '^flat_timing: error: [0-9]+ figures of negative slack' $(GRADE_MEASURE)/flat.log \
+	    $(MAKE) --no-print-directory flat-timing GRADE=1150 TOP=$(GRADE_MEASURE)/flat -o top-final
+
+grade-part-gplace: eco1-source
+	$(call grade_make,part-gplace)
+
+grade-part: eco1-source
+	$(call grade_make,part-views)
+
+grade-part-equiv:
+	$(call grade_make,part-equiv)
+
+grade-part-signoff: grade-part
+	$(call grade_make,part-signoff)
+
+grade-top: grade-part eco1-final
+	$(call grade_make,top-final)
+
+grade-top-signoff: grade-top
+	$(call grade_make,top-signoff)
+
+# The project's own checks on the grade's top: flat timing at 869 ps, scan
+# shift through every chain of both levels, the four-state simulation of
+# release 1.1's RTL, and the targets, with outline, pins and pin order held
+# to release 1.1's top and partition
+grade-checks: grade-top
+	$(call grade_make,flat-timing -o top-final)
+	$(call grade_make,scan-sim CHECK_STAGE=6_final)
+	$(call grade_make,xprop-sim XPROP_SOURCES="$(ECO_XPROP)")
+	$(call grade_make,targets CHECK_STAGE=6_final TARGETS_REFERENCE="--reference-part-def $(PART)/6_final.def --reference-top-def $(ECO)/6_final.def")
+
+# --------------------------------------------------------------------------
 # Housekeeping
 # --------------------------------------------------------------------------
 
@@ -446,7 +542,7 @@ xprop-sim-faults:
 # Plan targets of both levels that the sign-off does not measure
 targets:
 	python3 scripts/check_targets.py --part-def $(PART_CHECK_DEF) --top-def $(TOP_CHECK_DEF) --part-lef $(PART_LEF) \
-	    --netlists $(PART) --netlists $(TOP)
+	    --netlists $(PART) --netlists $(TOP) $(TARGETS_REFERENCE)
 
 targets-faults:
 	scripts/check_targets_faults $(PART_CHECK_DEF) $(TOP_CHECK_DEF) $(PART_LEF)
@@ -506,7 +602,8 @@ window-sim-faults:
 
 # Rebuilds both levels to GDS, runs the sign-off on the partition and then
 # on the top, and the project's own checks of what the sign-off leaves out;
-# then the same for the top of ECO 1
+# then the same for the top of ECO 1, and for both levels of the 1.15 GHz
+# grade
 .PHONY: signoff
 signoff: part-signoff top-signoff
 	$(MAKE) --no-print-directory flat-timing
@@ -516,12 +613,15 @@ signoff: part-signoff top-signoff
 	$(MAKE) --no-print-directory targets CHECK_STAGE=6_final
 	$(MAKE) --no-print-directory eco1-signoff
 	$(MAKE) --no-print-directory eco1-checks
+	$(MAKE) --no-print-directory grade-part-signoff
+	$(MAKE) --no-print-directory grade-top-signoff
+	$(MAKE) --no-print-directory grade-checks
 
 # --------------------------------------------------------------------------
 # Hand-off views
 # --------------------------------------------------------------------------
 
-.PHONY: handoff handoff-views handoff-check handoff-faults
+.PHONY: handoff handoff-views handoff-check handoff-faults grade-handoff
 
 # Views of both levels for the PHY's integration, written from the final
 # layouts and read back. handoff-views has no layout prerequisite, so that
@@ -536,6 +636,12 @@ HANDOFF_TOP     ?= $(ECO)
 
 handoff: eco1-final part-views
 	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory grade-handoff
+
+# The 1.15 GHz grade's views, in a folder of their own
+GRADE_HANDOFF ?= build/handoff_1150
+grade-handoff: grade-top
+	$(call grade_make,handoff-views HANDOFF=$(GRADE_HANDOFF) HANDOFF_TOP=$(GRADE_TOP))
 
 handoff-views: export TOP_BUILD = $(HANDOFF_TOP)
 handoff-views:

@@ -5,7 +5,9 @@
 # part_views is set to 1 by the step that writes the partition's timing
 # views: they carry no driving cell, because the top times the real driver.
 
-set period 943.0
+# The clock's period, 943 ps (1.06 GHz). The 1.15 GHz grade's constraints
+# set clk_period before they source this file; every budget below follows.
+set period [expr {[info exists clk_period] ? $clk_period : 943.0}]
 
 # --------------------------------------------------------------------------
 # Clock clk
@@ -57,7 +59,7 @@ set outside [at_mean_arrival clk]
 
 set registered_in [get_ports {rst_n load_* ctl_* hd_req hd_word* scan_en scan_in*}]
 set exchange_in   [get_ports {xchg_flag_in* xchg_par_in*}]
-set registered_out [get_ports {hd_data* scan_out*}]
+set registered_out [get_ports {hd_data*}]
 set exchange_out   [get_ports {xchg_flag[*] xchg_par[*] xchg_syn*}]
 
 # Load, control and hard-decision interfaces
@@ -65,6 +67,15 @@ set_input_delay  {*}$outside -max $half $registered_in
 set_input_delay  {*}$outside -min 0.0   $registered_in
 set_output_delay {*}$outside -max $half $registered_out
 set_output_delay {*}$outside -min 0.0   $registered_out
+
+# Scan outputs reach the top's scan_out ports unregistered, through its
+# band. The 1.15 GHz grade sets scan_out_share to leave the top's wires
+# their part of the period.
+if {![info exists scan_out_share]} {
+    set scan_out_share 0.5
+}
+set_output_delay {*}$outside -max [expr {$scan_out_share * $period}] [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # part_id is tied at the top and never changes: it is a static input,
 # bounded from the port to its register, with no hold check

@@ -2,7 +2,10 @@
 # ldpc_top_func.sdc : decoder top constraints, functional mode
 # ==========================================================================
 
-set core_period     943.0
+# The core clock's period, 943 ps (1.06 GHz). The 1.15 GHz grade's
+# constraints set clk_period before they source this file. The LLR and
+# decoded-output budgets stay in ps, because the PCS abuts at either grade.
+set core_period     [expr {[info exists clk_period] ? $clk_period : 943.0}]
 set register_period 10000.0
 
 # --------------------------------------------------------------------------
@@ -86,22 +89,22 @@ set_input_delay  {*}$register 0.0 [get_ports reg_rst_n]
 
 # rst_n is asynchronous and enters the core reset synchronizer: bound its
 # wire to the first stage, and leave hold to the synchronizer.
-set_max_delay 943.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # reg_rst_n is asynchronous and enters the register reset synchronizer:
 # bound its wire to the first stage, and leave hold to the synchronizer.
-set_max_delay 943.0 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # Core to register domain: the toggle and reset state pass synchronizers,
 # and the status word is held while its toggle crosses. Bound the skew
 # between them to one core cycle; hold is meaningless between the clocks.
-set_max_delay 943.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Register to core domain: the toggle passes a synchronizer and CTRL is
 # held while it crosses. Bound the skew to one core cycle; hold is
 # meaningless between the clocks.
-set_max_delay 943.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

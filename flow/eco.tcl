@@ -13,7 +13,11 @@ set route_db [file join $build 5_route.odb]
 set eco_db   [file join $build 5_eco.odb]
 read_db $route_db
 set clock_tree_built 1
-read_sdc $sdc_func
+if {[info exists port_reference_corner]} {
+    read_sdc_at_references $sdc_func [file join $build reports 5_route.reference]
+} else {
+    read_sdc $sdc_func
+}
 read_parasitic_settings
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_route_layer-$max_route_layer

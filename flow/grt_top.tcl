@@ -14,6 +14,23 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_route_layer-$max_route_layer
 
 # --------------------------------------------------------------------------
+# Hold cells of the tree step
+# --------------------------------------------------------------------------
+
+# Where the level's settings ask for it, the hold cells that the tree step
+# added are taken out, and the hold repair on the global routes below puts
+# back those that the built tree still needs. The tree step repairs hold
+# before the clocks of both modes are balanced, and its cells can stand on
+# paths that then have setup to spare no more.
+if {[info exists hold_cells_again] && $hold_cells_again} {
+    set cells [lmap inst [get_cells -quiet hold*] {get_full_name $inst}]
+    if {[llength $cells]} {
+        remove_buffers {*}$cells
+    }
+    puts "grt: removed [llength $cells] hold cells of the tree step"
+}
+
+# --------------------------------------------------------------------------
 # Global route
 # --------------------------------------------------------------------------
 

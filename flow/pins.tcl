@@ -21,8 +21,69 @@ proc pins_in_order {interface} {
     return $names
 }
 
+# Each signal pin where an earlier release's DEF has it, with its layer
+# and shape, so that the level is a drop-in for that release
+proc place_reference_pins {def} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set channel [open $def]
+    set units 0
+    set inside 0
+    set shapes [dict create]
+    set name ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+            continue
+        }
+        if {[regexp {^PINS } $line]} {
+            set inside 1
+        } elseif {[regexp {^END PINS} $line]} {
+            break
+        } elseif {$inside && [regexp {^\s*- (\S+) \+ NET} $line -> name]} {
+            if {[regexp {USE (POWER|GROUND)} $line]} {
+                set name ""
+            }
+        } elseif {$inside && $name ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+            dict set shapes $name layer $layer
+            dict set shapes $name size [list [expr {($x1 - $x0) / double($units)}] [expr {($y1 - $y0) / double($units)}]]
+            dict set shapes $name offset [list [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}]]
+        } elseif {$inside && $name ne "" && [regexp {\+ PLACED \( (-?\d+) (-?\d+) \) N} $line -> x y]} {
+            dict set shapes $name location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+        }
+    }
+    close $channel
+    if {!$units || ![dict size $shapes]} {
+        error "$def: no units or no signal pins"
+    }
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![dict exists $shapes $name location] || ![dict exists $shapes $name layer]} {
+            error "$def: no placed pin $name"
+        }
+        lassign [dict get $shapes $name location] x y
+        lassign [dict get $shapes $name offset] dx dy
+        place_pin -pin_name $name -layer [dict get $shapes $name layer] \
+            -location [list [expr {$x + $dx}] [expr {$y + $dy}]] -pin_size [dict get $shapes $name size]
+        dict unset shapes $name
+    }
+    if {[dict size $shapes]} {
+        error "$def: pins that the design lacks: [dict keys $shapes]"
+    }
+}
+
 proc place_level_pins {} {
-    global pin_groups pin_layer
+    global pin_groups pin_layer pin_reference pin_reference_required
+    if {[info exists pin_reference_required] && $pin_reference_required
+        && (![info exists pin_reference] || $pin_reference eq "")} {
+        error "the level's pins must follow an earlier release's DEF, and PIN_REFERENCE names none"
+    }
+    if {[info exists pin_reference] && $pin_reference ne ""} {
+        place_reference_pins $pin_reference
+        return
+    }
     set block [ord::get_db_block]
     set die   [$block getDieArea]
     set dbu   [$block getDbUnitsPerMicron]

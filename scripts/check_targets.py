@@ -110,6 +110,7 @@ class Def:
             self.components.append((words[0], words[1], origin, place.group(4) if place else None))
 
         self.pins = {}
+        self.pin_layers = {}
         for item in statements(text, "PINS") or []:
             name = item.split()[0]
             if "+ USE POWER" in item or "+ USE GROUND" in item:
@@ -119,6 +120,7 @@ class Def:
             if not (layer and place):
                 self.pins[name] = None
                 continue
+            self.pin_layers[name] = re.search(r"\+ LAYER (\S+)", item).group(1)
             self.pins[name] = shape(layer.groups(), place.groups()[1:], self.dbu)
 
 
@@ -259,6 +261,30 @@ def macros(report, part, top, masters):
                 f"{total} {MACRO}: {partitions} partitions of {own} and {in_top} in the top (target {MACROS_IN_ALL})")
 
 
+def dropin(report, name, level, reference, positions):
+    """Outline and pins equal to those of an earlier release; with positions,
+    each pin's layer and shape too."""
+    problems = []
+    if level.die != reference.die:
+        problems.append(f"outline {level.die} against {reference.die}")
+    missing = sorted(set(reference.pins) - set(level.pins))
+    extra = sorted(set(level.pins) - set(reference.pins))
+    moved = sorted(pin for pin in set(level.pins) & set(reference.pins)
+                   if positions and (level.pins[pin] != reference.pins[pin]
+                                     or level.pin_layers.get(pin) != reference.pin_layers.get(pin)))
+    if missing:
+        problems.append(f"{len(missing)} pins missing ({', '.join(missing[:3])})")
+    if extra:
+        problems.append(f"{len(extra)} pins added ({', '.join(extra[:3])})")
+    if moved:
+        problems.append(f"{len(moved)} pins moved or on another layer ({', '.join(moved[:3])})")
+    width, height = reference.die[2] - reference.die[0], reference.die[3] - reference.die[1]
+    report.line(not problems, name,
+                f"{level.name}: outline {width:g} x {height:g} um and {len(reference.pins)} pins of "
+                f"{reference.path}" + (f"; {'; '.join(problems)}" if problems else
+                                       ", each in place" if positions else ", pins by name"))
+
+
 def withdrawn(report, folders, defs):
     files = []
     for folder in folders:
@@ -290,6 +316,8 @@ def main():
     parser.add_argument("--part-lef", required=True, help="the partition's abstract")
     parser.add_argument("--pin-order", default="constraints/pin_order.csv")
     parser.add_argument("--netlists", action="append", default=[], help="folder searched for the withdrawn macro")
+    parser.add_argument("--reference-part-def", help="an earlier release's partition, whose outline and pins must stay")
+    parser.add_argument("--reference-top-def", help="an earlier release's top, whose outline and pins must stay")
     args = parser.parse_args()
 
     lefs = [os.path.join(kit, name) for name in
@@ -300,6 +328,8 @@ def main():
         masters, sites = read_lef(lefs)
         part = Def(args.part_def, masters, sites)
         top = Def(args.top_def, masters, sites)
+        reference_part = Def(args.reference_part_def, masters, sites) if args.reference_part_def else None
+        reference_top = Def(args.reference_top_def, masters, sites) if args.reference_top_def else None
     except (OSError, Unreadable, KeyError, ValueError) as error:
         report.line(False, "design", f"cannot read the layouts: {error}")
         print(f"targets: {report.passed} passed, {report.failed} failed")
@@ -314,6 +344,10 @@ def main():
     pin_order(report, top, args.pin_order)
     macros(report, part, top, masters)
     withdrawn(report, args.netlists, [args.part_def, args.top_def])
+    if reference_part:
+        dropin(report, "dropin_part", part, reference_part, positions=False)
+    if reference_top:
+        dropin(report, "dropin_top", top, reference_top, positions=True)
 
     print(f"targets: {report.passed} passed, {report.failed} failed")
     sys.exit(1 if report.failed or not report.passed else 0)
