@@ -132,6 +132,8 @@ ci:
 	$(CI_STEP) part-design signoff run signoff/ldpc_part.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 	$(CI_STEP) eco1-source $(MAKE) --no-print-directory eco1-source
 	$(CI_STEP) eco1-design signoff run signoff/ldpc_top_eco1.toml -j $(THREADS) --only lock,design,bench,coverage
+	$(CI_STEP) grade-part-design signoff run signoff/ldpc_part_1150.toml -j $(THREADS) --only lock,design,bench
+	$(CI_STEP) grade-top-design signoff run signoff/ldpc_top_1150.toml -j $(THREADS) --only lock,design,bench
 	$(CI_STEP) flow $(MAKE) --no-print-directory ci-flow
 	$(CI_STEP) equivalence $(MAKE) --no-print-directory part-equiv
 	$(CI_STEP) --fails "$(EQ_FAIL_TEXT)" equivalence-fault $(MAKE) --no-print-directory part-equiv-fault
@@ -140,6 +142,8 @@ ci:
 	    python3 tools/synth_stats.py --slvt-max 1 $(PART)/synth.log
 	$(CI_STEP) part-early signoff run signoff/ldpc_part.toml -j $(THREADS) --early $(PART)/3_gplace.def
 	$(CI_STEP) top-early signoff run signoff/ldpc_top.toml -j $(THREADS) --early $(TOP)/synth.v
+	$(CI_STEP) grade-flow $(MAKE) --no-print-directory grade-part-gplace
+	$(CI_STEP) grade-part-early signoff run signoff/ldpc_part_1150.toml -j $(THREADS) --early $(GRADE_PART)/3_gplace.def
 	$(CI_STEP) floorplan $(MAKE) --no-print-directory check-floorplan
 	$(CI_STEP) floorplan-faults scripts/check_floorplan_faults $(PART)/3_gplace.def
 	$(CI_STEP) xprop-sim $(MAKE) --no-print-directory xprop-sim

@@ -21,6 +21,10 @@ from the review of the architecture changes in this specification.
 Rows EC-1 to EC-6 come from the review of the plan of ECO 1 (the register
 ITERS of release 1.1), read by a reviewer who had only the change request
 and that plan, before its RTL patch was written.
+Rows GR-1 to GR-8 come from the review of the plan of the 1.15 GHz grade
+(release 1.2), read by a reviewer who had only the request, the plan and
+the timing reports that the plan cites, after the first build of the
+grade (run G1).
 
 2 Findings
 ==========
@@ -297,3 +301,76 @@ The table lists every finding with its disposition.
      - The bench expects exactly 0 in ITERS and BLOCKS in that cycle.
      - Bench run core_reset of the ECO's configuration; passes in run C6,
        and fails on the planted fault eco1_sum_kept_in_reset, at its read in the fifth cycle after the reset.
+   * - GR-1
+     - The flat timing ran on ideal clocks: its copy of the constraints
+       replaced the budget helper, which had propagated the clocks, so the
+       flag path read -26.0 ps flat against -55.8 ps with the trees, and
+       every flat figure since release 1.0 was ideal.
+     - Serious
+     - The flat timing propagates both clocks through the routed trees of
+       the top and of each partition, and stops if a clock is ideal.
+       Release 1.1 now reads +4.7 ps of setup and +4.6 ps of hold flat
+       (was +48.0 and +14.9), and the grade's plan takes its hop margins
+       from the propagated run.
+     - Flat timing in make signoff on every top; run M3 repeated, and the
+       grade's top passes in run G8.
+   * - GR-2
+     - The plan's wording held the top's pins to their layer, shape and
+       order only, which a pin moved along its edge would pass.
+     - Serious
+     - The check compares each signal pin's placed rectangle, so its
+       place, layer and shape; the plan's wording is corrected. The
+       supply pins are not compared, because one grid script draws them
+       on the same outline.
+     - Target dropin_top fails on run G1's top (128 pins moved) and on
+       the fault pins_moved of targets-faults; passes in run G8.
+   * - GR-3
+     - The placement target stayed at release 1.1's -47 ps, while the
+       clock tree step cost 46 ps in the partition and 61 ps at the top.
+     - Moderate
+     - Every idea of the grade was judged at the tree and global route
+       stages and on the routed, extracted layout; the placement target
+       stays a line of the placement report.
+     - Runs G2 to G8 (runs/grade_1150.rst).
+   * - GR-4
+     - The top's minimum-period check reads the partition's view, which
+       carries the flow's timing of the partition (-55.8 ps), not the
+       sign-off's (-36.2 ps).
+     - Moderate
+     - The grade's partition must have positive flow slack at every
+       corner (+37.6 ps at SS in run G8), since its views are written
+       from it.
+     - Sign-off slack check of the grade's top, minimum period included;
+       passes in run G8S.
+   * - GR-5
+     - The scan outputs got half the period outside at both levels, so
+       the top's wires had no share, and the flow and the sign-off counted
+       the top's budgets from registers 109 ps apart at SS.
+     - Moderate
+     - The grade's partition leaves 75% outside its scan outputs, and the
+       grade's top picks its budget registers at the slow corner alone
+       for the routed repair and the flat timing, as the sign-off does.
+     - Flat timing of the grade's top (+29.3 ps at SS in run G8) and its
+       sign-off slack check (run G8S).
+   * - GR-6
+     - Paths into and out of the store macros are timed with a
+       typical-only view, and the partition's worst hold at FF is one of
+       them.
+     - Moderate
+     - None beyond the constraints' 10% derates of the macro's delays;
+       no other view exists. Every macro figure is marked as an estimate.
+     - Not covered; listed as open in the grade's record.
+   * - GR-7
+     - The reset bounds count from the reference register's latency and
+       lose 74 ps at 869 ps; reg_rst_n is bounded by the core period.
+     - Minor
+     - Kept: the locked limits bound the longest maximum delay to the
+       core period, and both paths pass.
+     - Sign-off slack check of the grade's top (run G8S).
+   * - GR-8
+     - A tighter skew bound on the gated branches can recover at most
+       about 23 ps, not the 53 ps that the plan counted.
+     - Minor
+     - The plan gives the bound; the grade does not change the tree.
+     - Not applicable.
+

@@ -54,33 +54,36 @@ constraints, with no change to the layouts.
 ``make grade-measure`` repeats these runs: the sign-off's slack check on
 both levels with the grade's configurations, the flow's own timing with
 the failing endpoints grouped by class (``scripts/measure_level.tcl``),
-and the flat timing with eight partitions.
+and the flat timing with eight partitions, each of which must miss
+869 ps.
 
 .. table:: Release 1.1 under the grade's constraints, SS, functional mode (runs M1 to M3)
 
-   ===================  ==================  ==============  ===============  ==========================================
-   Level                Run                 Setup WNS       Failing / TNS    Worst path
-   ===================  ==================  ==============  ===============  ==========================================
-   Partition            M1, sign-off        -36.2 ps        162 / -2,259 ps  ``u_check.r_old_q[195]`` to
-                                                                             ``u_check.g_hold[1].hold_q[346]``
-   Partition            M1, flow timing     -55.8 ps        240 / -4,563 ps  ``u_check.r_old_q[195]`` to
-                                                                             ``xchg_flag[9]``
-   Top (ECO 1)          M2, sign-off        -11.7 ps        3 / -32.9 ps     ``u_control.block_iter[0]`` to
-                                                                             ``u_status.iter_sum[31]``
-   Top (ECO 1)          M2, flow timing     -34.4 ps        10 / -226.0 ps   ``u_control.block_iter[0]`` to
-                                                                             ``u_status.iter_sum[29]``
-   Flat, 8 partitions   M3, flow timing     -26.0 ps        555 / -5,452 ps  ``u_part1/u_check.post_q[432]`` to
-                                                                             ``u_part1/xchg_flag[6]``
-   ===================  ==================  ==============  ===============  ==========================================
+   ===================  ==================  ==============  ================  ==========================================
+   Level                Run                 Setup WNS       Failing / TNS     Worst path
+   ===================  ==================  ==============  ================  ==========================================
+   Partition            M1, sign-off        -36.2 ps        162 / -2,259 ps   ``u_check.r_old_q[195]`` to
+                                                                              ``u_check.g_hold[1].hold_q[346]``
+   Partition            M1, flow timing     -55.8 ps        240 / -4,563 ps   ``u_check.r_old_q[195]`` to
+                                                                              ``xchg_flag[9]``
+   Top (ECO 1)          M2, sign-off        -11.7 ps        3 / -32.9 ps      ``u_control.block_iter[0]`` to
+                                                                              ``u_status.iter_sum[31]``
+   Top (ECO 1)          M2, flow timing     -34.4 ps        10 / -226.0 ps    ``u_control.block_iter[0]`` to
+                                                                              ``u_status.iter_sum[29]``
+   Flat, 8 partitions   M3, flow timing     -55.8 ps        1,932 / -36,643   ``u_part0/u_check.r_old_q[195]`` to
+                                                                              ``u_part0/xchg_flag[9]``
+   ===================  ==================  ==============  ================  ==========================================
 
-The sign-off's check also fails the partition's timing view at the top:
-its minimum period misses 869 ps by 55.8 ps at all eight partition clock
-pins (M2), which is the partition's own worst path as the view carries it.
+The sign-off's slack check of the top also fails the partition's timing
+view: its minimum period misses 869 ps by 55.8 ps at all eight partition
+clock pins (M2).
+The view is written from the flow's timing of the routed partition, so it
+carries the flow's -55.8 ps and not the sign-off's -36.2 ps.
+The flow's timing reads the partition about 20 ps worse than the
+sign-off does (at 943 ps it read +18.2 ps where the sign-off read
++37.8 ps).
 Hold passes everywhere: +3.4 ps in the partition and +7.2 ps at the top at
-FF (sign-off), and +14.9 ps flat at FF.
-The flow's timing reads the partition about 20 ps worse than the sign-off
-does (at 943 ps it read +18.2 ps where the sign-off read +37.8 ps), so the
-flow's figures serve to class the endpoints and the sign-off's judge them.
+FF (sign-off).
 
 .. table:: Failing setup endpoints by class at SS, flow timing (runs M1 to M3)
 
@@ -93,17 +96,20 @@ flow's figures serve to class the endpoints and the sign-off's judge them.
    Partition: ``u_check`` to ``xchg_par`` (M1)                       1     -28.4        -28.4
    Top: ``u_control`` to ``u_status`` (M2)                           4     -34.4       -107.4
    Top: partition ``scan_out`` to port ``scan_out`` (M2)             6     -31.1       -118.6
-   Flat: partition ``u_check`` to partition ``xchg_flag`` (M3)      16     -26.0       -329.3
-   Flat: ``u_control`` to ``u_status`` (M3)                          3     -23.6        -62.1
-   Flat: partition ``u_check`` to partition ``u_check`` (M3)       456     -21.2     -4,838.0
-   Flat: partition ``u_pipe`` to partition ``u_check`` (M3)         80      -7.4       -222.8
+   Flat: partition ``u_check`` to partition ``xchg_flag`` (M3)      64     -55.8     -1,740.4
+   Flat: partition ``u_check`` to partition ``u_check`` (M3)     1,218     -50.3    -27,752.2
+   Flat: ``u_control`` to ``u_status`` (M3)                          4     -34.4       -107.4
+   Flat: partition ``load_data_q`` to port ``scan_out`` (M3)         2     -32.3        -47.8
+   Flat: partition ``u_pipe`` to partition ``u_check`` (M3)       632     -29.5     -6,689.3
+   Flat: partition ``u_check`` to partition ``xchg_par`` (M3)        8     -28.4       -227.0
+   Flat: partition ``u_post`` to port ``scan_out`` (M3)              4     -28.3        -78.4
    ============================================================  =====  ========  ===========
 
-The flag hops themselves pass: the flat run's table of the 16 hops (each
-partition's flag register to the top's exchange register, and back) gives
-+184.2 ps of setup at the worst (``u_part4``, hop 2) and +84.7 ps of hold.
-The flat run's -26 ps is the check unit's path into the partition's own
-flag register, timed under the top's clock tree.
+The flag hops themselves pass.
+The flat run's table of the 16 hops (each partition's flag register to
+the top's exchange register, and back), timed with the routed clock trees
+of both levels, gives +107.0 ps of setup at SS at the worst (``u_part4``,
+hop 2) and +62.2 ps of hold at FF (``u_part1``, hop 2).
 
 2.1 The worst paths
 -------------------
@@ -111,9 +117,10 @@ flag register, timed under the top's clock tree.
 *Check unit to hold register and flag register.*
 ``u_check.r_old_q[195]`` launches at 288.5 ps through the clock gate of
 the check-state read (``u_read_gate``), three buffers below its gate, while
-``xchg_flag[9]`` is captured at 235.3 ps past the edge on the free tree:
-53 ps of skew against the path, of which 15.9 ps return as reconvergence
-pessimism.
+``xchg_flag[9]`` is captured at 235.3 ps past the edge on the free tree.
+Of the 53 ps between them, 15.9 ps return as reconvergence pessimism and
+about 14 ps are the derates of the two separate branches, so a tighter
+skew bound could recover at most about 23 ps.
 The logic takes 760 ps through 18 cells (19 arcs): the subtraction of
 the old check message from the posterior in ``part_check_unit`` (a ripple
 of five full adders, ``FAx1``, three RVT and two LVT, the last passed from
@@ -133,20 +140,25 @@ of logic, captured on the gated clock of ``u_delta_gate``.
 The ECO placed its cone in the band beside release 1.0's cells and kept
 the adder that synthesis chose at 943 ps.
 
-*Scan outputs in the functional mode.* The partitions' ``scan_out`` ports
-reach the top's ``scan_out`` ports within 50% of the period, the
-specification's budget for other ports; the sign-off (M2) passes them,
-and only the flow's timing fails them.
+*Scan outputs in the functional mode.* A partition's last scan flop
+reaches the top's ``scan_out`` port unregistered, through the partition's
+output buffer and up to five cells in the top.
+The partition leaves 50% of the period outside its ``scan_out`` ports and
+the top leaves 50% outside its own, so the top's wires have no share of
+the period.
+The flow and the sign-off also count the top's budget from different
+registers (section 3.2).
 
 3 Causes and Fixes
 ==================
 
-Each class has one cause: the layouts were built against 943 ps.
-Synthesis stopped choosing faster cells once 943 ps was met, so 88% of
-the partition's cells are LVT or RVT (7.7% SLVT after synthesis, 4.0% in
-the routed partition), and the repairs after placement aimed at 943 ps.
-The fixes follow from that, in the order in which they are tried; each
-is judged at placement and global route before routing.
+The timing classes have one cause: the layouts were built against 943 ps.
+Synthesis stopped choosing faster cells once 943 ps was met, so 92% of
+the partition's cells after synthesis are LVT or RVT (7.7% SLVT, and 4.0%
+in the routed partition), and the repairs after placement aimed at
+943 ps.
+Each fix was judged at the clock tree and global route stages and on the
+routed, extracted layout.
 
 .. table:: Fixes by class
 
@@ -156,67 +168,79 @@ is judged at placement and global route before routing.
    Check unit and pipeline        Synthesize anew under the grade's constraints, so that the critical cones of
    (partition)                    ``u_check`` and ``u_pipe`` are mapped to SLVT and faster structures; repair
                                   after placement, tree and global route aims at 869 ps.
-                                  Budget: SLVT may rise from 7.7% to 32% of the cells; 5.5 points of SLVT on the
-                                  cones' 3,000 or so cells buy about 25% of their delay, more than the 56 ps the
-                                  flow misses by.
-                                  Utilization stays at most 50%: the core has 18,091 um2, and Vt swaps leave the
-                                  area as it is.
-   Flag register (partition)      The same cones; the flag register also waits for the gated branch's 53 ps of
-                                  skew. Useful skew is not needed unless the first fix leaves this class failing,
-                                  and then only at the ``u_read_gate`` branch, with hold checked at FF.
+                                  Budget: SLVT may rise from 7.7% to 32% of the cells.
+                                  Utilization stays at most 50% in the same core of 18,091 um2.
+   Flag register (partition)      The same cones. The gated branch's skew is left as it is, because a tighter
+                                  bound recovers at most 23 ps and moves the hold of every path from ``r_old_q``.
+   Partition's minimum period     The views are written from the grade's routed partition, one session a
+   (top)                          corner, so they carry the flow's slack, which must be positive at every corner.
    ITERS (top)                    The grade's top is synthesized from release 1.1's RTL at 869 ps and placed anew,
                                   so the 32-bit sum gets an adder and a placement chosen for the grade.
-   Partition's minimum period     Follows from the partition's fix; the views are written from the grade's
-   (top)                          routed partition, one session a corner.
-   Flag hops (flat)               None needed: every hop passes by 184 ps or more. The registers stay where they
-                                  are, and the round trip stays at four cycles.
-   Scan outputs (flow only)       None: the sign-off passes them; the grade's top is judged by the sign-off.
+   Scan outputs (both levels)     The partition's scan outputs leave 75% of the period outside: the top's 50%
+                                  and up to 25% (217 ps) for the top's wires from a lower partition to the north
+                                  edge. The flow counts the top's budgets from the register that the sign-off
+                                  picks (section 3.2).
+   Flag hops (flat)               None needed: every hop passes by 107 ps or more at SS. The registers stay where
+                                  they are, and the round trip stays at four cycles.
    =============================  ================================================================================
 
-If the first fix leaves paths failing after global route, the second
-attempt is the clock tree: the gated branches of the check unit
-(``u_read_gate``, ``u_hold_gate``, ``u_delta_gate``) are built with a
-tighter skew bound against the free tree, so that the 53 ps of launch skew
-shrinks, with the hold side bounded by the 8 ps margin at FF.
-The third is the settings by stage: a larger setup margin at placement
-and global route, and the scripted repair on the routed database
-(``flow/eco.tcl``) with the grade's constraints.
-No RTL change is planned: the failing paths are 19 to 22 cells of
-ordinary logic, and the first fix alone shortens them by more than they
-miss.
+No RTL change is needed: the failing paths are 19 to 22 cells of ordinary
+logic, and the first fix alone shortens them by more than they miss.
 
 3.1 Hold
 --------
 
 Faster cells shorten the minimum paths too.
-Hold at FF had +3.4 ps in release 1.1's partition and +7.2 ps at its top.
-The grade keeps the hold margin of 8 ps in the repair and the flow's hold
-repair at both corners, and the sign-off reads hold at each corner from a
-view written in a session of its own.
+Hold at FF had +3.4 ps in release 1.1's partition (into a store macro,
+whose hold time comes from the typical-only view) and +7.2 ps at its top.
+The grade keeps the hold margin of 8 ps in the repair, the flow's hold
+repair at both corners and the 10% derates of the macro's delays, and the
+sign-off reads hold at each corner from a view written in a session of
+its own.
+At the top, the hold cells that the clock tree step adds are taken out
+before global routing and put back by the hold repair there, because the
+tree step repairs hold before the clocks of both modes are balanced.
 
-3.2 First build (run G1)
-------------------------
+3.2 Port Budget Registers
+-------------------------
 
-The first build of the grade, with release 1.1's layout settings and the
-grade's constraints only (run G1), confirmed the first fix:
+Port budgets count from the register nearest the mean arrival of its
+clock.
+The sign-off times one corner at a time and picks that register at each
+corner.
+A flow session with several corners picks the register that suits all of
+them, and at the top that register lay 109 ps earlier at SS than the
+sign-off's (``u_status.overruns[0]`` at 540 ps against
+``u_loader.in_data[18]`` at 649 ps in run M2).
+Every output budget of the flow's routed repair and of the flat timing was
+therefore 109 ps tighter than the sign-off's, and every input budget as
+much looser.
+For the grade's top, a step of its own picks the registers on the routed
+layout with the slow corner alone, before the routed repair and after the
+final stage, and the repair and the flat timing count the budgets from
+them.
+The fast corner's hold at the ports is then counted from the slow
+corner's register, and the sign-off judges it from its own.
 
-.. table:: Run G1, flow timing at SS
+3.3 Build Settings
+------------------
 
-   =================  ================  ================  =============
-   Stage              Partition         Top               Note
-   =================  ================  ================  =============
-   Synthesis          SLVT 11.4%        SLVT 9.4% placed  36,149 cells
-   Placement          +55.4 ps          +37.8 ps          target -47 ps
-   Clock tree         +9.5 ps           -23.6 ps (5)
-   Global route       +13.9 ps          -2.7 ps (1)
-   Routed, repaired   +23.5 ps          +0.1 ps           hold +9.7 / +7.2 ps at FF
-   =================  ================  ================  =============
+The partition keeps every setting of the 1.06 GHz grade; only its
+constraints differ.
+The top differs in four settings:
 
-The routed partition has 49.4% utilization and 7.8% SLVT.
-Its pins and the top's pins were placed by the flow, so the top of G1 was
-not a drop-in: 128 of its 266 pins stood elsewhere than in release 1.1.
-The grade's top therefore places every signal pin from release 1.1's DEF
-(section 5), and its figures come from that build.
+.. table:: Settings of the grade's top that differ
+
+   ======================  ===============================================================
+   Setting                 Value and reason
+   ======================  ===============================================================
+   Pins                    From release 1.1's routed top, each with its place, layer and
+                           shape (drop-in)
+   Hold cells of the tree  Taken out before global routing, put back there (section 3.1)
+   Routed setup margin     40 ps on the global routes, since the scan outputs of the lower
+                           row read up to 32 ps slower extracted (run G2)
+   Port budget registers   Picked at the slow corner alone (section 3.2)
+   ======================  ===============================================================
 
 4 Power and Static Drop
 =======================
@@ -233,9 +257,9 @@ view is typical only):
    ======================  ==============  ==============  =============
    Partition power         52.56 mW        about 57.5 mW
    Partition drop          0.58%           about 0.63%     1.0%
-   Top power               426.3 mW        about 463 mW
-   Top drop, VDD           0.974%          about 1.06%     2.0%
-   Top drop, VSS           0.884%          about 0.96%     2.0%
+   Top power               426.3 mW        about 466 mW
+   Top drop, VDD           0.974%          about 1.07%     2.0%
+   Top drop, VSS           0.884%          about 0.97%     2.0%
    ======================  ==============  ==============  =============
 
 Each drop scales with its current, so both levels keep more than a third
@@ -249,17 +273,16 @@ The grade has its own build folders (``build/ldpc_part_1150`` and
 settings:
 
 * ``constraints/ldpc_part_1150_func.sdc`` and
-  ``constraints/ldpc_top_1150_func.sdc`` set the period to 869 ps and
-  source the 1.06 GHz files, which take every budget from it; the shift
-  mode's constraints are shared.
+  ``constraints/ldpc_top_1150_func.sdc`` set the period to 869 ps (and the
+  partition's scan output share to 75%) and source the 1.06 GHz files,
+  which take every budget from them; the shift mode's constraints are
+  shared.
 * ``signoff/ldpc_part_1150.toml`` and ``signoff/ldpc_top_1150.toml``
   include the grade's locked limits, and the top's carries ECO 1's four
   planted faults of ITERS.
 * ``flow/ldpc_part_1150.cfg.tcl`` and ``flow/ldpc_top_1150.cfg.tcl`` hold
   the settings that differ, read after the 1.06 GHz ones when ``GRADE``
   is 1150.
-* The grade's top places each signal pin where release 1.1's routed top
-  has it, with its layer and shape.
 
 The grade's partition is release 1.1's partition RTL, which ECO 1 leaves
 as it is; the grade's top is synthesized from ECO 1's patched copy of the
@@ -274,10 +297,12 @@ at 869 ps with eight partitions, the scan shift simulation of every chain
 of both levels, the four-state simulation of release 1.1's RTL and the
 target checks.
 The target checks hold the grade to release 1.1: the top's outline and
-every pin's layer and shape against release 1.1's top, and the
-partition's outline and ports against release 1.1's partition, besides
-the SLVT share, utilization, channels, macros and pin order.
-``make handoff`` can build the grade's views.
+each signal pin's place, layer and shape against release 1.1's top, and
+the partition's outline and port names against release 1.1's partition,
+besides the SLVT share, utilization, channels, macros and pin order.
+The supply pins are not compared; the same grid script draws them on the
+same outline.
+``make handoff`` builds the grade's views beside release 1.1's.
 CI runs the grade's partition through global placement with its early
 sign-off, and the lock, design and bench checks of both grade
 configurations.
