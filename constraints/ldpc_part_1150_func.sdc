@@ -10,6 +10,6 @@ set clk_period 869.0
 
 # The top's ports keep half the period outside, and its wires from a lower
 # partition's scan outputs to the north edge take up to a quarter more
-# (run G4), so the scan outputs leave three quarters outside
+# (run K6), so the scan outputs leave three quarters outside
 set scan_out_share 0.75
 source [file join [file dirname [info script]] ldpc_part_func.sdc]

@@ -24,7 +24,7 @@ and that plan, before its RTL patch was written.
 Rows GR-1 to GR-8 come from the review of the plan of the 1.15 GHz grade
 (release 1.2), read by a reviewer who had only the request, the plan and
 the timing reports that the plan cites, after the first build of the
-grade (run G1).
+grade (run K1).
 
 2 Findings
 ==========
@@ -313,7 +313,7 @@ The table lists every finding with its disposition.
        (was +48.0 and +14.9), and the grade's plan takes its hop margins
        from the propagated run.
      - Flat timing in make signoff on every top; run M3 repeated, and the
-       grade's top passes in run G8.
+       grade's top passes in run K8.
    * - GR-2
      - The plan's wording held the top's pins to their layer, shape and
        order only, which a pin moved along its edge would pass.
@@ -322,8 +322,8 @@ The table lists every finding with its disposition.
        place, layer and shape; the plan's wording is corrected. The
        supply pins are not compared, because one grid script draws them
        on the same outline.
-     - Target dropin_top fails on run G1's top (128 pins moved) and on
-       the fault pins_moved of targets-faults; passes in run G8.
+     - Target dropin_top fails on run K1's top (128 pins moved) and on
+       the fault pins_moved of targets-faults; passes in run K8.
    * - GR-3
      - The placement target stayed at release 1.1's -47 ps, while the
        clock tree step cost 46 ps in the partition and 61 ps at the top.
@@ -331,17 +331,17 @@ The table lists every finding with its disposition.
      - Every idea of the grade was judged at the tree and global route
        stages and on the routed, extracted layout; the placement target
        stays a line of the placement report.
-     - Runs G2 to G8 (runs/grade_1150.rst).
+     - Runs K2 to K8 (runs/grade_1150.rst).
    * - GR-4
      - The top's minimum-period check reads the partition's view, which
        carries the flow's timing of the partition (-55.8 ps), not the
        sign-off's (-36.2 ps).
      - Moderate
      - The grade's partition must have positive flow slack at every
-       corner (+37.6 ps at SS in run G8), since its views are written
+       corner (+37.6 ps at SS in run K8), since its views are written
        from it.
      - Sign-off slack check of the grade's top, minimum period included;
-       passes in run G8S.
+       passes in run K8S.
    * - GR-5
      - The scan outputs got half the period outside at both levels, so
        the top's wires had no share, and the flow and the sign-off counted
@@ -350,8 +350,8 @@ The table lists every finding with its disposition.
      - The grade's partition leaves 75% outside its scan outputs, and the
        grade's top picks its budget registers at the slow corner alone
        for the routed repair and the flat timing, as the sign-off does.
-     - Flat timing of the grade's top (+29.3 ps at SS in run G8) and its
-       sign-off slack check (run G8S).
+     - Flat timing of the grade's top (+29.3 ps at SS in run K8) and its
+       sign-off slack check (run K8S).
    * - GR-6
      - Paths into and out of the store macros are timed with a
        typical-only view, and the partition's worst hold at FF is one of
@@ -366,7 +366,7 @@ The table lists every finding with its disposition.
      - Minor
      - Kept: the locked limits bound the longest maximum delay to the
        core period, and both paths pass.
-     - Sign-off slack check of the grade's top (run G8S).
+     - Sign-off slack check of the grade's top (run K8S).
    * - GR-8
      - A tighter skew bound on the gated branches can recover at most
        about 23 ps, not the 53 ps that the plan counted.

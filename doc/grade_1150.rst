@@ -238,7 +238,7 @@ The top differs in four settings:
                            shape (drop-in)
    Hold cells of the tree  Taken out before global routing, put back there (section 3.1)
    Routed setup margin     40 ps on the global routes, since the scan outputs of the lower
-                           row read up to 32 ps slower extracted (run G2)
+                           row read up to 32 ps slower extracted (run K2)
    Port budget registers   Picked at the slow corner alone (section 3.2)
    ======================  ===============================================================
 

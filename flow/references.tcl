@@ -7,7 +7,7 @@
 # register nearest each clock's mean arrival as the sign-off picks it when
 # it times that corner. Several corners in one session give a register
 # that suits all of them, which at the top lay 109 ps earlier at SS than
-# the sign-off's (run G3).
+# the sign-off's (run M2).
 
 source [file join [file dirname [info script]] common.tcl]
 
