@@ -608,18 +608,18 @@ window-sim-faults:
 # on the top, and the project's own checks of what the sign-off leaves out;
 # then the same for the top of ECO 1, and for both levels of the 1.15 GHz
 # grade
+# A step that fails is reported and the later steps still run, so that one
+# run gives every verdict; the run then exits with an error.
+SIGNOFF_STEPS = flat-timing "scan-sim CHECK_STAGE=6_final" xprop-sim window-sim "targets CHECK_STAGE=6_final" \
+                eco1-signoff eco1-checks grade-part-signoff grade-top-signoff grade-checks
+
 .PHONY: signoff
 signoff: part-signoff top-signoff
-	$(MAKE) --no-print-directory flat-timing
-	$(MAKE) --no-print-directory scan-sim CHECK_STAGE=6_final
-	$(MAKE) --no-print-directory xprop-sim
-	$(MAKE) --no-print-directory window-sim
-	$(MAKE) --no-print-directory targets CHECK_STAGE=6_final
-	$(MAKE) --no-print-directory eco1-signoff
-	$(MAKE) --no-print-directory eco1-checks
-	$(MAKE) --no-print-directory grade-part-signoff
-	$(MAKE) --no-print-directory grade-top-signoff
-	$(MAKE) --no-print-directory grade-checks
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	    echo "signoff step: $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed, $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed steps: $${failed#, }"; exit 1; fi
 
 # --------------------------------------------------------------------------
 # Hand-off views
