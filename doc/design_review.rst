@@ -341,7 +341,7 @@ The table lists every finding with its disposition.
        corner (+37.6 ps at SS in run K8), since its views are written
        from it.
      - Sign-off slack check of the grade's top, minimum period included;
-       passes in run K8S.
+       passes in runs K8S and C8H.
    * - GR-5
      - The scan outputs got half the period outside at both levels, so
        the top's wires had no share, and the flow and the sign-off counted
@@ -351,7 +351,7 @@ The table lists every finding with its disposition.
        grade's top picks its budget registers at the slow corner alone
        for the routed repair and the flat timing, as the sign-off does.
      - Flat timing of the grade's top (+29.3 ps at SS in run K8) and its
-       sign-off slack check (run K8S).
+       sign-off slack check (runs K8S and C8H).
    * - GR-6
      - Paths into and out of the store macros are timed with a
        typical-only view, and the partition's worst hold at FF is one of
@@ -366,7 +366,7 @@ The table lists every finding with its disposition.
      - Minor
      - Kept: the locked limits bound the longest maximum delay to the
        core period, and both paths pass.
-     - Sign-off slack check of the grade's top (run K8S).
+     - Sign-off slack check of the grade's top (runs K8S and C8H).
    * - GR-8
      - A tighter skew bound on the gated branches can recover at most
        about 23 ps, not the 53 ps that the plan counted.

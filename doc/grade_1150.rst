@@ -307,3 +307,19 @@ CI runs the grade's partition through global placement with its early
 sign-off, and the lock, design and bench checks of both grade
 configurations.
 The testbench is that of release 1.1; it is not changed for the grade.
+
+7 Layout
+========
+
+The grade's top, drawn by ``flow/top_picture.py`` from its merged GDS in
+run C8, has release 1.1's floorplan and pins, with the top's own cells
+in the band and the middle channel.
+
+.. image:: images/ldpc_top_1150.png
+   :width: 100%
+
+The grade's routed partition, drawn by ``flow/picture.tcl`` in run C8,
+has release 1.1's outline, macro column and pin groups.
+
+.. image:: images/ldpc_part_1150.png
+   :width: 40%

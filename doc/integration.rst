@@ -507,11 +507,60 @@ are unchanged.
 
 Flat timing of release 1.1 in run C6 gives the same functional worst
 slacks as release 1.0 (setup 48.0 ps at the slow corner, hold 14.9 ps at
-the fast corner). Of the 16 flag hops, only the second of ``u_part2``
+the fast corner), but that run timed ideal clocks.
+With the clocks propagated through both levels' trees (run C8), release
+1.0 reads +1.7 ps of setup and release 1.1 +4.7 ps, and both +4.6 ps of
+hold, flat. In run C6, of the 16 flag hops, only the second of ``u_part2``
 changes, by 1.2 ps of setup at the slow corner (516.5 to 517.7 ps), and
 the shift mode's worst setup falls from 2,670.1 to 2,661.6 ps.
 The workload's power differs by 0.01 mW; the sign-off's activity run of
 release 1.1 lasts 4,963.3 ns against 4,923.3 ns, for the bench's reads of
 ITERS, so the two figures average over different windows.
 The top's clock power rises from 1.4305 to 1.4328 mW.
+
+13 The 1.15 GHz Grade
+=====================
+
+Release 1.2 adds a second speed grade of release 1.1's decoder, closed at
+1.15 GHz (clk at 869 ps), beside the 1.06 GHz grade (Speed Grade
+1.15 GHz).
+The function, the register map, the ports, the pins with their places,
+layers and order, the outline, the partitions and their placement, the
+supply layers and every port budget in ps are those of release 1.1, so
+sections 2 to 4 and 6 to 8 hold for both grades with 869 ps in place of
+943 ps.
+The scan ports' functional budget is half the period (434.5 ps), and
+``rst_n`` and ``reg_rst_n`` are bounded to 869 ps.
+
+The grade's clock tree is its own.
+The sign-off of run C8G puts the mean arrival of ``clk`` at the top's
+registers at 526.9, 388.4, 309.5 ps (slow, typical and fast), against 609.9, 451.5 and 360.5 ps in
+release 1.1, so the PHY's clock tree must take the grade's insertion delay
+from these figures or from the grade's views.
+
+.. table:: The 1.15 GHz grade against release 1.1, runs C6 and C8G
+
+   =================================  ==============  ==============
+   Figure                             1.06 GHz        1.15 GHz
+   =================================  ==============  ==============
+   Partition cells after synthesis    36,321          36,136
+   Partition cells placed             42,652          42,553
+   Partition SLVT share               4.0%            5.1%
+   Top cells after synthesis          4,967           5,090
+   Top cells placed                   14,942          13,295
+   Top SLVT share                     8.9%            10.2%
+   Power, partition, workload         52.56 mW        56.23 mW
+   Power, decoder, workload           426.28 mW       456.05 mW
+   Static drop, VDD                   0.974%          1.042%
+   Setup slack, func, slow            60.2 ps         70.0 ps
+   Hold slack, func, fast             7.2 ps          8.9 ps
+   =================================  ==============  ==============
+
+The power and drop figures rest on the memory's typical-only view and are
+estimates.
+Each partition has six chains of 1,943 or 1,944 flops, as in release 1.1,
+and the top's own chains 48, 49 and 50 hold 962, 962 and 156 flops.
+
+``make handoff`` writes the grade's views into ``build/handoff_1150``,
+with the same files as section 11, and reads them back.
 

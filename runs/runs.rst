@@ -151,6 +151,43 @@ A run that decided something has a record of its own.
    CI6   .ci/run              95b2d8f  fresh clone of 07bb2fc: 19 of 19 steps pass  eco1.rst
                                        in 694 s, ECO 1's RTL and bench among them;
                                        partition mutants 28 of 30, 20 of 20
+   M1    grade-measure        95b2d8f  release 1.1's partition at 869 ps: -36.2 ps  grade_1150.rst
+                                       (sign-off), 162 endpoints; flow -55.8 ps
+   M2    grade-measure        95b2d8f  ECO 1's top at 869 ps: -11.7 ps (sign-off),  grade_1150.rst
+                                       3 endpoints of ITERS; partition view -55.8
+   M3    grade-measure        95b2d8f  flat at 869 ps: -55.8 ps, 1,932 endpoints    grade_1150.rst
+                                       (-26.0 ps before the clocks propagated)
+   K1    grade-top            95b2d8f  partition +23.5 ps, top +0.1 ps; top pins    grade_1150.rst
+                                       not release 1.1's; partition SIGNOFF PASS
+   K2    grade-top            95b2d8f  top pins from release 1.1: -28.8 ps, 29      grade_1150.rst
+                                       scan outputs left after the routed repair
+   K3    grade-top            95b2d8f  setup margin 40 ps on global routes:         grade_1150.rst
+                                       -12.7 ps, 20 ends left
+   K4    grade-top            95b2d8f  tree step's 1,085 hold cells redone at       grade_1150.rst
+                                       global route: -20.0 ps, 36 ends left
+   K5    grade-top            95b2d8f  K3 and K4 together: -20.0 ps, 37 ends left   grade_1150.rst
+   K6    grade-top            95b2d8f  budget registers at the slow corner: flat    grade_1150.rst
+                                       -7.8 ps on 7 scan outputs
+   K7    grade-top            95b2d8f  partition scan outputs 75% outside: flat     grade_1150.rst
+                                       +29.3 ps, hold -0.3 ps at FF
+   K8    grade-top            95b2d8f  clocks propagated in the routed repair:      grade_1150.rst
+                                       hold +9.0 ps at FF; every own check passes
+   K8S   grade-part-signoff   95b2d8f  SIGNOFF PASS for the grade's partition       grade_1150.rst
+         grade-top-signoff             (+48.8 ps); top +70.0 ps, fails levels (no
+                                       own run found) and one planted fault
+   C7    make signoff         95b2d8f  clean rebuild of 6d7c827, stopped during     grade_1150.rst
+                                       the first sign-off for K8S's two fixes
+   C8    make signoff         95b2d8f  clean rebuild of bfec14a: SIGNOFF PASS for   grade_1150.rst
+                                       partition, top and ECO top with C6's
+                                       figures; stopped after 108 min at ECO 1's
+                                       flat shift hold, -2.3 ps at FF
+   C8G   grade-part-signoff   95b2d8f  grade of C8: partition SIGNOFF PASS          grade_1150.rst
+         grade-top-signoff             (+48.8 ps); top started too early, levels
+         grade-checks                  error; own checks all pass
+   C8H   grade-top-signoff    95b2d8f  top of C8 again, alone: SIGNOFF OPEN, 29     grade_1150.rst
+                                       pass, one listed fault; 456.05 mW, 1.042%
+   CI7   .ci/run              95b2d8f  fresh clone of bfec14a: 23 of 23 steps pass  grade_1150.rst
+                                       in 1,023 s, beside run C8
    ====  ===================  =======  ===========================================  ==================
 
 The trial runs name a copy of the functional constraints by ``SDC_FUNC``;
@@ -184,3 +221,10 @@ Runs C1 to C4 above built release 1.0 only; runs C5 and C6 rebuilt it and
 then ECO 1.
 Runs R4b, D7, D8 and F7 were made in the working build with the flow of
 their record.
+Run C8G signed off the grade's levels that ``make handoff`` built in run
+C8's clone and build folder.
+Runs M1 to M3 and K1 to K8S were made in the working build with 8 threads,
+while the grade's scripts went from commit ``aaa2547`` to ``6d7c827``, on
+the RTL of ``95b2d8f`` with ECO 1's patch; the grade builds the partition
+from that RTL and the top from the patched copy.
+

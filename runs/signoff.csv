@@ -15,6 +15,22 @@ ldpc_part,setup_slack_ns,0.037751
 ldpc_part,synth_cells,36321
 ldpc_part,timed_endpoints,60138
 ldpc_part,wire_length_um,384070
+ldpc_part_1150,bench_block_interval_cycles,320
+ldpc_part_1150,bench_block_iterations,6
+ldpc_part_1150,bench_decode_latency_cycles,672
+ldpc_part_1150,cell_area_um2,7743.35
+ldpc_part_1150,core_area_um2,18091.4
+ldpc_part_1150,die_area_um2,18383.9
+ldpc_part_1150,excepted_endpoints,6
+ldpc_part_1150,exceptions,3
+ldpc_part_1150,hold_slack_ns,0.005881
+ldpc_part_1150,max_delays_ns,0.869
+ldpc_part_1150,period_ns,0.869
+ldpc_part_1150,power_mw,56.2299
+ldpc_part_1150,setup_slack_ns,0.048763
+ldpc_part_1150,synth_cells,36136
+ldpc_part_1150,timed_endpoints,60138
+ldpc_part_1150,wire_length_um,388329
 ldpc_top,bench_block_interval_cycles,320
 ldpc_top,bench_block_iterations,6
 ldpc_top,bench_decode_latency_cycles,671
@@ -31,6 +47,22 @@ ldpc_top,setup_slack_ns,0.062661
 ldpc_top,synth_cells,4680
 ldpc_top,timed_endpoints,12046
 ldpc_top,wire_length_um,301491
+ldpc_top_1150,bench_block_interval_cycles,320
+ldpc_top_1150,bench_block_iterations,6
+ldpc_top_1150,bench_decode_latency_cycles,672
+ldpc_top_1150,cell_area_um2,1818.68
+ldpc_top_1150,core_area_um2,97438.7
+ldpc_top_1150,die_area_um2,176865
+ldpc_top_1150,excepted_endpoints,226
+ldpc_top_1150,exceptions,9
+ldpc_top_1150,hold_slack_ns,0.008905
+ldpc_top_1150,max_delays_ns,0.869
+ldpc_top_1150,period_ns,0.869
+ldpc_top_1150,power_mw,456.051
+ldpc_top_1150,setup_slack_ns,0.070003
+ldpc_top_1150,synth_cells,5090
+ldpc_top_1150,timed_endpoints,12526
+ldpc_top_1150,wire_length_um,298503
 ldpc_top_eco1,bench_block_interval_cycles,320
 ldpc_top_eco1,bench_block_iterations,6
 ldpc_top_eco1,bench_decode_latency_cycles,671

@@ -8,7 +8,9 @@ macros of check state and three of channel LLRs, is placed eight times under
 the top, `ldpc_top`, which holds the LLR loader, the flag exchange, the
 syndrome combiner, the output collector and the register port. Release 1.1
 adds the register ITERS, the sum of the iteration counts of the delivered
-blocks, by an ECO on the routed top of release 1.0.
+blocks, by an ECO on the routed top of release 1.0. Release 1.2 adds a
+second speed grade of release 1.1, the same decoder closed at 1.15 GHz
+(869 ps) in the same outline and pins, beside the 1.06 GHz grade.
 
 ![Routed top of release 1.1: eight partitions in two rows, the top's logic in the north band and the middle channel, pins on the north edge](doc/images/ldpc_top_eco1.png)
 
@@ -24,13 +26,14 @@ left out.
 
 Each release is named by the commit that its clean rebuild signed off; the
 repository carries no tags. `make signoff` on the latest commit rebuilds
-both: the levels of release 1.0 exactly as they were, and then ECO 1 on
-release 1.0's routed top.
+all three: the levels of release 1.0 exactly as they were, then ECO 1 on
+release 1.0's routed top, then both levels of the 1.15 GHz grade.
 
 | Release | Commit | Signed off by | Change |
 |---|---|---|---|
 | 1.0 | `a39383c` | Clean rebuild C3 of `a39383c`: SIGNOFF PASS for the partition and the top | The check-state store on 64x28 SRAM macros, closed at 1.06 GHz |
 | 1.1 | `9850b86` | Clean rebuild C6 of `9850b86`: SIGNOFF PASS for the partition, the top of release 1.0 and the top of ECO 1 | ECO 1: the read-only register ITERS at address 0x05 (`doc/eco1.rst`, `runs/eco1.rst`) |
+| 1.2 (not signed off in full) | `bfec14a` | Clean rebuild C8 of `bfec14a`: SIGNOFF PASS for the partition and the tops of releases 1.0 and 1.1 with C6's figures, then `make signoff` stopped at a flat timing miss of ECO 1's top; in the same clone the grade's levels, built by `make handoff`, gave SIGNOFF PASS for the partition and SIGNOFF OPEN for the top (run C8G, see Status) | The 1.15 GHz grade of release 1.1 (`doc/grade_1150.rst`, `runs/grade_1150.rst`); the 1.06 GHz grade as in release 1.1 |
 
 The commits after `9850b86` change only documents and run records. Release
 1.1 changes no port, pin, partition, port budget or existing register, and
@@ -53,7 +56,7 @@ and drop figure that involves them is an estimate.
 |---|---|---|---|
 | Core clock, partition | 943 ps, every corner | setup +37.8 / +178.7 / +223.9 ps, hold +25.4 / +15.8 / +3.4 ps (SS / TT / FF) | C6 |
 | Core clock, top | 943 ps, every corner | setup +62.7 / +151.7 / +205.3 ps, hold +26.3 / +16.3 / +9.1 ps; 1.1: setup +60.2 / +151.2 / +204.5 ps, hold +18.4 / +12.2 / +7.2 ps | C6 |
-| Flat timing, top with eight partitions | 943 ps | setup +48.0 ps (func, SS), hold +14.9 ps (func, FF), both releases; all 16 flag hops positive | C6 |
+| Flat timing, top with eight partitions | 943 ps | setup +1.7 ps (1.1: +4.7 ps) at SS, hold +4.6 ps at FF, both releases, func, clocks propagated; all 16 flag hops positive. Runs C3 to C6 read +48.0 and +14.9 ps on ideal clocks | C8 |
 | Register clock, scan shift | 10 ns | shift setup +2.97 ns (1.1: +2.96 ns) or more, hold as above, at every corner | C6 |
 | LLR input, decoded output, register port | 380 ps, 425 ps, 5 ns | met (the sign-off's port budgets) | C6 |
 | Block interval | 320 cycles | 320 | C6, workload run |
@@ -71,46 +74,89 @@ and drop figure that involves them is an estimate.
 | Static IR drop | 1.0% partition, 2.0% top | 0.58% partition; top 0.97% VDD, 0.88% VSS, each partition at its own 52.6 mW (both releases) | C6 |
 | Power, workload | none | 52.6 mW a partition, 426.3 mW the decoder (both releases) | C6 |
 | DRC and routing | no marker | 0 router violations, deck clean at both levels and on ECO 1's top | C6 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; partition 28 of 30 and 20 of 20; top of 1.0 27 of 30 and 18 of 20 (29 of 30 in C3, see Status); top of 1.1 29 of 30 and 18 of 20 | C3, C6 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; partition 28 of 30 and 20 of 20; top of 1.0 29 of 30 and 18 of 20 in C3 and C8 (27 of 30 in C6, whose proof stopped before any survivor); top of 1.1 29 of 30 and 18 of 20 | C3, C6, C8 |
 | Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, partition (28 checks), top of 1.0 (29 checks), top of 1.1 (31 checks) | C6 |
+
+### The 1.15 GHz grade (release 1.2)
+
+Every figure below comes from run C8G, the grade's levels built by `make
+handoff` in the clone and build folder of run C8 (the clean rebuild of
+`bfec14a`, which rebuilt releases 1.0 and 1.1 with C6's figures) and
+signed off by their own targets. The grade keeps every other target of the
+table above.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, partition | 869 ps, every corner | setup +48.8 / +100.4 / +119.1 ps, hold +27.8 / +16.3 / +9.5 ps (SS / TT / FF) | C8G |
+| Core clock, top | 869 ps, every corner | setup +70.0 / +168.5 / +212.5 ps, hold +23.9 / +15.6 / +8.9 ps | C8G |
+| Flat timing, top with eight partitions | 869 ps | setup +29.3 ps (func, SS), hold +9.0 ps (func, FF); all 16 flag hops positive, worst +169.7 ps setup at SS (u_part0, hop 2), +48.1 ps hold at FF (u_part5, hop 2) | C8G |
+| Drop-in for release 1.1 | same outline, pins and pin order | outline 617.976 x 286.2 um and 266 pins each in place; partition 145.80 x 126.09 um with the same ports | C8G, `make targets` |
+| Block interval, latency, iterations | 320, 700, 6 | 320, 672, 6 | C8G, workload run |
+| Partition cells | limit 52,000 | 36,136 after synthesis, 42,553 placed | C8G |
+| Top cells | limit 28,000 | 5,090 after synthesis, 13,295 placed | C8G |
+| Partition utilization | 50% | 49.4% | C8G |
+| SLVT share | 32% of cells | 5.1% partition, 10.2% top | C8G, `make targets` |
+| Static IR drop | 1.0% partition, 2.0% top | 0.615% VDD, 0.621% VSS partition; top 1.042% VDD, 0.946% VSS | C8G, C8H |
+| Power, workload | none | 56.23 mW a partition, 456.05 mW the decoder (estimates) | C8G, C8H |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100%; partition 28 of 30 and 20 of 20; top 29 of 30 and 18 of 20 | C8G |
+| Sign-off, every mode and corner | SIGNOFF PASS | partition SIGNOFF PASS (28 checks); top SIGNOFF OPEN, 29 checks passing and the planted fault `eco1_copy_kept_in_reset` open (see Status) | C8G, C8H |
 
 ## Status
 
-Closed at commit `9850b86` (release 1.1, run C6): one `make signoff` from
-a fresh clone with an empty build folder, in 88 minutes on 8 threads,
-rebuilt release 1.0 with its layout and sign-off figures unchanged and
-then ECO 1, and gave
-SIGNOFF PASS for the partition, the top of release 1.0 and the top of
-release 1.1 in every mode and corner. For release 1.1 that includes the
-frozen check against release 1.0's routed top, the ECO's goals, its four
-planted faults of ITERS, the crossing check with the wider transfer word
-and equivalence of the final netlist with the patched RTL's synthesis. Flat
-timing, the scan shift simulation (51 chains, chains 49 and 50 at 994 and
-156 flops), the four-state simulation and the target checks pass on both
-tops, and `make handoff` builds and reads back the views of release 1.1.
-CI passes from a fresh clone of commit `07bb2fc` with an empty HOME, 19
-steps in 694 s (run CI6).
+Not closed in one run. Run C8, one `make signoff` from a fresh clone of
+`bfec14a` with an empty build folder on 8 threads, rebuilt releases 1.0
+and 1.1 with C6's layout and sign-off figures and gave SIGNOFF PASS for
+the partition, the top of release 1.0 and the top of release 1.1. It then
+stopped after 108 minutes, before the grade, because the flat timing, now
+run with propagated clocks, finds a hold miss of -2.3 ps at FF in the shift
+mode on ECO 1's top (listed in `signoff/pending`; release 1.1's layout
+stays as it is). `make handoff` in the same clone then built the grade's
+partition and top and the views of both releases, and the grade's own
+targets signed it off there (run C8G): SIGNOFF PASS for the grade's
+partition. The grade top's first sign-off there started before the
+partition's had written its report and failed its level, power and drop
+checks for that; run alone again on the same layout (run C8H), it gave
+SIGNOFF OPEN, every check passing but one planted fault, listed in
+`signoff/pending`. The grade's flat
+timing, scan shift simulation, four-state simulation and target checks
+pass in C8G. Commit `c37fbfe` lets `make signoff` run every step
+and report the failed ones at the end; no clean run of it was made. CI
+passes from a fresh clone of `bfec14a` with an empty HOME, 23 steps in
+1,023 s while run C8 ran beside it (run CI7).
 
-Open, each listed in `signoff/pending` or in the records:
+The grade is therefore not signed off in full. Open, each listed in
+`signoff/pending` or in the records:
 
+- ECO 1's top misses hold by 2.3 ps at FF in the shift mode in the flat
+  timing, on `u_status.reply_status[84]` to `u_regs.status[84]`, where
+  its sign-off, which reads the partitions by their views, gives
+  +10.3 ps.
+
+- The planted fault `eco1_copy_kept_in_reset` of ITERS passes every bench
+  run at 869 ps, while the same bench catches it at 943 ps, in its
+  core_reset run. The testbench is locked for the grade, so the weakness
+  stays listed (`runs/grade_1150.rst`, section 3).
+- Flat timing ran on ideal clocks up to run C6, so the flat figures of
+  runs C3 to C6 (+48.0 ps setup, +14.9 ps hold) were not what the
+  partitions' trees give. It now propagates both trees; releases 1.0 and
+  1.1 read +1.7 ps and +4.7 ps of setup and +4.6 ps of hold in C8.
+- Paths into and out of the store macros, the grade's included, rest on
+  the memory's typical-only view with 10% derates.
 - The generated parity-check matrix has not been compared with the matrix
   that the standard publishes (`code_vs_standard` in `signoff/pending`,
   specification section 12). A column order, field polynomial or coset
   order that differs from the standard would pass every check.
-- The sign-off's mutant draw on ECO 1's configuration took no site in the
-  new logic of ITERS. Four planted faults of ITERS stand in for it (the
-  `[[fault]]` entries of `signoff/ldpc_top_eco1.toml`), and the bench
-  catches all four; no mutant of the new logic was drawn or tried.
-- Three of the top's mutants (4, 92 and 97) survive the sign-off's mutant
-  check, in both releases' draws. Its proof of them was stopped for lack
-  of memory in runs C2 to C6, and was undecided after 68 minutes alone at
-  one job (run MT1). In C6 the proof on release 1.0's top was stopped
-  before it tried any survivor, so mutants 0 and 8, which it proved
-  equivalent in C2 to C4 and in C6's run on release 1.1, count as
-  survivors there too (27 of 30, above the bar of 26). The slot-window check (`make window-sim`) catches 92 and 97 on
-  mutated copies of the RTL; it binds inside the design, so it stands
-  outside the sign-off's testbench. Mutant 4 changes no state that any
-  output reads and stays a listed miss (`runs/bench_mutants.rst`).
+- The sign-off's mutant draws on ECO 1's and the grade's tops took no site
+  in the new logic of ITERS. Four planted faults of ITERS stand in for
+  them (the `[[fault]]` entries), and the bench catches all four at
+  943 ps and three at 869 ps.
+- Mutants 92 and 97 of the tops survive the sign-off's mutant check, and
+  mutant 4 in release 1.0's and 1.1's draws. The proof of them was stopped
+  for lack of memory in runs C2 to C8 or left them undecided. The
+  slot-window check (`make window-sim`) catches 92 and 97 on mutated
+  copies of the RTL; it binds inside the design, so it stands outside the
+  sign-off's testbench. Mutant 4 changes no state that any output reads
+  and stays a listed miss (`runs/bench_mutants.rst`).
 - Two of the partition's own mutants survive its draw (25 and 11). Mutant
   25 is equivalent under the top by a trace and a probe run, not by the
   tool's proof, and stays a listed miss. Mutant 11 changes only the
@@ -118,16 +164,19 @@ Open, each listed in `signoff/pending` or in the records:
   slot-window check catches it (`runs/bench_mutants.rst`, section 7).
 - The tops' mutants do not run in CI. They take about 25 minutes at 8
   jobs within the whole sign-off, against CI's 20-minute aim; `make
-  signoff` runs them. CI runs the partition's mutants, and for ECO 1 the
-  design, bench and coverage checks, but no early layout check.
+  signoff` runs them. CI runs the partition's mutants, and for ECO 1 and
+  the grade the design and bench checks, with the grade's partition
+  through global placement and its early sign-off.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the RTL and bench at both levels (coverage, and the partition's mutants), the partition through global placement, equivalence, early sign-off, the floorplan check, the four-state and scan shift simulations and the slot-window check; for ECO 1, the patched sources and the sign-off of its RTL and bench with coverage |
-| `make signoff` | Both levels of release 1.0 to GDS with the ECO stage, then ECO 1 on the routed top; the whole sign-off of the partition and of both tops, flat timing and the project's own checks (about 90 minutes on 8 threads) |
-| `make handoff` | The hand-off views of release 1.1 (the top of ECO 1) into `build/handoff`, read back in fresh sessions; `HANDOFF_TOP=build/ldpc_top` gives release 1.0's |
+| `make ci` | The test command: sign-off of the RTL and bench at both levels (coverage, and the partition's mutants), the partition through global placement, equivalence, early sign-off, the floorplan check, the four-state and scan shift simulations and the slot-window check; for ECO 1, the patched sources and the sign-off of its RTL and bench with coverage; for the 1.15 GHz grade, the lock, design and bench checks of both levels and the partition through global placement with its early sign-off |
+| `make signoff` | Both levels of release 1.0 to GDS with the ECO stage, then ECO 1 on the routed top, then both levels of the 1.15 GHz grade; the whole sign-off of every level, flat timing and the project's own checks on each top (108 minutes on 8 threads for the releases in run C8; the grade's two sign-offs took 18 and 41 minutes side by side in run C8G) |
+| `make handoff` | The hand-off views of release 1.1 (the top of ECO 1) into `build/handoff` and of the 1.15 GHz grade into `build/handoff_1150`, read back in fresh sessions; `HANDOFF_TOP=build/ldpc_top` gives release 1.0's |
+| `make grade-top` / `make grade-checks` | The 1.15 GHz grade's partition and top to GDS, and its flat timing, scan, four-state and target checks |
+| `make grade-measure` | Release 1.1's routed levels and flat design timed at 869 ps, each of which must miss it, with the failing endpoints by class |
 | `make part-final` / `make top-final` | Synthesis and layout of the partition and of the top to GDS |
 | `python3 model/gen_code.py` | Builds and checks the parity-check matrix |
 | `python3 model/make_vectors.py` | Writes the test vectors into `tests/cases/` |
