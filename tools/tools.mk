@@ -56,14 +56,23 @@ layout = mkdir -p $(2)/logs && \
          || { tail -30 $(2)/logs/$(3)$(if $(4),_$(4)).log; false; }
 
 # --------------------------------------------------------------------------
-# Flat timing: $(call flat_timing,mode,tag[,top netlist])
+# Flat timing: $(call flat_timing,mode,tag,corner[,top netlist])
 # --------------------------------------------------------------------------
 
 flat_timing = mkdir -p $(TOP)/logs && \
-    LEVEL=ldpc_top BUILD=$(TOP) FLAT_MODE=$(1) FLAT_NETLIST=$(3) \
+    LEVEL=ldpc_top BUILD=$(TOP) FLAT_MODE=$(1) CORNER=$(3) FLAT_NETLIST=$(4) \
     $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit \
-        -log $(TOP)/logs/flat_timing_$(2).log scripts/flat_timing.tcl > /dev/null \
-    || { tail -30 $(TOP)/logs/flat_timing_$(2).log; false; }
+        -log $(TOP)/logs/flat_timing_$(2)_$(3).log scripts/flat_timing.tcl > /dev/null \
+    || { tail -30 $(TOP)/logs/flat_timing_$(2)_$(3).log; false; }
+
+# Slack of the top's own registers, hierarchical or flat, one corner:
+# $(call views_vs_flat,kind,mode,corner,views folder,out)
+views_vs_flat = mkdir -p $(dir $(5)) && \
+    LEVEL=ldpc_top BUILD=$(TOP) COMPARE_KIND=$(1) COMPARE_MODE=$(2) CORNER=$(3) PART_VIEWS=$(4) \
+    TOP_SPEF=$(TOP)/6_final.rc.spef PART_SPEF=$(PART)/6_final.rc.spef COMPARE_OUT=$(5) \
+    $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit \
+        -log $(5:.tsv=.log) scripts/views_vs_flat.tcl > /dev/null \
+    || { tail -30 $(5:.tsv=.log); false; }
 
 # --------------------------------------------------------------------------
 # A routed level timed under a grade's constraints, with the failing
