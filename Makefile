@@ -243,6 +243,32 @@ part-views: part-final
 
 part-abstract: part-views
 
+# Parasitics of a routed level, extracted from its DEF in OpenROAD as the
+# sign-off extracts them: $(call extract_rc,level,folder). The top reads
+# the partition's LEF.
+extract_rc = $(call stage,$(2)/6_final.rc.stamp,$(2)/6_final.def flow/extract.tcl $(if $(filter ldpc_top,$(1)),$(PART)/abstract/ldpc_part.lef), \
+    $(2)/6_final.rc.spef, \
+    mkdir -p $(2)/logs && LEVEL=$(1) BUILD=$(2) openroad -threads $(THREADS) -no_init -no_splash -exit \
+        -log $(2)/logs/extract.log flow/extract.tcl > /dev/null || { tail -n 20 $(2)/logs/extract.log; false; })
+
+# The port budget registers that the sign-off picks at one corner, for the
+# flat timing: $(call flat_references,corner)
+flat_references = mkdir -p $(TOP)/logs && LEVEL=ldpc_top BUILD=$(TOP) CORNER=$(1) \
+    openroad -threads $(THREADS) -no_init -no_splash -exit -log $(TOP)/logs/flat_references_$(1).log \
+        scripts/flat_references.tcl > /dev/null || { tail -n 20 $(TOP)/logs/flat_references_$(1).log; false; }
+
+# The partition's views for the tops' sign-off and the hand-off, on those
+# parasitics, one session a corner
+PART_SIGNOFF_VIEWS = $(PART)/views/ldpc_part.lef \
+                     $(foreach corner,slow typical fast,$(PART)/views/ldpc_part_$(corner).lib)
+part-signoff-views: part-views
+	$(call extract_rc,ldpc_part,$(PART))
+	$(call stage,$(PART)/views.stamp,$(PART)/6_final.odb $(PART)/6_final.rc.spef $(PART_SDC) $(PART_FLOW) flow/abstract.tcl flow/views.tcl, \
+	    $(PART_SIGNOFF_VIEWS), \
+	    $(call layout,ldpc_part,$(PART),views,slow) && \
+	    $(call layout,ldpc_part,$(PART),views,typical) && \
+	    $(call layout,ldpc_part,$(PART),views,fast))
+
 # The whole sign-off of the routed partition, in a folder of its own; its
 # figures go to runs/signoff.csv
 SIGNOFF_OUT ?= build/signoff/ldpc_part
@@ -308,20 +334,47 @@ top-final: top-eco
 # The whole sign-off of the routed top, in a folder of its own; its figures
 # go to runs/signoff.csv
 TOP_SIGNOFF_OUT ?= build/signoff/ldpc_top
-top-signoff: top-final
+top-signoff: top-final part-signoff-views
 	signoff run $(TOP_CONFIG) -j $(THREADS) --out $(TOP_SIGNOFF_OUT) -D top=$(TOP) -D partition=$(PART) --record
 
 # Top and partitions timed as one netlist, in both modes at the slow and
 # fast corners, and a top netlist without u_part3, which must fail
-flat-timing: top-final
-	$(call flat_timing,func,func)
-	$(call flat_timing,shift,shift)
+# Each corner is timed in a session of its own, with the port budgets on
+# the registers that the sign-off picks at that corner, and both levels'
+# parasitics extracted as the sign-off extracts them. Every step runs, and
+# the target fails after if any did.
+flat-timing: top-final part-signoff-views
+	$(call extract_rc,ldpc_top,$(TOP))
+	$(call flat_references,slow)
+	$(call flat_references,fast)
+	@status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	    $(call flat_timing,$$mode,$$mode,$$corner) || status=1; \
+	done; done; exit $$status
 
-flat-timing-fault: top-final
+flat-timing-fault: top-final part-signoff-views
+	$(call extract_rc,ldpc_top,$(TOP))
+	$(call flat_references,slow)
 	python3 scripts/drop_instance.py u_part3 < $(TOP)/6_final.v > $(TOP)/flat_fault.v
-	if $(call flat_timing,func,fault,$(TOP)/flat_fault.v); then \
+	if $(call flat_timing,func,fault,slow,$(TOP)/flat_fault.v); then \
 	    echo "flat timing passed without u_part3"; false; fi
-	grep "flat_timing: error: u_part3" $(TOP)/logs/flat_timing_fault.log
+	grep "flat_timing: error: u_part3" $(TOP)/logs/flat_timing_fault_slow.log
+
+# The top's own registers timed with the partitions by their views, as the
+# sign-off times them, and flat; VIEWS may name the layout's views to
+# compare them too
+VIEWS ?= views
+COMPARE = $(TOP)/compare/$(VIEWS)
+views-vs-flat: top-final part-signoff-views
+	$(call extract_rc,ldpc_top,$(TOP))
+	$(call flat_references,slow)
+	$(call flat_references,fast)
+	@for mode in func shift; do for corner in slow fast; do \
+	    $(call views_vs_flat,hier,$$mode,$$corner,$(PART)/$(VIEWS),$(COMPARE)/hier_$${mode}_$${corner}.tsv) && \
+	    $(call views_vs_flat,flat,$$mode,$$corner,$(PART)/$(VIEWS),$(COMPARE)/flat_$${mode}_$${corner}.tsv) && \
+	    python3 scripts/views_vs_flat.py $(COMPARE)/hier_$${mode}_$${corner}.tsv $(COMPARE)/flat_$${mode}_$${corner}.tsv \
+	        > $(COMPARE)/$${mode}_$${corner}.rpt && cat $(COMPARE)/$${mode}_$${corner}.rpt || exit 1; \
+	done; done
 
 # --------------------------------------------------------------------------
 # ECO 1: iteration-sum register on the routed top of release 1.0
@@ -379,19 +432,22 @@ eco1-final: eco1-layout
 	    klayout -zz -r flow/top_picture.py -rd gds=$(ECO)/6_final.gds -rd out=$(ECO)/reports/6_final_top.png \
 	        -rd width=1200 -rd height=560 >> $(ECO)/logs/stream.log 2>&1)
 
-eco1-signoff: eco1-final
+eco1-signoff: eco1-final part-signoff-views
 	signoff run signoff/ldpc_top_eco1.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) -D top=$(ECO) -D release=$(TOP) \
 	    -D partition=$(PART) --record
 
 # The project's own checks on the ECO's top: flat timing, scan shift through
-# every chain, the four-state simulation of the patched RTL and the targets
+# every chain, the four-state simulation of the patched RTL and the targets.
+# Every check runs, and the target fails after if any did.
 ECO_CHECKS = $(ECO)/checks
 ECO_XPROP  = $(ECO_TOP_RTL) $(addprefix $(ECO_SOURCE)/,$(sort $(wildcard rtl/part_*.sv)) $(MEMORY_MODEL) tests/xprop_tb.sv)
 eco1-checks: eco1-final
-	$(MAKE) --no-print-directory flat-timing TOP=$(ECO) -o top-final
-	$(MAKE) --no-print-directory scan-sim-top TOP=$(ECO) CHECK_STAGE=6_final CHECKS=$(ECO_CHECKS)
-	$(MAKE) --no-print-directory xprop-sim XPROP_SOURCES="$(ECO_XPROP)" CHECKS=$(ECO_CHECKS)
-	$(MAKE) --no-print-directory targets TOP=$(ECO) CHECK_STAGE=6_final
+	@status=0; \
+	$(MAKE) --no-print-directory flat-timing TOP=$(ECO) -o top-final || status=1; \
+	$(MAKE) --no-print-directory scan-sim-top TOP=$(ECO) CHECK_STAGE=6_final CHECKS=$(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory xprop-sim XPROP_SOURCES="$(ECO_XPROP)" CHECKS=$(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory targets TOP=$(ECO) CHECK_STAGE=6_final || status=1; \
+	exit $$status
 
 # --------------------------------------------------------------------------
 # Speed grade 1.15 GHz: release 1.1's decoder closed at 869 ps
@@ -430,8 +486,7 @@ grade-measure: eco1-final
 	    signoff run signoff/ldpc_top_1150.toml --only slack -j $(THREADS) --out $(GRADE_MEASURE)/signoff_top \
 	        -D top=$(ECO) -D partition=$(PART)
 	mkdir -p $(GRADE_MEASURE)/flat/reports
-	ln -sf $(realpath $(ECO))/6_final.v $(realpath $(ECO))/6_final.spef $(GRADE_MEASURE)/flat/
-	cp $(ECO)/reports/6_final.reference $(GRADE_MEASURE)/flat/reports/
+	ln -sf $(realpath $(ECO))/6_final.v $(realpath $(ECO))/6_final.def $(GRADE_MEASURE)/flat/
 	scripts/expect_failure flat_at_869 '^flat_timing: error: [0-9]+ figures of negative slack' $(GRADE_MEASURE)/flat.log \
 	    $(MAKE) --no-print-directory flat-timing GRADE=1150 TOP=$(GRADE_MEASURE)/flat -o top-final
 
@@ -455,13 +510,16 @@ grade-top-signoff: grade-top
 
 # The project's own checks on the grade's top: flat timing at 869 ps, scan
 # shift through every chain of both levels, the four-state simulation of
-# release 1.1's RTL, and the targets, with outline, pins and pin order held
-# to release 1.1's top and partition
+# release 1.1's RTL, and the targets, with outline, pins, supply pins and
+# pin order held to release 1.1's top and partition. Every check runs, and
+# the target fails after if any did.
 grade-checks: grade-top
-	$(call grade_make,flat-timing -o top-final)
-	$(call grade_make,scan-sim CHECK_STAGE=6_final)
-	$(call grade_make,xprop-sim XPROP_SOURCES="$(ECO_XPROP)")
-	$(call grade_make,targets CHECK_STAGE=6_final TARGETS_REFERENCE="--reference-part-def $(PART)/6_final.def --reference-top-def $(ECO)/6_final.def")
+	@status=0; \
+	$(call grade_make,flat-timing -o top-final) || status=1; \
+	$(call grade_make,scan-sim CHECK_STAGE=6_final) || status=1; \
+	$(call grade_make,xprop-sim XPROP_SOURCES="$(ECO_XPROP)") || status=1; \
+	$(call grade_make,targets CHECK_STAGE=6_final TARGETS_REFERENCE="--reference-part-def $(PART)/6_final.def --reference-top-def $(ECO)/6_final.def") || status=1; \
+	exit $$status
 
 # --------------------------------------------------------------------------
 # Housekeeping
@@ -609,7 +667,9 @@ window-sim-faults:
 # then the same for the top of ECO 1, and for both levels of the 1.15 GHz
 # grade
 # A step that fails is reported and the later steps still run, so that one
-# run gives every verdict; the run then exits with an error.
+# run gives every verdict; the run then exits with an error. A failed step
+# counts as listed when signoff/pending has a row whose key starts with the
+# step's name and a colon.
 SIGNOFF_STEPS = flat-timing "scan-sim CHECK_STAGE=6_final" xprop-sim window-sim "targets CHECK_STAGE=6_final" \
                 eco1-signoff eco1-checks grade-part-signoff grade-top-signoff grade-checks
 
@@ -619,7 +679,15 @@ signoff: part-signoff top-signoff
 	    echo "signoff step: $$step"; \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed, $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed steps: $${failed#, }"; exit 1; fi
+	if [ -n "$$failed" ]; then \
+	    echo "signoff: failed steps: $${failed#, }"; \
+	    for step in $$(echo "$${failed#, }" | tr -d ' ' | tr ',' ' '); do \
+	        name=$${step%%CHECK_STAGE*}; \
+	        if grep -q "^$$name:" signoff/pending; then echo "  $$name: listed in signoff/pending"; \
+	        else echo "  $$name: not listed"; fi; \
+	    done; \
+	    exit 1; \
+	fi
 
 # --------------------------------------------------------------------------
 # Hand-off views
@@ -638,25 +706,27 @@ HANDOFF_CORNERS  = slow typical fast
 # build of release 1.0's top
 HANDOFF_TOP     ?= $(ECO)
 
-handoff: eco1-final part-views
+handoff: eco1-final part-signoff-views
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory grade-handoff
 
 # The 1.15 GHz grade's views, in a folder of their own
 GRADE_HANDOFF ?= build/handoff_1150
 grade-handoff: grade-top
+	$(call grade_make,part-signoff-views)
 	$(call grade_make,handoff-views HANDOFF=$(GRADE_HANDOFF) HANDOFF_TOP=$(GRADE_TOP))
 
 handoff-views: export TOP_BUILD = $(HANDOFF_TOP)
 handoff-views:
+	$(call extract_rc,ldpc_top,$(HANDOFF_TOP))
 	mkdir -p $(HANDOFF)
 	rm -f $(HANDOFF)/ldpc_*.* $(HANDOFF)/pin_order.csv $(HANDOFF)/notes.rst $(HANDOFF)/logs/*.log
 	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/ldpc_top.gds
 	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF)/ldpc_top.v
-	cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF)/ldpc_top_rcx_typical.spef
-	cp $(PART_VIEWS) $(HANDOFF)/
+	cp $(HANDOFF_TOP)/6_final.rc.spef $(HANDOFF)/ldpc_top_rcx_typical.spef
+	cp $(PART_SIGNOFF_VIEWS) $(HANDOFF)/
 	cp $(PART)/6_final.v $(HANDOFF)/ldpc_part.v
-	cp $(PART)/6_final.spef $(HANDOFF)/ldpc_part_rcx_typical.spef
+	cp $(PART)/6_final.rc.spef $(HANDOFF)/ldpc_part_rcx_typical.spef
 	cp constraints/pin_order.csv $(HANDOFF)/
 	for corner in $(HANDOFF_CORNERS); do \
 	    $(call layout,ldpc_top,$(HANDOFF),handoff,$${corner}); \

@@ -9,9 +9,15 @@ source [file join [file dirname [info script]] common.tcl]
 
 set source $::env(TOP_BUILD)
 
+# The partition's sign-off views and both levels' parasitics are those
+# extracted from the DEF as the sign-off extracts them
+set views      [file join $::env(PART_BUILD) views]
+set block_lefs [list [file join $views ldpc_part.lef]]
+set block_libs [list [file join $views ldpc_part_$corner.lib]]
+
 read_libraries
 read_db [file join $source 6_final.odb]
-read_spef [file join $source 6_final.spef]
+read_spef [file join $source 6_final.rc.spef]
 
 # --------------------------------------------------------------------------
 # Timing view

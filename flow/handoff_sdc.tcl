@@ -15,7 +15,7 @@ set source [dict get [list ldpc_part $::env(PART_BUILD) ldpc_top $::env(TOP_BUIL
 read_libraries
 read_verilog [file join $source 6_final.v]
 link_design $top_module
-read_spef [file join $source 6_final.spef]
+read_spef [file join $source 6_final.rc.spef]
 
 set clock_tree_built 1
 read_sdc [dict get [list func $sdc_func shift $sdc_shift] $mode]

@@ -2,18 +2,20 @@
 # flat_timing.tcl : top and partitions timed as one netlist
 # ==========================================================================
 
-# The make flow gives LEVEL, BUILD (the top's build folder), PART_BUILD
-# and FLAT_MODE (func or shift); FLAT_NETLIST may name another top netlist.
+# The make flow gives LEVEL, BUILD (the top's build folder), PART_BUILD,
+# FLAT_MODE (func or shift) and CORNER (slow or fast); FLAT_NETLIST may
+# name another top netlist. One corner is loaded, as the sign-off does,
+# because the port budgets count from a register picked for each corner.
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 
 set mode    $::env(FLAT_MODE)
-set corners {slow fast}
+set corners [list $corner]
 set netlist [expr {[info exists ::env(FLAT_NETLIST)] && $::env(FLAT_NETLIST) ne "" ?
                    $::env(FLAT_NETLIST) : [file join $build 6_final.v]}]
 set sdc     [dict get [list func $sdc_func shift constraints/ldpc_top_shift.sdc] $mode]
 set part    $::env(PART_BUILD)
-set report  [file join $build reports flat_timing_$mode.rpt]
+set report  [file join $build reports flat_timing_${mode}_$corner.rpt]
 file delete $report
 
 proc fail {message} {
@@ -21,8 +23,12 @@ proc fail {message} {
     exit 1
 }
 
-set inputs [list $netlist [file join $build 6_final.spef] [file join $part 6_final.v] \
-                [file join $part 6_final.spef] $sdc]
+# Both levels' parasitics are those that OpenROAD extracts from the DEF,
+# as the sign-off does (flow/extract.tcl); the router's own extraction put
+# a shift-mode hold path of ECO 1's top 12.6 ps below the sign-off's figure
+set top_spef  [file join $build 6_final.rc.spef]
+set part_spef [file join $part 6_final.rc.spef]
+set inputs [list $netlist $top_spef [file join $part 6_final.v] $part_spef $sdc]
 foreach file $inputs {
     if {![file isfile $file]} {
         fail "missing input $file"
@@ -62,9 +68,9 @@ foreach pattern {u_exchange.flag_q*/D u_exchange.flag_in*/CLK} {
 # clock's mean arrival. Flat, that search also takes in the partitions'
 # registers and lands inside a partition, whose clock arrives about 60 ps
 # before the top's registers at the slow corner. A copy of the constraints
-# therefore places the budgets on the registers that the top's final stage
-# chose with the partitions as blocks, as the top's own timing does.
-set reference_file [file join $build reports 6_final.reference]
+# therefore places the budgets on the registers that the sign-off picks at
+# this corner (scripts/flat_references.tcl).
+set reference_file [file join $build reports 6_final.$corner.reference]
 if {![file isfile $reference_file]} {
     fail "missing input $reference_file"
 }
@@ -77,7 +83,7 @@ foreach clock {clk reg_clk} {
     }
 }
 
-set flat_sdc [file join $build reports flat_timing_$mode.sdc]
+set flat_sdc [file join $build reports flat_timing_${mode}_$corner.sdc]
 if {[catch {write_sdc_at_references $sdc $flat_sdc} message]} {
     fail $message
 }
@@ -104,9 +110,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x28]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x28]
 
 foreach name $corners {
-    read_spef -corner $name [file join $build 6_final.spef]
+    read_spef -corner $name $top_spef
     foreach instance $part_order {
-        read_spef -corner $name -path $instance [file join $part 6_final.spef]
+        read_spef -corner $name -path $instance $part_spef
     }
 }
 
@@ -169,8 +175,14 @@ foreach instance $part_order {
 }
 close $file
 
+# The worst setup and hold paths in full
+report_checks -path_delay max -format full_clock_expanded -fields {cap slew} -digits 1 \
+    > [file join $build reports flat_timing_${mode}_$corner.paths]
+report_checks -path_delay min -format full_clock_expanded -fields {cap slew} -digits 1 \
+    >> [file join $build reports flat_timing_${mode}_$corner.paths]
+
 # Endpoints that miss setup at the slow corner, by class, when any do
-if {[worst_slack -max -scene slow] < 0} {
+if {$corner eq "slow" && [worst_slack -max -scene slow] < 0} {
     source [file join [file dirname [info script]] endpoint_classes.tcl]
     report_endpoint_classes [file join $build reports flat_timing_${mode}_classes.rpt] slow " of the flat netlist"
 }

@@ -52,7 +52,8 @@ model = ["rtl/models/fakeram7_64x28.sv"]
 name  = "ldpc_part"
 lef   = "${partition}/abstract/ldpc_part.lef"
 gds   = "${partition}/6_final.gds"
-lib   = { slow = "${partition}/abstract/ldpc_part_slow.lib", typical = "${partition}/abstract/ldpc_part_typical.lib", fast = "${partition}/abstract/ldpc_part_fast.lib" }
+# Timing views on the parasitics that the sign-off extracts (flow/views.tcl)
+lib   = { slow = "${partition}/views/ldpc_part_slow.lib", typical = "${partition}/views/ldpc_part_typical.lib", fast = "${partition}/views/ldpc_part_fast.lib" }
 # The grade's partition is signed off under its own configuration's name
 report = "build/signoff/ldpc_part_1150/report.json"
 model = ["rtl/ldpc_pkg.sv", "rtl/part_*.sv", "rtl/ldpc_part.sv", "rtl/ldpc_sram_64x28.sv", "rtl/ldpc_clock_gate.sv"]
