@@ -111,9 +111,11 @@ class Def:
 
         self.pins = {}
         self.pin_layers = {}
+        self.supply_pins = {}
         for item in statements(text, "PINS") or []:
             name = item.split()[0]
             if "+ USE POWER" in item or "+ USE GROUND" in item:
+                self.supply_pins[name] = supply_shapes(path, name, item, self.dbu)
                 continue
             layer = re.search(r"\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
             place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", item)
@@ -122,6 +124,22 @@ class Def:
                 continue
             self.pin_layers[name] = re.search(r"\+ LAYER (\S+)", item).group(1)
             self.pins[name] = shape(layer.groups(), place.groups()[1:], self.dbu)
+
+
+def supply_shapes(path, name, item, dbu):
+    """A supply pin's shapes in um as sorted (layer, rectangle) pairs, from
+    each PORT's LAYER rectangles and its placement."""
+    shapes = []
+    for port in item.split("+ PORT")[1:]:
+        rectangles = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+        if not (rectangles and place):
+            raise Unreadable(f"{path}: supply pin {name} has a PORT without LAYER or placement")
+        for layer, *corners in rectangles:
+            shapes.append((layer, shape(corners, place.groups()[1:], dbu)))
+    if not shapes:
+        raise Unreadable(f"{path}: supply pin {name} has no shape")
+    return sorted(shapes)
 
 
 def shape(rectangle, placement, dbu):
@@ -278,11 +296,21 @@ def dropin(report, name, level, reference, positions):
         problems.append(f"{len(extra)} pins added ({', '.join(extra[:3])})")
     if moved:
         problems.append(f"{len(moved)} pins moved or on another layer ({', '.join(moved[:3])})")
+    if positions:
+        if set(level.supply_pins) != set(reference.supply_pins):
+            problems.append(f"supply pins {', '.join(sorted(level.supply_pins))} against "
+                            f"{', '.join(sorted(reference.supply_pins))}")
+        for supply in sorted(set(level.supply_pins) & set(reference.supply_pins)):
+            ours, theirs = level.supply_pins[supply], reference.supply_pins[supply]
+            if ours != theirs:
+                changed = len(set(ours) ^ set(theirs))
+                problems.append(f"supply pin {supply}: {len(ours)} shapes against {len(theirs)}, "
+                                f"{changed} moved, added, removed or on another layer")
     width, height = reference.die[2] - reference.die[0], reference.die[3] - reference.die[1]
     report.line(not problems, name,
                 f"{level.name}: outline {width:g} x {height:g} um and {len(reference.pins)} pins of "
                 f"{reference.path}" + (f"; {'; '.join(problems)}" if problems else
-                                       ", each in place" if positions else ", pins by name"))
+                                       ", each in place, supply pins too" if positions else ", pins by name"))
 
 
 def withdrawn(report, folders, defs):

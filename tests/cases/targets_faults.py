@@ -5,7 +5,7 @@
 
 # Each copy carries one fault that the target check must report:
 # core_cut, slvt_swapped and macro_removed change the partition,
-# part_moved and pins_swapped the top.
+# part_moved, pins_swapped and supply_moved the top.
 
 import os
 import re
@@ -69,6 +69,18 @@ def pins_swapped(text):
     return text
 
 
+def supply_moved(text):
+    """The first M9 shape of the VDD pin moves 1 um east."""
+    match = re.search(r"^ {4}- VDD \+ NET VDD .*?\+ LAYER M9 \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                      text, re.M | re.S)
+    if not match:
+        sys.exit("targets_faults: no M9 shape on pin VDD")
+    dbu = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    x0, y0, x1, y1 = (int(value) for value in match.groups())
+    moved = f"( {x0 + dbu} {y0} ) ( {x1 + dbu} {y1} )"
+    return text[:match.start(1) - 2] + moved + text[match.end(4) + 2:]
+
+
 def main(part_def, top_def, out):
     kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
     slvt_cells = set(re.findall(r"^MACRO (\S+)", (kit / "asap7sc7p5t_28_SL_1x_220121a.lef").read_text(), re.M))
@@ -81,6 +93,7 @@ def main(part_def, top_def, out):
         "macro_removed": macro_removed(part),
         "part_moved": part_moved(top),
         "pins_swapped": pins_swapped(top),
+        "supply_moved": supply_moved(top),
     }
     for name, text in copies.items():
         Path(out, f"{name}.def").write_text(text)
