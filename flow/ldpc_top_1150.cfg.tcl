@@ -29,3 +29,9 @@ set route_setup_margin 40.0
 # registers that the budget helper picks with the slow corner alone, as
 # the sign-off does when it times that corner (runs M2 and K5)
 set port_reference_corner slow
+
+# A trial build may name a file of changed settings (TRIAL_SETTINGS, in
+# tests/cases), read last
+if {[info exists ::env(TRIAL_SETTINGS)] && $::env(TRIAL_SETTINGS) ne ""} {
+    source $::env(TRIAL_SETTINGS)
+}
