@@ -18,12 +18,9 @@ set pin_reference [expr {[info exists ::env(PIN_REFERENCE)] ? $::env(PIN_REFEREN
 # partitions cross the upper row to the north edge, and the hold cells
 # that the tree step put on them took the setup slack (run K2). They are
 # taken out before global routing, and the hold repair there puts back
-# those that the built tree needs.
+# those that the built tree needs. Without this the sign-off read 16.4 ps
+# less setup slack at SS, on the LLR inputs (run A2).
 set hold_cells_again 1
-
-# The repair on the global routes aims past zero by more, because those
-# scan outputs read slower on extracted wires than on global routes (run K2)
-set route_setup_margin 40.0
 
 # The routed top's repair and flat timing count the port budgets from the
 # registers that the budget helper picks with the slow corner alone, as
