@@ -173,6 +173,29 @@ foreach instance $part_order {
         puts $file [format "%-8s %-6s %s" $instance $hop [join $row]]
     }
 }
+
+# Scan links between the two clocks: paths that end on a scan input of a
+# register of the other clock, with their worst slack
+if {$mode eq "shift"} {
+    puts $file "\n[format "%-8s %-8s %10s %10s  %s" from to setup hold link]"
+    set links 0
+    foreach {launch capture} {clk reg_clk reg_clk clk} {
+        set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay min \
+                      -scenes $corner -group_path_count 100000 -endpoint_path_count 1]
+        foreach end $ends {
+            set pin [get_property $end endpoint]
+            if {[get_property $pin lib_pin_name] ne "SI"} {
+                continue
+            }
+            set start [get_full_name [get_property $end startpoint]]
+            set hold [get_property $end slack]
+            set setup [worst_path_slack [get_property $end startpoint] $pin max $corner]
+            puts $file [format "%-8s %-8s %10.1f %10.1f  %s -> %s" $launch $capture $setup $hold $start [get_full_name $pin]]
+            incr links
+        }
+    }
+    puts $file "scan links between the clocks: $links"
+}
 close $file
 
 # The worst setup and hold paths in full
