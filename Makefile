@@ -152,6 +152,8 @@ ci:
 	$(CI_STEP) window-sim-faults $(MAKE) --no-print-directory window-sim-faults
 	$(CI_STEP) scan-sim $(MAKE) --no-print-directory scan-sim-part CHECK_STAGE=3_gplace
 	$(CI_STEP) scan-sim-faults $(MAKE) --no-print-directory scan-sim-faults CHECK_STAGE=3_gplace
+	$(CI_STEP) --fails "unparsed line" views-vs-flat-fault \
+	    python3 scripts/views_vs_flat.py tests/cases/views_vs_flat_bad.tsv tests/cases/views_vs_flat_bad.tsv
 
 # The partition's floorplan and scan against the plan; FLOORPLAN_DESIGN
 # and FLOORPLAN_SETTINGS may name others
