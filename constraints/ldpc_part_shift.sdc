@@ -2,8 +2,8 @@
 # ldpc_part_shift.sdc : partition constraints, scan shift mode
 # ==========================================================================
 
-# scan_en is left free here, so that the flow repairs hold on the shift
-# paths; the sign-off's shift mode holds it at 1.
+# scan_en is left free, so that shift and capture paths are both timed,
+# in the flow and in the sign-off alike.
 
 set period 10000.0
 

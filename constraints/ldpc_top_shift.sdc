@@ -3,9 +3,8 @@
 # ==========================================================================
 
 # Both clocks come from the tester at 100 MHz and in phase, so paths
-# between them are timed as one clock. scan_en is left free here, so that
-# the flow repairs hold on the shift paths; the sign-off's shift mode holds
-# it at 1.
+# between them are timed as one clock. scan_en is left free, so that shift
+# and capture paths are both timed, in the flow and in the sign-off alike.
 
 set period 10000.0
 
