@@ -161,11 +161,12 @@ the grade:
 The path runs from ``u_status.reply_status[84]`` on clk to
 ``u_regs.status[84]`` on reg_clk, which the shift mode times as one
 clock.
-ECO 1's sign-off gives it +10.3 ps at FF in the shift mode, because it
-reads the partitions by their views, whose clock pins load the top's tree
-differently from the partitions' netlists.
-Release 1.1's layout stays as it is, so the miss is listed in
-``signoff/pending``.
+ECO 1's sign-off gives it +10.3 ps at FF in the shift mode.
+The views were first thought to cause the difference, and release 1.1's
+miss was listed in ``signoff/pending``.
+Runs V1 and V2 (``runs/views_flat.rst``) later found the cause in the
+flow's extraction instead: on the sign-off's parasitics the path reads
++10.3 ps flat as well, and the row was removed.
 Release 1.0's top passes the same check (+4.6 ps at FF).
 Commit ``c37fbfe`` lets ``make signoff`` run every step and report the
 failed ones at the end; no clean run of it was made.
@@ -225,16 +226,43 @@ C8G.
 Every figure that involves the store macros rests on their typical-only
 view and is an estimate.
 
-5 Open
+5 Settings K3 and K4 Alone
+==========================
+
+Runs A1 and A2 built the grade's top once without each of the two
+settings that runs K3 and K4 had added, on the grade's partition of C8,
+with ``TRIAL_SETTINGS`` naming a file in ``tests/cases`` (``make
+grade-top GRADE_TOP=build/trial_...``, 8 threads, commit ``f7dce25``).
+Each routed top was judged on extracted wires by the flow's routed repair
+and by the sign-off's slack check with the corrected views (4 threads).
+
+.. table:: Runs A1 and A2 against K8 (ps)
+
+   ===============================  =======================  =======================  =======================
+   Figure                           K8 (both)                A1 (no K3)               A2 (no K4)
+   ===============================  =======================  =======================  =======================
+   Routed, before repair, setup SS  +29.0                    +29.7                    +50.3
+   Routed, before repair, hold FF   -0.3                     -0.7                     +8.9
+   Sign-off setup, SS / TT / FF     +70.8 / +170.2 / +212.9  +72.5 / +167.3 / +218.5  +54.4 / +161.6 / +211.5
+   Sign-off hold, FF                +8.9                     +8.9                     +9.1
+   Hold cells in the top            4,507                    4,481                    4,394
+   ===============================  =======================  =======================  =======================
+
+Without K3's 40 ps margin the routed top is as good or better, so no
+report justifies the margin and it was taken out.
+Without K4, the tree step's hold cells stay on the LLR inputs, and the
+sign-off's worst setup path becomes ``llr_data[24]`` to
+``u_loader.in_data[24]`` at +54.4 ps, 16.4 ps below K8's.
+The router's own timing shows the opposite (+50.3 ps against +29.0 ps),
+so K4 is kept on the sign-off's report.
+The grade's top is now A1's layout (the DEFs compare equal), which the
+clean run signs off again.
+
+6 Open
 ======
 
-* The planted fault ``eco1_copy_kept_in_reset`` passes the locked
-  testbench at 869 ps (``signoff/pending``).
 * Paths into and out of the store macros are timed with the typical-only
   view and the 10% derates of the constraints (GR-6).
 * The fast corner's hold at the top's ports is counted in the flow from
   the register picked at the slow corner; only the sign-off counts it from
   the fast corner's own.
-* The supply pins of the top are not compared with release 1.1's.
-* The settings of runs K3 and K4 stay in the grade's top without a build
-  that shows their effect alone.

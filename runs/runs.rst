@@ -188,6 +188,22 @@ A run that decided something has a record of its own.
                                        pass, one listed fault; 456.05 mW, 1.042%
    CI7   .ci/run              95b2d8f  fresh clone of bfec14a: 23 of 23 steps pass  grade_1150.rst
                                        in 1,023 s, beside run C8
+   V1    one-corner timing    95b2d8f  ECO 1's shift path at FF: -2.26 ps on the    views_flat.rst
+                                       router's parasitics, views or flat; +10.33
+                                       on the sign-off's, views or flat
+   V2    extraction           95b2d8f  router's 54.11 pF against the sign-off's     views_flat.rst
+                                       50.70; OpenROAD from DEF equals the latter
+   V3    views-vs-flat        95b2d8f  three tops, layout and sign-off views        views_flat.rst
+                                       against flat: within -5.8 to +5.5 ps after
+   V4    flat-timing          95b2d8f  three tops pass: setup +1.0 / +10.8 /        views_flat.rst
+                                       +30.7 ps at SS, hold +3.4 / +3.4 / +9.0 at
+                                       FF; no scan link between the clocks
+   V5    sign-off slack       95b2d8f  three tops with the corrected views: setup   views_flat.rst
+                                       +63.2 / +60.7 / +70.8 ps, hold unchanged
+   A1    grade-top (trial)    95b2d8f  without K3's margin: sign-off +72.5 ps       grade_1150.rst
+                                       against K8's +70.8; K3 taken out
+   A2    grade-top (trial)    95b2d8f  without K4's redone hold cells: sign-off     grade_1150.rst
+                                       +54.4 ps on the LLR inputs; K4 kept
    ====  ===================  =======  ===========================================  ==================
 
 The trial runs name a copy of the functional constraints by ``SDC_FUNC``;
