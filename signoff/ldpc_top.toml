@@ -107,3 +107,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what   = "unread_input"
 names  = ["reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "write-data bits that no field of CTRL holds; the interface document specifies that they are ignored"
+
+# --------------------------------------------------------------------------
+# Faults of the register decode
+# --------------------------------------------------------------------------
+
+# A write to LAST that also writes CTRL. Writes to read-only addresses
+# carry the complement of every CTRL field, so the registers run sees it.
+[[fault]]
+name  = "regs_last_writes_ctrl"
+build = "python3 tests/cases/regs_fault.py last_writes_ctrl"
+fails = "bench"

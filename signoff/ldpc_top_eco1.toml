@@ -208,3 +208,15 @@ fails = "bench"
 name  = "eco1_read_as_zero"
 build = "python3 tests/cases/eco1_fault.py read_as_zero"
 fails = "bench"
+
+# --------------------------------------------------------------------------
+# Faults of the register decode
+# --------------------------------------------------------------------------
+
+# A write to LAST that also writes CTRL, planted in the patched copy of the
+# RTL. Writes to read-only addresses carry the complement of every CTRL
+# field, so the registers run sees it.
+[[fault]]
+name  = "regs_last_writes_ctrl"
+build = "python3 tests/cases/regs_fault.py last_writes_ctrl build/eco1_source/rtl"
+fails = "bench"
