@@ -128,12 +128,12 @@ ci-flow: part-gplace
 # The CI steps, each recorded with its verdict and time
 CI_STEP = scripts/ci_step
 ci:
-	$(CI_STEP) top-design signoff run signoff/ldpc_top.toml -j $(THREADS) --only lock,design,bench,coverage
+	$(CI_STEP) top-design signoff run signoff/ldpc_top.toml -j $(THREADS) --only lock,design,bench,coverage,faults
 	$(CI_STEP) part-design signoff run signoff/ldpc_part.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 	$(CI_STEP) eco1-source $(MAKE) --no-print-directory eco1-source
 	$(CI_STEP) eco1-design signoff run signoff/ldpc_top_eco1.toml -j $(THREADS) --only lock,design,bench,coverage
 	$(CI_STEP) grade-part-design signoff run signoff/ldpc_part_1150.toml -j $(THREADS) --only lock,design,bench
-	$(CI_STEP) grade-top-design signoff run signoff/ldpc_top_1150.toml -j $(THREADS) --only lock,design,bench
+	$(CI_STEP) grade-top-design signoff run signoff/ldpc_top_1150.toml -j $(THREADS) --only lock,design,bench,faults
 	$(CI_STEP) flow $(MAKE) --no-print-directory ci-flow
 	$(CI_STEP) equivalence $(MAKE) --no-print-directory part-equiv
 	$(CI_STEP) --fails "$(EQ_FAIL_TEXT)" equivalence-fault $(MAKE) --no-print-directory part-equiv-fault
