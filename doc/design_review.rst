@@ -25,6 +25,10 @@ Rows GR-1 to GR-8 come from the review of the plan of the 1.15 GHz grade
 (release 1.2), read by a reviewer who had only the request, the plan and
 the timing reports that the plan cites, after the first build of the
 grade (run K1).
+Rows TB-1 to TB-9 come from the review of the testbench change of release
+1.3 (reads around a core reset and writes to read-only and unlisted
+addresses), read by a reviewer who had only the interface document and
+the change, after it was written and before the clean run.
 
 2 Findings
 ==========
@@ -373,4 +377,74 @@ The table lists every finding with its disposition.
      - Minor
      - The plan gives the bound; the grade does not change the tree.
      - Not applicable.
-
+   * - TB-1
+     - Each reset began only once the status copies were seen off zero,
+       while block 3 had been sent before that, so on a design with slower
+       copies that still meets the update times the reset could fall in
+       or after block 3's output and fail the bench.
+     - Defect
+     - Block 3 is sent only after the copies are seen, so the reset falls
+       in its decode by construction.
+     - core_reset run in every top configuration (run B2).
+   * - TB-2
+     - The reads inside the reset always went BLOCKS, DROPS, LAST (and
+       ITERS), so only BLOCKS was read at the start of the window and a
+       copy that cleared 2 to 6 register cycles late passed.
+     - Weakness
+     - The order rotates with the reset's round, so each register is read
+       first in one round. Each register first in each of the three phases
+       of the copies' renewal would take 9 or 12 rounds and is not done.
+     - core_reset run (run B2); the phase by register product is open.
+   * - TB-3
+     - Before each reset LAST holds 0x12 and BLOCKS.FAILED is 0 in three
+       of the four rounds, so ITER[0], ITER[2] and both FAILED bits are
+       never shown to clear.
+     - Weakness
+     - None yet; the blocks sent before the resets are those of the misc
+       set. Listed.
+     - Not covered.
+   * - TB-4
+     - The reset values are now due 10 register cycles after the reset
+       begins instead of two core cycles and 12 register cycles.
+     - Note
+     - A sharpening that matches the interface document, section 5, under
+       either reading of when the reset begins.
+     - Bench runs at 943 and 869 ps (run B2).
+   * - TB-5
+     - The first read inside the reset relied on the stimulus to fall
+       after the window opens, unchecked; the interface document does not
+       say which edge begins the core reset.
+     - Note
+     - The bench fails if the first read comes before two core cycles and
+       10 register cycles after rst_n is sampled low. The document is
+       unchanged.
+     - core_reset run (run B2).
+   * - TB-6
+     - No register access is in flight when a core reset begins, in the
+       new part or the old (interface document, section 6).
+     - Note
+     - None. Listed.
+     - Not covered.
+   * - TB-7
+     - In release 1.0's registers run the new writes to unlisted addresses
+       carried 0, as the old ones did, since the complement of CTRL's
+       fields masked to them is 0.
+     - Weakness
+     - They carry the complement of CTRL, 0xFFFFFC0E.
+     - registers run and the fault regs_last_writes_ctrl (run B2).
+   * - TB-8
+     - The interface document gives no minimum length of a core reset for
+       the counters to read 0 after it.
+     - Note
+     - None; the bench's resets last about 21 register cycles (25 in
+       ECO 1's). Listed.
+     - Not covered for short resets.
+   * - TB-9
+     - Release 1.0's bench on release 1.0's RTL at 869 ps fails the
+       core_reset run: LAST reads 0 early in the first reset, before the
+       10-cycle point. The committed bench fails the same way.
+     - Note
+     - Not a signed-off configuration: the 1.15 GHz grade is of release
+       1.1, whose bench passes. The document does not say whether LAST
+       may read 0 there. Listed.
+     - Not covered.
