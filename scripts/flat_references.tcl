@@ -6,9 +6,9 @@
 # and CORNER. The top is read in OpenROAD from its DEF, with the
 # partition's sign-off views and the parasitics extracted from the DEF, one
 # corner loaded, so that the budget helper picks the registers that the
-# sign-off picks at that corner. Read by the router, without the layout,
-# the helper also counts the partitions and memories as sinks and picked
-# another register, 67 ps earlier at SS on release 1.0's top.
+# sign-off picks at that corner. In the router the budget helper leaves
+# the partitions and memories out of the mean, and on release 1.0's top it
+# picked another register at SS.
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 
