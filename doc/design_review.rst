@@ -257,6 +257,13 @@ The table lists every finding with its disposition.
      - Assertions are armed by a pattern register that only a reset loads;
        the collector counts its run instead of looking back 64 cycles.
      - Sign-off gatesim check of the partition.
+   * - PF-5
+     - In release 1.1's registers run, the write of 0 to ITERS comes while
+       CTRL holds 0x120, so it differs from CTRL in only two field bits;
+       seen while the testbench change of release 1.3 was written.
+     - Weakness
+     - None. Listed.
+     - Not covered.
    * - EC-1
      - Filler cells are removed over the whole die and placed again, so a
        comparison that counts them would see hundreds of removed cells
@@ -441,10 +448,13 @@ The table lists every finding with its disposition.
      - Not covered for short resets.
    * - TB-9
      - Release 1.0's bench on release 1.0's RTL at 869 ps fails the
-       core_reset run: LAST reads 0 early in the first reset, before the
-       10-cycle point. The committed bench fails the same way.
+       core_reset run: LAST reads 0 about three register cycles into the
+       first reset, before the 10-cycle point, where a renewal copied the
+       core's cleared fields before CORE_RESET was set. The committed
+       bench fails the same way, and release 1.1's RTL has the same
+       mechanism, which no read of its bench meets.
      - Note
      - Not a signed-off configuration: the 1.15 GHz grade is of release
-       1.1, whose bench passes. The document does not say whether LAST
-       may read 0 there. Listed.
+       1.1, whose bench passes. The interface document does not say
+       whether LAST may read 0 there. Listed.
      - Not covered.

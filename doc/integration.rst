@@ -444,6 +444,17 @@ and fast, and ``<mode>`` func or shift.
    ``notes.rst``                     Builds, commit, corners and estimates
    ================================  ==========================================
 
+The partition's timing views and both SPEF files are written from
+parasitics that OpenROAD extracts from each level's final DEF with the
+kit's cut resistances, as the sign-off extracts them.
+Views written before release 1.3 came from the router's own extraction,
+which reads the top's clock nets up to 18% apart from the sign-off's
+(``runs/views_flat.rst``); re-timed with the corrected views, the tops'
+sign-off moves by less than 1 ps of setup and not at all in hold.
+The layout's own views, which the top's build reads, are still written
+from the router's extraction, so that each release rebuilds to the layout
+that was signed off.
+
 The abstract blocks M1 to M7 over the whole outline and holds only the
 supply pins on M8 and M9.
 The timing views are written without the constraints' input drivers,
@@ -508,9 +519,15 @@ are unchanged.
 Flat timing of release 1.1 in run C6 gives the same functional worst
 slacks as release 1.0 (setup 48.0 ps at the slow corner, hold 14.9 ps at
 the fast corner), but that run timed ideal clocks.
-With the clocks propagated through both levels' trees (run C8), release
-1.0 reads +1.7 ps of setup and release 1.1 +4.7 ps, and both +4.6 ps of
-hold, flat. In run C6, of the 16 flag hops, only the second of ``u_part2``
+Run C8 propagated the clocks but read the router's own extraction, on
+which a shift-mode hold path of release 1.1 read -2.3 ps at the fast
+corner.
+On the sign-off's parasitics, with the port budgets on the sign-off's
+registers, release 1.0 reads +1.0 ps of setup and release 1.1 +10.8 ps,
+both on a scan output, and both +3.4 ps of hold inside a partition, flat
+(run V4); that path reads +10.3 ps.
+No scan link of either release crosses between ``clk`` and ``reg_clk``.
+In run C6, of the 16 flag hops, only the second of ``u_part2``
 changes, by 1.2 ps of setup at the slow corner (516.5 to 517.7 ps), and
 the shift mode's worst setup falls from 2,670.1 to 2,661.6 ps.
 The workload's power differs by 0.01 mW; the sign-off's activity run of

@@ -131,7 +131,13 @@ partition's netlist gives it.
 The worst pin of each mode is the same both ways, within 0.6 ps.
 The largest difference left, -5.8 ps at FF in the shift mode, is on the
 scan enable pins of the top's registers near partitions 4 to 6, with
-more than 440 ps of slack; its cause was not traced.
+more than 440 ps of slack.
+There the buffer ``rebuffer234`` drives a partition's ``scan_en`` pin
+with 18.45 fF either way, but the view gives that pin as a lumped
+capacitance, while flat part of it lies behind the partition's own wire,
+so the buffer's delay reads 24.6 ps hierarchically and 18.5 ps flat.
+The views are therefore pessimistic for setup and optimistic for hold on
+a partition input with a long internal wire, by about 6 ps on this one.
 
 Run V5 re-timed the tops in the sign-off with the corrected views (``signoff
 run ... --only slack``, 4 threads).
@@ -197,4 +203,6 @@ ECO 1's row in ``signoff/pending`` was removed.
 - The hand-off's SDCs are still written in the router, whose budget helper
   leaves the partitions and memories out of the mean; their reference
   registers may differ from the sign-off's.
-- The -5.8 ps on the scan enable pins (section 4) was not traced.
+- A view gives each input pin as a lumped capacitance, which reads a
+  driver up to 6 ps slower than flat timing does on ``scan_en``
+  (section 4); the views were left so.
