@@ -744,15 +744,23 @@ handoff-views:
 handoff-check:
 	$(call handoff_check,$(HANDOFF))
 
-# Two bad folders, each of which the check must fail: one without the top's
-# LEF, and one whose constraints name a port that the top lacks
+# Three bad folders, each of which the check must fail: one without the top's
+# LEF, one whose constraints name a port that the top lacks, and one whose
+# top parasitics lack the clock net
 handoff-faults:
-	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/no_top_lef $(HANDOFF_FAULT)/unknown_port
+	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/no_top_lef $(HANDOFF_FAULT)/unknown_port $(HANDOFF_FAULT)/unannotated
 	for view in $(HANDOFF)/*.*; do \
 	    ln -s $$(realpath $$view) $(HANDOFF_FAULT)/no_top_lef/; \
 	    ln -s $$(realpath $$view) $(HANDOFF_FAULT)/unknown_port/; \
+	    ln -s $$(realpath $$view) $(HANDOFF_FAULT)/unannotated/; \
 	done
-	rm $(HANDOFF_FAULT)/no_top_lef/ldpc_top.lef $(HANDOFF_FAULT)/unknown_port/ldpc_top_func_slow.sdc
+	rm $(HANDOFF_FAULT)/no_top_lef/ldpc_top.lef $(HANDOFF_FAULT)/unknown_port/ldpc_top_func_slow.sdc \
+	    $(HANDOFF_FAULT)/unannotated/ldpc_top_rcx_typical.spef
+	awk '/^\*D_NET/ && !done { skip = 1 } skip && /^\*END/ { skip = 0; done = 1; next } !skip' \
+	    $(HANDOFF)/ldpc_top_rcx_typical.spef > $(HANDOFF_FAULT)/unannotated/ldpc_top_rcx_typical.spef
+	scripts/expect_failure unannotated '^FAIL  ldpc_top_rcx_typical\.spef: every driver with a load annotated' \
+	    $(HANDOFF_FAULT)/unannotated.log \
+	    $(MAKE) --no-print-directory handoff-check HANDOFF=$(HANDOFF_FAULT)/unannotated
 	{ cat $(HANDOFF)/ldpc_top_func_slow.sdc; echo 'set_false_path -from [get_ports llr_ready]'; } \
 	    > $(HANDOFF_FAULT)/unknown_port/ldpc_top_func_slow.sdc
 	scripts/expect_failure no_top_lef '^FAIL  views present.*ldpc_top\.lef' $(HANDOFF_FAULT)/no_top_lef.log \

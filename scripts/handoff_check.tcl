@@ -285,7 +285,12 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
         if {$pin eq "" || [string match Found* $pin]} {
             continue
         }
-        set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+        # A top-level input port stands for its own driver
+        set driver [get_pins -quiet $pin]
+        if {![llength $driver]} {
+            set driver [get_ports -quiet $pin]
+        }
+        set net [get_nets -quiet -of_objects $driver]
         if {![llength $net] || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
             lappend open $pin
         }
