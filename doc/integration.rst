@@ -548,14 +548,26 @@ sections 2 to 4 and 6 to 8 hold for both grades with 869 ps in place of
 943 ps.
 The scan ports' functional budget is half the period (434.5 ps), and
 ``rst_n`` and ``reg_rst_n`` are bounded to 869 ps.
+Release 1.3 rebuilt the grade's top without one setting of release 1.2
+that no report justified; its pins, supply pins and outline are still
+those of release 1.1, and the figures below are of that top.
 
 The grade's clock tree is its own.
-The sign-off of run C8G puts the mean arrival of ``clk`` at the top's
-registers at 526.9, 388.4, 309.5 ps (slow, typical and fast), against 609.9, 451.5 and 360.5 ps in
-release 1.1, so the PHY's clock tree must take the grade's insertion delay
-from these figures or from the grade's views.
+The sign-off of run C9 puts the mean arrival at the top's registers as
+below, so the PHY's clock tree must take the grade's insertion delay from
+these figures or from the grade's views.
 
-.. table:: The 1.15 GHz grade against release 1.1, runs C6 and C8G
+.. table:: Mean clock arrival at the top's registers, run C9, ps
+
+   ===========  ===========================  ===========================
+   Clock        1.06 GHz (release 1.1),      1.15 GHz,
+                slow / typical / fast        slow / typical / fast
+   ===========  ===========================  ===========================
+   ``clk``      611.1 / 452.5 / 361.2        526.8 / 388.3 / 309.3
+   ``reg_clk``  603.2 / 443.8 / 349.4        511.4 / 375.8 / 295.4
+   ===========  ===========================  ===========================
+
+.. table:: The 1.15 GHz grade against release 1.1, run C9
 
    =================================  ==============  ==============
    Figure                             1.06 GHz        1.15 GHz
@@ -564,19 +576,21 @@ from these figures or from the grade's views.
    Partition cells placed             42,652          42,553
    Partition SLVT share               4.0%            5.1%
    Top cells after synthesis          4,967           5,090
-   Top cells placed                   14,942          13,295
-   Top SLVT share                     8.9%            10.2%
+   Top cells placed                   14,942          13,406
+   Top SLVT share                     8.9%            8.5%
    Power, partition, workload         52.56 mW        56.23 mW
-   Power, decoder, workload           426.28 mW       456.05 mW
+   Power, decoder, workload           426.28 mW       456.06 mW
    Static drop, VDD                   0.974%          1.042%
-   Setup slack, func, slow            60.2 ps         70.0 ps
+   Setup slack, func, slow            60.7 ps         72.5 ps
    Hold slack, func, fast             7.2 ps          8.9 ps
    =================================  ==============  ==============
 
 The power and drop figures rest on the memory's typical-only view and are
 estimates.
 Each partition has six chains of 1,943 or 1,944 flops, as in release 1.1,
-and the top's own chains 48, 49 and 50 hold 962, 962 and 156 flops.
+and the top's own chains 48, 49 and 50 hold 962, 962 and 156 flops (930,
+994 and 156 in release 1.1); chain 50 alone is on ``reg_clk``, and no
+chain of either grade crosses between the clocks.
 
 ``make handoff`` writes the grade's views into ``build/handoff_1150``,
 with the same files as section 11, and reads them back.

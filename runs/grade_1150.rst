@@ -256,7 +256,8 @@ sign-off's worst setup path becomes ``llr_data[24]`` to
 The router's own timing shows the opposite (+50.3 ps against +29.0 ps),
 so K4 is kept on the sign-off's report.
 The grade's top is now A1's layout (the DEFs compare equal), which the
-clean run signs off again.
+clean run C9 signed off again: SIGNOFF PASS, +72.5 ps of setup at SS and
++8.9 ps of hold at FF (``runs/release_13.rst``, section 4).
 
 6 Open
 ======

@@ -103,3 +103,78 @@ still there.
    push_status      8, unchanged      10, unchanged
    read_register    20, unchanged     24, unchanged
    ===============  ================  ================
+
+4 Clean Run C9
+==============
+
+Run C9 cloned ``8115876`` afresh, with an empty build folder, and ran
+``make signoff`` on 8 threads.
+It exited 0 after 177 minutes: every sign-off passed, and every own check
+passed on release 1.0's top, release 1.1's top and the grade's top.
+Run CI8 (``.ci/run`` from a fresh clone of the same commit, empty HOME)
+ran beside it and passed 24 of 24 steps in 1,344 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS ldpc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ldpc_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF PASS ldpc_top_eco1: 31 passed; not applicable: antenna, rebuilt, record
+   SIGNOFF PASS ldpc_part_1150: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ldpc_top_1150: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   PASS  frozen       10 of 10 items passed, 109 s
+   PASS  dropin_top     ldpc_top: outline 617.976 x 286.2 um and 266 pins of build/ldpc_top_eco1/6_final.def,
+                        each in place, supply pins too
+   targets: 10 passed, 0 failed
+
+The routed DEFs of release 1.0's partition and top, of ECO 1's top and of
+the grade's partition equal those of run C8, and the grade's top equals
+run A1's.
+The tops now read the partition's views written on the sign-off's
+extraction, and the top of release 1.0 gains the fault check.
+
+.. table:: Run C9 (ps, mW)
+
+   =============================  =======================  =======================  =======================
+   Figure                         Release 1.0 top          Release 1.1 top          1.15 GHz top
+   =============================  =======================  =======================  =======================
+   Setup, SS / TT / FF            +63.2 / +152.4 / +206.1  +60.7 / +152.0 / +205.3  +72.5 / +167.3 / +218.5
+   Hold, SS / TT / FF             +26.3 / +16.3 / +9.1     +18.4 / +12.2 / +7.2     +23.6 / +15.4 / +8.9
+   Flat setup SS, hold FF         +1.0, +3.4               +10.8, +3.4              +30.7, +9.0
+   Scan links between the clocks  0                        0                        0
+   Static drop, VDD / VSS         0.974% / 0.884%          0.974% / 0.884%          1.042% / 0.946%
+   Power, workload (estimate)     426.29                   426.28                   456.06
+   Mutants                        29 of 30, 18 of 20       29 of 30, 18 of 20       29 of 30, 18 of 20
+   Planted faults caught          1 of 1                   5 of 5                   4 of 4
+   =============================  =======================  =======================  =======================
+
+The partitions give C6's and C8's figures: +37.8 ps of setup at SS and
++3.4 ps of hold at FF at 943 ps, +48.8 and +9.5 ps at 869 ps, and 28 of 30
+and 20 of 20 mutants each.
+In every top the mutant proof ran this time, found mutants 0 and 8
+equivalent, and left 4, 92 and 97 as survivors, as listed in
+``runs/bench_mutants.rst``.
+``runs/signoff.csv`` carries the run's figures.
+
+``make handoff`` of ``8115876`` in the same clone then failed its
+read-back: OpenROAD's extraction writes no net for the 25 unread
+``reg_wdata`` inputs, and the check took each as an unannotated driver
+with a load.
+
+.. code-block:: text
+
+   FAIL  ldpc_top_rcx_typical.spef: every driver with a load annotated (100 drive nothing):
+         25 unannotated: {reg_wdata[10]} {reg_wdata[11]} {reg_wdata[12]} {reg_wdata[13]} {reg_wdata[14]}
+
+Commit ``f1727e8`` lets the check take a top-level input port as its own
+driver, and adds a bad folder whose top parasitics lack the clock net,
+which the check fails.
+``make handoff`` of ``f1727e8`` in the same clone then built and read back
+the views of release 1.1 and of the 1.15 GHz grade, with no failure.
+
+5 Open
+======
+
+* The testbench review's rows TB-2 (in part), TB-3, TB-6, TB-8 and TB-9,
+  and PF-5.
+* The flat timing's output budgets at SS are about 70 ps stricter than the
+  sign-off's (``runs/views_flat.rst``, section 5).

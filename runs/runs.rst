@@ -204,6 +204,18 @@ A run that decided something has a record of its own.
                                        against K8's +70.8; K3 taken out
    A2    grade-top (trial)    95b2d8f  without K4's redone hold cells: sign-off     grade_1150.rst
                                        +54.4 ps on the LLR inputs; K4 kept
+   B1    sign-off bench       95b2d8f  reads through core resets: every run and     release_13.rst
+         and faults                    planted fault passes at three tops; the
+                                       old bench passes the new decode fault
+   B2    sign-off bench       95b2d8f  the same after the bench's review (TB-1 to   release_13.rst
+         and faults                    TB-9), commit 8115876
+   C9    make signoff         95b2d8f  clean rebuild of 8115876 in 177 min:         release_13.rst
+                                       SIGNOFF PASS for both levels of release
+                                       1.0, ECO 1's top and both grade levels;
+                                       every own check passes; make handoff
+                                       passes on f1727e8 in the same clone
+   CI8   .ci/run              95b2d8f  fresh clone of 8115876: 24 of 24 steps       release_13.rst
+                                       pass in 1,344 s, beside run C9
    ====  ===================  =======  ===========================================  ==================
 
 The trial runs name a copy of the functional constraints by ``SDC_FUNC``;

@@ -42,27 +42,27 @@ ldpc_top,exceptions,9
 ldpc_top,hold_slack_ns,0.009077
 ldpc_top,max_delays_ns,0.943
 ldpc_top,period_ns,0.943
-ldpc_top,power_mw,426.295
-ldpc_top,setup_slack_ns,0.062661
+ldpc_top,power_mw,426.294
+ldpc_top,setup_slack_ns,0.063193
 ldpc_top,synth_cells,4680
 ldpc_top,timed_endpoints,12046
 ldpc_top,wire_length_um,301491
 ldpc_top_1150,bench_block_interval_cycles,320
 ldpc_top_1150,bench_block_iterations,6
 ldpc_top_1150,bench_decode_latency_cycles,672
-ldpc_top_1150,cell_area_um2,1818.68
+ldpc_top_1150,cell_area_um2,1833.25
 ldpc_top_1150,core_area_um2,97438.7
 ldpc_top_1150,die_area_um2,176865
 ldpc_top_1150,excepted_endpoints,226
 ldpc_top_1150,exceptions,9
-ldpc_top_1150,hold_slack_ns,0.008905
+ldpc_top_1150,hold_slack_ns,0.008947
 ldpc_top_1150,max_delays_ns,0.869
 ldpc_top_1150,period_ns,0.869
-ldpc_top_1150,power_mw,456.051
-ldpc_top_1150,setup_slack_ns,0.070003
+ldpc_top_1150,power_mw,456.06
+ldpc_top_1150,setup_slack_ns,0.07253
 ldpc_top_1150,synth_cells,5090
 ldpc_top_1150,timed_endpoints,12526
-ldpc_top_1150,wire_length_um,298503
+ldpc_top_1150,wire_length_um,298800
 ldpc_top_eco1,bench_block_interval_cycles,320
 ldpc_top_eco1,bench_block_iterations,6
 ldpc_top_eco1,bench_decode_latency_cycles,671
@@ -74,8 +74,8 @@ ldpc_top_eco1,exceptions,9
 ldpc_top_eco1,hold_slack_ns,0.007192
 ldpc_top_eco1,max_delays_ns,0.943
 ldpc_top_eco1,period_ns,0.943
-ldpc_top_eco1,power_mw,426.283
-ldpc_top_eco1,setup_slack_ns,0.060181
+ldpc_top_eco1,power_mw,426.282
+ldpc_top_eco1,setup_slack_ns,0.060714
 ldpc_top_eco1,synth_cells,4967
 ldpc_top_eco1,timed_endpoints,12526
 ldpc_top_eco1,wire_length_um,305417
