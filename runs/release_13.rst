@@ -112,7 +112,8 @@ Run C9 cloned ``8115876`` afresh, with an empty build folder, and ran
 It exited 0 after 177 minutes: every sign-off passed, and every own check
 passed on release 1.0's top, release 1.1's top and the grade's top.
 Run CI8 (``.ci/run`` from a fresh clone of the same commit, empty HOME)
-ran beside it and passed 24 of 24 steps in 1,344 s.
+ran beside it and passed 24 of 24 steps in 1,344 s; run CI9, from a fresh
+clone of ``1c7f39b`` with nothing beside it, passed them in 935 s.
 
 .. code-block:: text
 

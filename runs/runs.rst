@@ -216,6 +216,8 @@ A run that decided something has a record of its own.
                                        passes on f1727e8 in the same clone
    CI8   .ci/run              95b2d8f  fresh clone of 8115876: 24 of 24 steps       release_13.rst
                                        pass in 1,344 s, beside run C9
+   CI9   .ci/run              95b2d8f  fresh clone of 1c7f39b: 24 of 24 steps       release_13.rst
+                                       pass in 935 s, alone
    ====  ===================  =======  ===========================================  ==================
 
 The trial runs name a copy of the functional constraints by ``SDC_FUNC``;

@@ -135,7 +135,8 @@ top. `make handoff` of `8115876` then failed its read-back on the unread
 the check mended in `f1727e8`, `make handoff` in the same clone built and
 read back the views of both grades.
 CI passes from a fresh clone of `8115876` with an empty HOME, 24 steps in
-1,344 s while run C9 ran beside it (run CI8). `signoff/pending` holds one
+1,344 s while run C9 ran beside it (run CI8), and from a fresh clone of
+`1c7f39b` in 935 s alone (run CI9). `signoff/pending` holds one
 row, `code_vs_standard`.
 
 Open, each listed in `signoff/pending` or in the records:
