@@ -452,6 +452,24 @@ eco1-checks: eco1-final
 	exit $$status
 
 # --------------------------------------------------------------------------
+# ECO 2: the reply word kept through a core reset, on both grades' tops
+# --------------------------------------------------------------------------
+
+.PHONY: eco2-source
+
+# Release 1.1's sources with ECO 2's patches, in a copy of their own
+ECO2_SOURCE  ?= build/eco2_source
+ECO2_PATCHES  = $(sort $(wildcard eco/eco2_*.patch))
+ECO2_TOP_RTL  = $(addprefix $(ECO2_SOURCE)/,$(TOP_RTL))
+
+eco2-source: eco1-source
+	$(call stage,$(ECO2_SOURCE)/source.stamp,$(ECO_SOURCE)/source.stamp $(ECO2_PATCHES), \
+	    $(ECO2_TOP_RTL) $(ECO2_SOURCE)/tb/ldpc_tb.sv, \
+	    rm -rf $(ECO2_SOURCE)/rtl $(ECO2_SOURCE)/tb $(ECO2_SOURCE)/tests && mkdir -p $(ECO2_SOURCE) && \
+	    cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests $(ECO2_SOURCE)/ && \
+	    for patch in $(ECO2_PATCHES); do patch -s -p1 -d $(ECO2_SOURCE) < $$patch; done)
+
+# --------------------------------------------------------------------------
 # Speed grade 1.15 GHz: release 1.1's decoder closed at 869 ps
 # --------------------------------------------------------------------------
 

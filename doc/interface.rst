@@ -22,7 +22,8 @@ signal in cycle c is the value sampled at the edge that ends cycle c.
    Port                Dir   Clock     Function
    ==================  ====  ========  ===========================================
    clk                 in              Core clock, 943 ps
-   rst_n               in              Core reset, active low, asynchronous input
+   rst_n               in              Core reset, active low, asynchronous input,
+                                       low for at least 3 reg_clk cycles (5.1)
    reg_clk             in              Register clock, 10 ns
    reg_rst_n           in              Register reset, active low, asynchronous input
    llr_valid           in    clk       Beat valid
@@ -236,21 +237,81 @@ A reset input is sampled at each rising edge of its clock.
 If it is first sampled low at edge e, the logic behind it is in reset from
 edge e + 2, and outputs in its domain take their reset values by the end of
 the cycle that begins at e + 2.
-If it is first sampled high at edge e, the logic leaves reset at edge e + 1.
-A beat or a request in the cycle that begins at edge e + 1 is accepted, and
+If it is first sampled high at edge f, the logic leaves reset at edge f + 1.
+A beat or a request in the cycle that begins at edge f + 1 is accepted, and
 one in any earlier cycle is ignored.
 
+5.1 Core reset, seen from the register port
+-------------------------------------------
+
+In this section e is the clk edge at which ``rst_n`` is first sampled low,
+and f the clk edge at which it is first sampled high again; the reset
+lasts from e to f.
+The first reg_clk cycle after the reset is the one that begins at the first
+rising edge of reg_clk after clk edge f + 1.
+The status registers are BLOCKS, DROPS, LAST and ITERS, and their reset
+values are those of section 4.2: 0, except LAST at 0x100, whose CORE_RESET
+is 1.
+Every outcome below is given in reg_clk cycles, so that it holds at any clk
+period.
+
 While the core is in reset the register port works as usual.
+A register access in flight when the reset begins (its request taken, its
+``reg_ack`` not yet given) completes normally.
 A CTRL write is kept and applied from the next block start.
-Reads of BLOCKS, DROPS, LAST and ITERS return their reset values, with CORE_RESET
-at 1, from 10 reg_clk cycles after the core reset begins until the core has
-left reset, because the register domain holds its copies clear while it sees
-the core in reset.
-After the core leaves reset, BLOCKS, DROPS and ITERS read 0 until the first
-block is counted or dropped, so a read in the first reg_clk cycle after the
-core reset ends returns 0 in each of them.
-No beat is accepted while the core is in reset, and ``reg_ack`` is never 1
-while the register logic is in reset.
+No beat is accepted while the core is in reset.
+
+``rst_n`` must stay low for at least 3 reg_clk cycles, that is, f comes 30 ns
+or more after e.
+For such a reset, a read of a status register returns one copy, whole:
+
+.. table:: Reads of a status register around a core reset of 3 reg_clk cycles or more
+
+   ==================================================  ==========================================
+   Read taken                                          Returns
+   ==================================================  ==========================================
+   From edge e until 10 reg_clk cycles after e         The register's value before the reset, or
+                                                       its reset value; LAST reads one of the
+                                                       two, never another mix of CORE_RESET and
+                                                       the other fields
+   From 10 reg_clk cycles after e until the core       The reset value
+   leaves reset at f + 1
+   In the first reg_clk cycle after the reset          The reset value
+   After that                                          BLOCKS, DROPS and ITERS read 0 until the
+                                                       first block is counted or dropped; LAST
+                                                       reads 0x100 until the register domain
+                                                       sees the core out of reset, within 3
+                                                       reg_clk cycles of f + 1, and then 0 until
+                                                       the first block is counted
+   ==================================================  ==========================================
+
+The 10 reg_clk cycles count from clk edge e.
+The register domain holds its copies clear while it sees the core in reset,
+and a read is taken at the reg_clk edge that ends its request cycle.
+
+A shorter reset, down to one clk cycle, resets the core in the same way,
+but the register domain may not see it.
+CORE_RESET may then stay 0, and a read of a status register returns, whole,
+its value before the reset, its reset value, or the value that follows the
+reset (LAST at 0 with CORE_RESET 0, the counters at 0).
+The copies take the value that follows the reset at most 40 reg_clk cycles
+after it ends.
+
+5.2 Register reset
+------------------
+
+In this section e is the reg_clk edge at which ``reg_rst_n`` is first sampled
+low, and f the edge at which it is first sampled high again.
+A request sampled at e + 1 or earlier is acknowledged, and a write that it
+carries is undone by the reset at e + 2.
+From edge e + 2 until f + 1 no request is acknowledged, and ``reg_ack`` is
+never 1 while the register logic is in reset.
+A request in the cycle that begins at f + 1 is acknowledged: a read of CTRL
+then returns 0x371, one of ID returns the identifier, and one of a status
+register returns, whole, 0 (0x100 for LAST while the core is in reset) or a
+copy renewed from the core.
+Decoding is not affected: a beat in any cycle of the register reset, and in
+the first cycle after it, is taken as usual.
 
 6 Meeting Requests
 ==================
@@ -269,12 +330,16 @@ while the register logic is in reset.
    Last beat 319 cycles after an accepted one      Dropped (OVERRUN)
    Last beat exactly 320 cycles after              Accepted
    Core reset during output                        Output ends, block not counted
-   Core reset during a register access             Access completes normally
+   Core reset during a register access             Access completes normally;
+                                                   a status read returns a copy
+                                                   given in 5.1
    Register reset first sampled low at edge e      A request sampled at e + 1 or
                                                    earlier is acknowledged, and a
                                                    write it carries is undone by
                                                    the reset at e + 2; from e + 2
                                                    no request is acknowledged
+   Core reset shorter than 3 reg_clk cycles        The core resets; the register
+                                                   domain may not see it (5.1)
    ==============================================  =================================
 
 7 Scan
