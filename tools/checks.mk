@@ -41,3 +41,13 @@ window_build = mkdir -p $(2) && $(SIM_TOOL) verilate $(WINDOW_OPTIONS) --top-mod
                    -o bench -j $(SIM_THREADS) $(1) > $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; false; }
 
 window_run = $(1)/obj/bench +verilator+seed+1 +test=$(2)
+
+# --------------------------------------------------------------------------
+# Testbench at a given core period: $(call bench_build,sources,folder) and
+# $(call bench_run,folder,test,period)
+# --------------------------------------------------------------------------
+
+# The build is the slot windows' one, without their checkers.
+bench_build = $(call window_build,$(1),$(2))
+
+bench_run = $(1)/obj/bench +verilator+seed+1 +test=$(2) +period_ns=$(3)
