@@ -679,6 +679,58 @@ window-sim-faults:
 	    || { tail -n 10 $(WINDOW)/mutant_4.log; echo "window-sim-faults: mutant 4 failed the checker"; false; }
 
 # --------------------------------------------------------------------------
+# Testbench at both core periods, and its faults at the edges of the resets
+# --------------------------------------------------------------------------
+
+.PHONY: bench-periods bench-faults
+
+# Every test of the design's list at 943 and 869 ps on one RTL set and its
+# bench: release 1.0 (BENCH_SET=r10), release 1.1 (r11) or ECO 2 (eco2)
+BENCH           = $(CHECKS)/bench
+BENCH_SET      ?= eco2
+BENCH_PERIODS   = 0.943 0.869
+BENCH_ROOT_r10  = .
+BENCH_ROOT_r11  = $(ECO_SOURCE)
+BENCH_ROOT_eco2 = $(ECO2_SOURCE)
+BENCH_DESIGN    = designs/$(if $(filter r10,$(BENCH_SET)),ldpc_top,ldpc_top_eco1).json
+BENCH_TESTS     = $(shell python3 -c "import json, sys; \
+    print(' '.join(arg.split('=', 1)[1] for arg in json.load(open(sys.argv[1]))['bench']['plusargs']))" $(BENCH_DESIGN))
+bench_sources   = $(patsubst rtl/%,$(1)/rtl/%,$(WINDOW_RTL)) $(1)/tb/ldpc_tb.sv
+
+bench-periods: eco2-source
+	@[ -n "$(BENCH_ROOT_$(BENCH_SET))" ] || { echo "bench-periods: BENCH_SET must be r10, r11 or eco2"; false; }
+	$(call bench_build,$(call bench_sources,$(BENCH_ROOT_$(BENCH_SET))),$(BENCH)/$(BENCH_SET))
+	@status=0; for period in $(BENCH_PERIODS); do for test in $(BENCH_TESTS); do \
+	    log=$(BENCH)/$(BENCH_SET)/$$test.$$period.log; \
+	    if $(call bench_run,$(BENCH)/$(BENCH_SET),$$test,$$period) > $$log 2>&1 && grep -q '^BENCH PASS$$' $$log; then \
+	        echo "pass  $(BENCH_SET) $$period $$test"; \
+	    else \
+	        status=1; echo "FAIL  $(BENCH_SET) $$period $$test: $$(grep -m 1 '^BENCH FAIL at' $$log || tail -n 1 $$log)"; \
+	    fi; \
+	done; done; [ $$status = 0 ]
+
+# Copies of ECO 2's RTL and bench with one fault each (tests/cases/
+# bench_fault.py), which the named run must fail with the given message:
+# $(call bench_fault,fault,folder of the fault,test,periods,message)
+BENCH_FAULTS = $(BENCH)/faults
+bench_fault = rm -rf $(BENCH_FAULTS)/$(1) && mkdir -p $(BENCH_FAULTS)/$(1) \
+    && cp -r $(ECO2_SOURCE)/rtl $(ECO2_SOURCE)/tb $(BENCH_FAULTS)/$(1)/ \
+    && python3 tests/cases/bench_fault.py $(1) $(BENCH_FAULTS)/$(1)/$(2) \
+    && $(call bench_build,$(call bench_sources,$(BENCH_FAULTS)/$(1)),$(BENCH_FAULTS)/$(1)) \
+    && for period in $(4); do \
+        scripts/expect_failure "$(1) at $$period ns" '$(5)' $(BENCH_FAULTS)/$(1)/$(3).$$period.log \
+            $(call bench_run,$(BENCH_FAULTS)/$(1),$(3),$$period) || exit 1; \
+    done
+
+bench-faults: eco2-source
+	@$(call bench_fault,reply_gate_back,rtl,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*LAST read 00000000 in register cycle [0-9]+ after edge e)
+	@$(call bench_fault,core_reset_early,rtl,core_reset,0.943,^BENCH FAIL.*LAST in the first register cycle after core reset [0-9]+ of the minimum length)
+	@$(call bench_fault,register_reset_early,rtl,reg_reset,0.943,^BENCH FAIL.*a read sampled at edge e of the register reset was not acknowledged)
+	@$(call bench_fault,iters_writes_stop_en,rtl,registers,0.943,^BENCH FAIL.*CTRL after writes to unmapped addresses: read 00000121)
+	@$(call bench_fault,bench_one_parity,tb,core_reset,0.943,^BENCH FAIL.*bench: no read in register cycle [0-9]+ after edge e)
+	@$(call bench_fault,bench_one_block,tb,core_reset,0.943,^BENCH FAIL.*bench: LAST bit [0-9] never set before a core reset)
+
+# --------------------------------------------------------------------------
 # Sign-off of both levels
 # --------------------------------------------------------------------------
 
