@@ -613,9 +613,16 @@ xprop-sim:
 	$(call xprop_case,core,+case=core)
 	$(call xprop_case,reg,+case=reg,unreset core)
 
-# Each reset left out of the stimulus while its domain is still checked
-xprop-sim-faults:
+# Each reset left out of the stimulus while its domain is still checked,
+# and ECO 2's RTL with the register side of release 1.1, which copies the
+# unknown reply word when the register reset ends after the core reset
+XPROP_HALF_ECO2 = $(CHECKS)/xprop/half_eco2
+xprop-sim-faults: eco2-source
 	@mkdir -p $(CHECKS)/xprop
+	rm -rf $(XPROP_HALF_ECO2) && mkdir -p $(XPROP_HALF_ECO2) && cp -r $(ECO2_SOURCE)/rtl $(ECO2_SOURCE)/tests $(XPROP_HALF_ECO2)/ \
+	    && cp $(ECO_SOURCE)/rtl/top_regs.sv $(XPROP_HALF_ECO2)/rtl/
+	scripts/expect_failure copies_after_resets 'XPROP FAIL: [0-9]+ unknown output samples' $(CHECKS)/xprop/half_eco2.log \
+	    $(call xprop_command,$(addprefix $(XPROP_HALF_ECO2)/,$(patsubst $(ECO_SOURCE)/%,%,$(ECO_XPROP))),+case=both)
 	scripts/expect_failure core_reset_left_out 'XPROP FAIL' $(CHECKS)/xprop/skip_core.log \
 	    $(call xprop_command,$(XPROP_SOURCES),+case=both +skip=core,unreset core)
 	scripts/expect_failure reg_reset_left_out 'XPROP FAIL' $(CHECKS)/xprop/skip_reg.log \

@@ -291,11 +291,11 @@ and a read is taken at the reg_clk edge that ends its request cycle.
 
 A shorter reset, down to one clk cycle, resets the core in the same way,
 but the register domain may not see it.
-CORE_RESET may then stay 0, and a read of a status register returns, whole,
-its value before the reset, its reset value, or the value that follows the
-reset (LAST at 0 with CORE_RESET 0, the counters at 0).
-The copies take the value that follows the reset at most 40 reg_clk cycles
-after it ends.
+CORE_RESET may then stay 0, and the value of a status read is not
+specified until the copies are renewed, at most 40 reg_clk cycles after
+the reset ends.
+From then on they read the values that follow the reset: the counters at
+0 until the first block is counted or dropped, and LAST at 0.
 
 5.2 Register reset
 ------------------

@@ -215,6 +215,12 @@ module xprop_tb;
           core_reset(300);
           reg_reset(30);
         join
+
+        // Status reads from the first register cycle after the register
+        // reset, which ends after the core reset, while the first copy
+        // after both resets may be taken
+        addresses = '{8'h04, 8'h02, 8'h03, 8'h04};
+        reads();
         addresses = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h10};
         repeat (10) @(negedge reg_clk);
         reads();
