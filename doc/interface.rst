@@ -308,8 +308,8 @@ From edge e + 2 until f + 1 no request is acknowledged, and ``reg_ack`` is
 never 1 while the register logic is in reset.
 A request in the cycle that begins at f + 1 is acknowledged: a read of CTRL
 then returns 0x371, one of ID returns the identifier, and one of a status
-register returns, whole, 0 (0x100 for LAST while the core is in reset) or a
-copy renewed from the core.
+register returns, whole, 0 or a copy renewed from the core, with
+CORE_RESET showing the core's state within 3 reg_clk cycles (section 4.2).
 Decoding is not affected: a beat in any cycle of the register reset, and in
 the first cycle after it, is taken as usual.
 
