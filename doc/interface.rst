@@ -291,11 +291,11 @@ and a read is taken at the reg_clk edge that ends its request cycle.
 
 A shorter reset, down to one clk cycle, resets the core in the same way,
 but the register domain may not see it.
-CORE_RESET may then stay 0, and a read of a status register returns, whole,
-its value before the reset, its reset value, or the value that follows the
-reset (LAST at 0 with CORE_RESET 0, the counters at 0).
-The copies take the value that follows the reset at most 40 reg_clk cycles
-after it ends.
+CORE_RESET may then stay 0, and the value of a status read is not
+specified until the copies are renewed, at most 40 reg_clk cycles after
+the reset ends.
+From then on they read the values that follow the reset: the counters at
+0 until the first block is counted or dropped, and LAST at 0.
 
 5.2 Register reset
 ------------------
@@ -308,8 +308,8 @@ From edge e + 2 until f + 1 no request is acknowledged, and ``reg_ack`` is
 never 1 while the register logic is in reset.
 A request in the cycle that begins at f + 1 is acknowledged: a read of CTRL
 then returns 0x371, one of ID returns the identifier, and one of a status
-register returns, whole, 0 (0x100 for LAST while the core is in reset) or a
-copy renewed from the core.
+register returns, whole, 0 or a copy renewed from the core, with
+CORE_RESET showing the core's state within 3 reg_clk cycles (section 4.2).
 Decoding is not affected: a beat in any cycle of the register reset, and in
 the first cycle after it, is taken as usual.
 
