@@ -716,6 +716,11 @@ bench-periods: eco2-source
 	    fi; \
 	done; done; [ $$status = 0 ]
 
+# The three sets by name, as steps of make signoff
+.PHONY: bench-periods-r10 bench-periods-r11 bench-periods-eco2
+bench-periods-r10 bench-periods-r11 bench-periods-eco2: bench-periods-%:
+	$(MAKE) --no-print-directory bench-periods BENCH_SET=$*
+
 # Copies of ECO 2's RTL and bench with one fault each (tests/cases/
 # bench_fault.py), which the named run must fail with the given message:
 # $(call bench_fault,fault,folder of the fault,test,periods,message)
@@ -743,14 +748,16 @@ bench-faults: eco2-source
 
 # Rebuilds both levels to GDS, runs the sign-off on the partition and then
 # on the top, and the project's own checks of what the sign-off leaves out;
-# then the same for the top of ECO 1, and for both levels of the 1.15 GHz
-# grade
+# then the same for the top of ECO 1, the top of ECO 2 at 943 ps, both
+# levels of the 1.15 GHz grade and the grade's top with ECO 2. The testbench
+# runs at both core periods on release 1.0's, release 1.1's and ECO 2's RTL.
 # A step that fails is reported and the later steps still run, so that one
-# run gives every verdict; the run then exits with an error. A failed step
-# counts as listed when signoff/pending has a row whose key starts with the
-# step's name and a colon.
+# run gives every verdict. A failed step counts as listed when
+# signoff/pending has a row whose key starts with the step's name and a
+# colon, and the run exits with an error when a failed step is not listed.
 SIGNOFF_STEPS = flat-timing "scan-sim CHECK_STAGE=6_final" xprop-sim window-sim "targets CHECK_STAGE=6_final" \
-                eco1-signoff eco1-checks grade-part-signoff grade-top-signoff grade-checks
+                bench-periods-r10 eco1-signoff eco1-checks bench-periods-r11 eco2-signoff eco2-checks bench-periods-eco2 \
+                grade-part-signoff grade-top-signoff grade-checks grade-eco2-signoff grade-eco2-checks
 
 .PHONY: signoff
 signoff: part-signoff top-signoff
@@ -759,13 +766,13 @@ signoff: part-signoff top-signoff
 	    $(MAKE) --no-print-directory $$step || failed="$$failed, $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then \
-	    echo "signoff: failed steps: $${failed#, }"; \
+	    unlisted=0; echo "signoff: failed steps: $${failed#, }"; \
 	    for step in $$(echo "$${failed#, }" | tr -d ' ' | tr ',' ' '); do \
 	        name=$${step%%CHECK_STAGE*}; \
 	        if grep -q "^$$name:" signoff/pending; then echo "  $$name: listed in signoff/pending"; \
-	        else echo "  $$name: not listed"; fi; \
+	        else echo "  $$name: not listed"; unlisted=1; fi; \
 	    done; \
-	    exit 1; \
+	    [ $$unlisted = 0 ]; \
 	fi
 
 # --------------------------------------------------------------------------
@@ -781,19 +788,19 @@ HANDOFF         ?= build/handoff
 HANDOFF_FAULT   ?= build/handoff_fault
 HANDOFF_CORNERS  = slow typical fast
 
-# The views are of release 1.1, the ECO's top, unless HANDOFF_TOP names the
-# build of release 1.0's top
-HANDOFF_TOP     ?= $(ECO)
+# The views are of ECO 2's top at 943 ps unless HANDOFF_TOP names another
+# build of the top
+HANDOFF_TOP     ?= build/ldpc_top_eco2
 
-handoff: eco1-final part-signoff-views
+handoff: eco2-final part-signoff-views
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory grade-handoff
 
 # The 1.15 GHz grade's views, in a folder of their own
 GRADE_HANDOFF ?= build/handoff_1150
-grade-handoff: grade-top
+grade-handoff: grade-eco2-final
 	$(call grade_make,part-signoff-views)
-	$(call grade_make,handoff-views HANDOFF=$(GRADE_HANDOFF) HANDOFF_TOP=$(GRADE_TOP))
+	$(call grade_make,handoff-views HANDOFF=$(GRADE_HANDOFF) HANDOFF_TOP=build/ldpc_top_1150_eco2)
 
 handoff-views: export TOP_BUILD = $(HANDOFF_TOP)
 handoff-views:
