@@ -259,6 +259,13 @@ flat_references = mkdir -p $(TOP)/logs && LEVEL=ldpc_top BUILD=$(TOP) CORNER=$(1
     openroad -threads $(THREADS) -no_init -no_splash -exit -log $(TOP)/logs/flat_references_$(1).log \
         scripts/flat_references.tcl > /dev/null || { tail -n 20 $(TOP)/logs/flat_references_$(1).log; false; }
 
+# The same registers for the hand-off views, a file a level and corner in
+# the hand-off folder: $(call handoff_references,level,build,corner)
+handoff_references = mkdir -p $(HANDOFF)/logs $(HANDOFF)/reports && LEVEL=$(1) BUILD=$(2) CORNER=$(3) \
+    REFERENCE_OUT=$(HANDOFF)/reports/$(1)_$(3).reference \
+    openroad -threads $(THREADS) -no_init -no_splash -exit -log $(HANDOFF)/logs/references_$(1)_$(3).log \
+        scripts/flat_references.tcl > /dev/null || { tail -n 20 $(HANDOFF)/logs/references_$(1)_$(3).log; false; }
+
 # The partition's views for the tops' sign-off and the hand-off, on those
 # parasitics, one session a corner
 PART_SIGNOFF_VIEWS = $(PART)/views/ldpc_part.lef \
@@ -734,13 +741,14 @@ handoff: eco1-final part-signoff-views
 GRADE_HANDOFF ?= build/handoff_1150
 grade-handoff: grade-top
 	$(call grade_make,part-signoff-views)
-	$(call grade_make,handoff-views HANDOFF=$(GRADE_HANDOFF) HANDOFF_TOP=$(GRADE_TOP))
+	$(call grade_make,handoff-views HANDOFF=$(GRADE_HANDOFF) HANDOFF_TOP=$(GRADE_TOP) \
+	    HANDOFF_SIGNOFF_TOP=build/signoff/ldpc_top_1150)
 
 handoff-views: export TOP_BUILD = $(HANDOFF_TOP)
 handoff-views:
 	$(call extract_rc,ldpc_top,$(HANDOFF_TOP))
 	mkdir -p $(HANDOFF)
-	rm -f $(HANDOFF)/ldpc_*.* $(HANDOFF)/pin_order.csv $(HANDOFF)/notes.rst $(HANDOFF)/logs/*.log
+	rm -f $(HANDOFF)/ldpc_*.* $(HANDOFF)/pin_order.csv $(HANDOFF)/notes.rst $(HANDOFF)/logs/*.log $(HANDOFF)/reports/*
 	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/ldpc_top.gds
 	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF)/ldpc_top.v
 	cp $(HANDOFF_TOP)/6_final.rc.spef $(HANDOFF)/ldpc_top_rcx_typical.spef
@@ -750,6 +758,8 @@ handoff-views:
 	cp constraints/pin_order.csv $(HANDOFF)/
 	for corner in $(HANDOFF_CORNERS); do \
 	    $(call layout,ldpc_top,$(HANDOFF),handoff,$${corner}); \
+	    $(call handoff_references,ldpc_top,$(HANDOFF_TOP),$${corner}); \
+	    $(call handoff_references,ldpc_part,$(PART),$${corner}); \
 	    for mode in func shift; do \
 	        $(call handoff_sdc,ldpc_top,$(HANDOFF),$${mode},$${corner}); \
 	        $(call handoff_sdc,ldpc_part,$(HANDOFF),$${mode},$${corner}); \
@@ -759,21 +769,32 @@ handoff-views:
 	    --rules $(PLATFORM)/rcx_patterns.rules --ram-lib $(PLATFORM)/lib/NLDM/fakeram7_64x28.lib
 	$(MAKE) --no-print-directory handoff-check
 
+# Both levels read back, then the port budgets of every SDC against the
+# registers picked for its corner, the flat timing's and the sign-off's
+HANDOFF_SIGNOFF_TOP  ?= $(ECO_SIGNOFF_OUT)
+HANDOFF_SIGNOFF_PART ?= $(SIGNOFF_OUT)
 handoff-check:
-	$(call handoff_check,$(HANDOFF))
+	@status=0; mkdir -p $(HANDOFF)/reports; \
+	$(call handoff_check,$(HANDOFF)) || status=1; \
+	python3 scripts/handoff_references.py --folder $(HANDOFF) --flat $(HANDOFF_TOP)/reports \
+	    --signoff-top $(HANDOFF_SIGNOFF_TOP) --signoff-part $(HANDOFF_SIGNOFF_PART) \
+	    > $(HANDOFF)/reports/handoff_references.rpt || status=1; \
+	cat $(HANDOFF)/reports/handoff_references.rpt || status=1; \
+	exit $$status
 
-# Three bad folders, each of which the check must fail: one without the top's
-# LEF, one whose constraints name a port that the top lacks, and one whose
-# top parasitics lack the clock net
+# Four bad folders, each of which the check must fail: one without the top's
+# LEF, one whose constraints name a port that the top lacks, one whose top
+# parasitics lack the clock net, and one with one port budget of the top
+# moved to another register
+HANDOFF_FAULTS = no_top_lef unknown_port unannotated moved_reference
 handoff-faults:
-	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/no_top_lef $(HANDOFF_FAULT)/unknown_port $(HANDOFF_FAULT)/unannotated
-	for view in $(HANDOFF)/*.*; do \
-	    ln -s $$(realpath $$view) $(HANDOFF_FAULT)/no_top_lef/; \
-	    ln -s $$(realpath $$view) $(HANDOFF_FAULT)/unknown_port/; \
-	    ln -s $$(realpath $$view) $(HANDOFF_FAULT)/unannotated/; \
+	rm -rf $(HANDOFF_FAULT) && for fault in $(HANDOFF_FAULTS); do \
+	    mkdir -p $(HANDOFF_FAULT)/$$fault/reports; \
+	    for view in $(HANDOFF)/*.*; do ln -s $$(realpath $$view) $(HANDOFF_FAULT)/$$fault/; done; \
+	    for view in $(HANDOFF)/reports/*.reference; do ln -s $$(realpath $$view) $(HANDOFF_FAULT)/$$fault/reports/; done; \
 	done
 	rm $(HANDOFF_FAULT)/no_top_lef/ldpc_top.lef $(HANDOFF_FAULT)/unknown_port/ldpc_top_func_slow.sdc \
-	    $(HANDOFF_FAULT)/unannotated/ldpc_top_rcx_typical.spef
+	    $(HANDOFF_FAULT)/unannotated/ldpc_top_rcx_typical.spef $(HANDOFF_FAULT)/moved_reference/ldpc_top_func_slow.sdc
 	awk '/^\*D_NET/ && !done { skip = 1 } skip && /^\*END/ { skip = 0; done = 1; next } !skip' \
 	    $(HANDOFF)/ldpc_top_rcx_typical.spef > $(HANDOFF_FAULT)/unannotated/ldpc_top_rcx_typical.spef
 	scripts/expect_failure unannotated '^FAIL  ldpc_top_rcx_typical\.spef: every driver with a load annotated' \
@@ -786,3 +807,10 @@ handoff-faults:
 	scripts/expect_failure unknown_port "^FAIL  ldpc_top_func_slow\.sdc: .*'llr_ready' not found" \
 	    $(HANDOFF_FAULT)/unknown_port.log \
 	    $(MAKE) --no-print-directory handoff-check HANDOFF=$(HANDOFF_FAULT)/unknown_port
+	other=$$(awk '$$1 == "clk" { print $$2 }' $(HANDOFF)/reports/ldpc_top_fast.reference); \
+	awk -v other="$$other" '!done && /-clock \[get_clocks \{clk\}\].*-reference_pin/ { \
+	    sub(/-reference_pin \[get_pins \{[^}]*\}\]/, "-reference_pin [get_pins {" other "}]"); done = 1 } 1' \
+	    $(HANDOFF)/ldpc_top_func_slow.sdc > $(HANDOFF_FAULT)/moved_reference/ldpc_top_func_slow.sdc
+	scripts/expect_failure moved_reference '^FAIL  ldpc_top_func_slow\.sdc: budgets on the registers of ldpc_top_slow' \
+	    $(HANDOFF_FAULT)/moved_reference.log \
+	    $(MAKE) --no-print-directory handoff-check HANDOFF=$(HANDOFF_FAULT)/moved_reference

@@ -462,6 +462,17 @@ because the PHY times its own, and they leave out the bounds between
 ``clk`` and ``reg_clk``.
 The constraints come one file to a corner, because each port budget refers
 to the register whose clock arrives nearest the mean at that corner.
+That register is picked in OpenROAD for each level and corner, with one
+corner loaded, on the parasitics above and the partition's sign-off views,
+as the sign-off and the flat timing pick it.
+The router's budget helper, which picked them up to run C9, chose another
+register than the sign-off's for 13 of the 18 budget references of both
+folders, one for each level, corner and clock
+(``runs/handoff_budgets.rst``).
+The read-back compares every budget of every file with the register picked
+for its corner, with the flat timing's registers at the slow and fast
+corners, and with the sign-off's effective constraints of each mode and
+corner.
 Both SPEF files come from the platform's only set of RC rules, which names
 no corner and is taken as typical.
 Every timing figure of these views that passes the memory macros rests on
