@@ -480,7 +480,7 @@ eco2-source: eco1-source
 # Speed grade 1.15 GHz: release 1.1's decoder closed at 869 ps
 # --------------------------------------------------------------------------
 
-.PHONY: grade grade-measure grade-part grade-part-gplace grade-part-equiv grade-part-signoff grade-top grade-top-signoff grade-checks
+.PHONY: grade grade-measure grade-part grade-part-gplace grade-part-equiv grade-part-signoff grade-top grade-top-signoff grade-top-picture grade-checks
 
 # The grade builds release 1.1's RTL (release 1.0's with ECO 1's patch) to
 # GDS anew at both levels, in folders of its own, with its own functional
@@ -534,6 +534,12 @@ grade-top: grade-part eco1-final
 
 grade-top-signoff: grade-top
 	$(call grade_make,top-signoff)
+
+# The grade top's picture in the documents, drawn from its merged GDS as
+# ECO 1's is. It reads the finished layout and starts no stage.
+grade-top-picture:
+	klayout -zz -r flow/top_picture.py -rd gds=$(GRADE_TOP)/6_final.gds -rd out=doc/images/ldpc_top_1150.png \
+	    -rd width=1200 -rd height=560
 
 # The project's own checks on the grade's top: flat timing at 869 ps, scan
 # shift through every chain of both levels, the four-state simulation of

@@ -311,9 +311,12 @@ The testbench is that of release 1.1; it is not changed for the grade.
 7 Layout
 ========
 
-The grade's top, drawn by ``flow/top_picture.py`` from its merged GDS in
-run C8, has release 1.1's floorplan and pins, with the top's own cells
-in the band and the middle channel.
+The grade's top is shown below as released, run A1's layout as run C9
+built and signed it off.
+Run IM1 drew the picture by ``flow/top_picture.py`` from that build's
+merged GDS (``make grade-top-picture``).
+The top has release 1.1's floorplan and pins, with the top's own cells in
+the band and the middle channel.
 
 .. image:: images/ldpc_top_1150.png
    :width: 100%

@@ -224,6 +224,8 @@ A run that decided something has a record of its own.
    H2    grade-handoff        95b2d8f  the same for the 1.15 GHz grade              handoff_budgets.rst
    H3    handoff-faults       95b2d8f  4 of 4 bad folders fail, a moved budget      handoff_budgets.rst
                                        register among them
+   IM1   grade-top-picture    95b2d8f  the grade's top drawn from run C9's merged   ../doc/grade_1150.rst
+                                       GDS (run A1's layout)
    ====  ===================  =======  ===========================================  ==================
 
 The trial runs name a copy of the functional constraints by ``SDC_FUNC``;
@@ -259,8 +261,8 @@ Runs R4b, D7, D8 and F7 were made in the working build with the flow of
 their record.
 Run C8G signed off the grade's levels that ``make handoff`` built in run
 C8's clone and build folder.
-Runs H1 to H3 were made on branch ``records`` from ``e604a42``, on run
-C9's layouts, with 8 threads.
+Runs H1 to H3 and IM1 were made on branch ``records`` from ``e604a42``,
+on run C9's layouts, H1 to H3 with 8 threads.
 Runs M1 to M3 and K1 to K8S were made in the working build with 8 threads,
 while the grade's scripts went from commit ``aaa2547`` to ``6d7c827``, on
 the RTL of ``95b2d8f`` with ECO 1's patch; the grade builds the partition
