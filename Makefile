@@ -150,6 +150,8 @@ ci:
 	$(CI_STEP) xprop-sim-faults $(MAKE) --no-print-directory xprop-sim-faults
 	$(CI_STEP) window-sim $(MAKE) --no-print-directory window-sim
 	$(CI_STEP) window-sim-faults $(MAKE) --no-print-directory window-sim-faults
+	$(CI_STEP) mutant-equiv $(MAKE) --no-print-directory mutant-equiv
+	$(CI_STEP) mutant-equiv-fault $(MAKE) --no-print-directory mutant-equiv-fault
 	$(CI_STEP) scan-sim $(MAKE) --no-print-directory scan-sim-part CHECK_STAGE=3_gplace
 	$(CI_STEP) scan-sim-faults $(MAKE) --no-print-directory scan-sim-faults CHECK_STAGE=3_gplace
 	$(CI_STEP) --fails "unparsed line" views-vs-flat-fault \
@@ -671,7 +673,8 @@ window-sim:
 
 # Copies of the RTL with one change of a sign-off's surviving mutants each:
 # the top's 4, 92 and 97 and the partition's 11. The checkers must fail on
-# mutants 92, 97 and 11. Mutant 4 is equivalent, so its copy must pass.
+# mutants 92, 97 and 11. Mutant 4 is proved equivalent on its sequencer
+# (mutant-equiv), so its copy must pass.
 window_copy = rm -rf $(WINDOW)/$(1) && mkdir -p $(WINDOW)/$(1) && cp -r rtl $(WINDOW)/$(1)/ \
     && patch -s -p1 -d $(WINDOW)/$(1) < tests/cases/$(1).patch
 window_mutant = $(MAKE) --no-print-directory window-sim WINDOW_SOURCE=$(WINDOW)/$(1)/rtl WINDOW_OUT=$(WINDOW)/$(1)
@@ -690,6 +693,35 @@ window-sim-faults:
 	$(call window_mutant,mutant_4) > $(WINDOW)/mutant_4.log 2>&1 \
 	    && echo "passed  mutant_4: equivalent, not caught" \
 	    || { tail -n 10 $(WINDOW)/mutant_4.log; echo "window-sim-faults: mutant 4 failed the checker"; false; }
+
+# Mutant 4 of the top's sign-off proved on slot B's sequencer alone. The
+# sequencer is synthesized from a patched copy, proved equal to that copy
+# and then to the RTL as it stands. MUTANT_PATCH may name another change,
+# with MUTANT_TOP, MUTANT_RTL and MUTANT_SDC for another module: the fault
+# sets another bit of the same comparison, which must fail.
+MUTANT_EQ       ?= $(CHECKS)/mutant_eq
+MUTANT_EQ_FAULT ?= $(CHECKS)/mutant_eq_fault
+MUTANT_PATCH    ?= tests/cases/mutant_4_seq.patch
+MUTANT_TOP      ?= part_seq_b
+MUTANT_RTL      ?= rtl/ldpc_pkg.sv rtl/part_seq.sv tests/cases/part_seq_b.sv
+MUTANT_SDC      ?= tests/cases/part_seq.sdc
+MUTANT_COPY      = $(patsubst rtl/%,$(MUTANT_EQ)/rtl/%,$(MUTANT_RTL))
+
+.PHONY: mutant-equiv mutant-equiv-fault
+
+# The SLVT share bounds the leakage of a whole level and means nothing for
+# a mutant's proof, so it is lifted here
+mutant-equiv: SLVT_MAX = 100
+mutant-equiv:
+	rm -rf $(MUTANT_EQ) && mkdir -p $(MUTANT_EQ) && cp -r rtl $(MUTANT_EQ)/ && patch -s -p1 -d $(MUTANT_EQ) < $(MUTANT_PATCH)
+	$(call synthesize,$(MUTANT_TOP),$(MUTANT_COPY),$(MUTANT_SDC),$(MUTANT_EQ))
+	$(call equivalence,$(MUTANT_TOP),$(MUTANT_COPY),$(MUTANT_EQ),eq_mutant)
+	$(call equivalence,$(MUTANT_TOP),$(MUTANT_RTL),$(MUTANT_EQ),eq_rtl)
+	@echo "mutant-equiv: $(MUTANT_TOP) with $(MUTANT_PATCH) proved equal to the RTL"
+
+mutant-equiv-fault:
+	scripts/expect_failure mutant_6_seq '$(EQ_FAIL_TEXT)' $(MUTANT_EQ_FAULT).log \
+	    $(MAKE) --no-print-directory mutant-equiv MUTANT_PATCH=tests/cases/mutant_6_seq.patch MUTANT_EQ=$(MUTANT_EQ_FAULT)
 
 # --------------------------------------------------------------------------
 # Sign-off of both levels

@@ -35,29 +35,109 @@ catches mutant 16.
 2 Survivors
 ===========
 
-The sign-off's proof of the survivors was stopped for lack of memory while
-other runs shared the machine, so the three survivors below are not proved
-equivalent by the tool.
-Each was traced by hand through the mutated netlist, and none can change an
-output under any input that the interface document allows.
+Three of the top's mutants survive the sign-off's bench.
+The sign-off's own proof has decided none of them: in run MT1 it ran out
+of time, and in run C9 it was not tried, because its Yosys session was
+killed (``survivors were not tried for equivalence: yosys exited with
+-9``).
+The table below gives each change as C9's ``mutants.csv`` names it and
+what was run on it.
 
-.. table:: Surviving mutants
+.. table:: Surviving mutants of the top (runs W8, MT15 to MT18)
 
-   ========  ================================  ===========================================
-   Mutant    Change                            Why no output changes
-   ========  ================================  ===========================================
-   4         ``count[3]`` stuck at 1 in        The comparison then differs only at count
-             ``count >= 65`` (``part_seq``,    64, where ``count[1:0]`` is 00 and the
-             partition 3, slot B)              group issue is already 0
-   92        bit 1 of ``pass`` inverted on     ``pass`` is read only at odd counts, where
-             the start branch (``part_seq``,   the flipped bit has flipped back, and bit 0
-             partition 5, slot B)              is unchanged
-   97        ``ctl_tag_q`` stuck at 1          The top sends a stop only within the
-             (partition 0)                     stopped block's window with that block's
-                                               tag, so the comparison is true in both
-                                               designs; only a stop for an older block,
-                                               which the top never sends, would show it
-   ========  ================================  ===========================================
+   ========  ================================  =====================================  ==================
+   Mutant    Change                            Runs                                   Verdict
+   ========  ================================  =====================================  ==================
+   4         ``count[3]`` stuck at 1 in        Window check passes (W8); the          Equivalent,
+             ``count >= 65`` (``part_seq``,    changed sequencer proved equal to      proved (MT15)
+             partition 3, slot B)              the RTL's (MT15), another bit of the
+                                               comparison fails the proof (MT16)
+   92        bit 1 of ``pass`` inverted        Window check fails 3 of 3 runs (W8);   Unproven at the
+             after the start branch            the patched partition is not equal     top's ports
+             (``part_seq``, partition 5,       to the RTL's at its store macros
+             slot B)                           (MT17)
+   97        ``ctl_tag_q`` stuck at 1          Window check fails 3 of 3 runs (W8);   Unproven at the
+             (partition 0)                     the patched partition is not equal     top's ports
+                                               to the RTL's at its store macros
+                                               (MT18)
+   ========  ================================  =====================================  ==================
+
+Runs MT15 to MT18 use ``make mutant-equiv``, which copies the RTL, applies
+a patch from ``tests/cases``, synthesizes the named module from the copy,
+and proves the netlist with the equivalence tool first against the patched
+copy and then against the RTL as it stands.
+Only a proof against the RTL that ends in the verdict equivalent counts as
+a proof; a difference or a proof without a verdict is no pass.
+The tool's own lines for each run are kept in ``tools/mutant_proofs.rst``.
+The runs were made on branch ``records`` from ``e604a42`` with 4 threads.
+
+.. table:: Proof runs
+
+   =====  ==========================================================  =====  ==============================
+   Run    Command                                                     Time   Verdict against the RTL
+   =====  ==========================================================  =====  ==============================
+   MT15   ``make mutant-equiv``                                       3 s    Equivalent
+   MT16   ``make mutant-equiv-fault``                                 3 s    Not equivalent, as required
+   MT17   ``make mutant-equiv MUTANT_TOP=ldpc_part``                  73 s   Not equivalent
+          ``MUTANT_RTL="$(PART_RTL)"`` (the list expanded)
+          ``MUTANT_SDC=constraints/ldpc_part_func.sdc``
+          ``MUTANT_PATCH=tests/cases/mutant_92.patch``
+   MT18   the same with ``tests/cases/mutant_97.patch``               60 s   Not equivalent
+   =====  ==========================================================  =====  ==============================
+
+*Mutant 4.*
+Run MT15 takes ``tests/cases/mutant_4_seq.patch``, which changes the
+comparison of ``part_seq`` to ``(count | 10'd8) >= 10'd65``, and the
+module ``part_seq_b`` of ``tests/cases/part_seq_b.sv``, which is
+``part_seq`` with ``SLOT`` 1 as in ``u_seq_b``.
+The netlist of 163 cells and 38 flops equals the patched copy and the RTL.
+Against the RTL the tool reports no difference and ends with exit 0, its
+certificate checked, in its replace mode with the registers free, not
+paired by name.
+What is proved is this: every output of slot B's sequencer with mutant 4's
+change equals that of the RTL's sequencer in every cycle, for any inputs
+and any power-up state of the changed sequencer, the RTL's starting in a
+state that serves.
+The sequencer's ports are unchanged, so putting it in place of
+``u_part3.u_seq_b`` cannot change any port of the partition or of the top.
+Mutant 4 is therefore equivalent, as the argument of section 4 says.
+The proof covers the sequencer's RTL; the top's netlist with the change
+was not compared.
+Run MT16 applies ``tests/cases/mutant_6_seq.patch``, which forces bit 6 of
+the same comparison instead, and must fail.
+Its netlist equals the patched copy, and against the RTL the tool finds a
+difference at the output ``issue`` and exits with 1, which
+``scripts/expect_failure`` reports as caught.
+
+*Mutants 92 and 97.*
+The sequencer alone cannot settle them, as reading the RTL shows: mutant
+92 changes a register of the sequencer, which reaches its port
+``issue_group`` in the cycles without a group issue, and mutant 97 takes a
+stop of the other tag, which the partition's own port allows.
+Runs MT17 and MT18 therefore prove the whole partition with the window
+check's patches, in which only the partition whose ``part_id`` is 5 (92)
+or 0 (97) changes; ``part_id`` is an input, so the proof covers that case.
+Both netlists equal their patched copies, and neither equals the RTL.
+In run MT17 the first difference is at the write data of store 3 (pin
+``wd_in[20]`` of ``u_store3.u_macro``) in the 382nd cycle of the tool's
+trace, and the tool names ``u_seq_b.pass[1]`` among the suspects.
+In run MT18 it is at the write data of store 2 (``wd_in[18]``) in the
+18th cycle, and the suspect is the logic that takes ``ctl_tag_q``.
+So each mutant changes the data that the partition writes to a store
+macro under some inputs of the partition's ports, starting from a state
+that the tool chose.
+Neither trace was read further: it is not shown whether the traces start
+from a reset state, nor whether the top's inputs can drive a partition
+that way.
+The argument that no output of the top changes (92: ``pass`` is read only
+at group issues, at odd counts, where the flipped bit has flipped back;
+97: the top sends a stop only with the stopped block's own tag) rests on
+reading the RTL and on the bench's twelve runs, which the sign-off ran in
+C9 without a failure on either mutant.
+No proof of it was made, so mutants 92 and 97 stay unproven survivors of
+the sign-off.
+The window check (section 3) shows only that they change state that the
+specification fixes.
 
 3 Window Checks
 ===============
@@ -166,13 +246,32 @@ It gave the counts of run W1 on the RTL and on mutant 4, and the same first
 failures in every run of mutants 92 and 97.
 Each build took 55 s there.
 
-Mutant 4 is not caught and stays a listed miss.
+Mutant 4 is not caught.
 Forcing ``count[3]`` to 1 changes ``count >= 65`` only at count 64, because
 the counts 57 to 63 already have bit 3 set and every lower count stays
 below 65 with it.
 At count 64, ``count[1:0]`` is 00, so the group issue is 0 in both designs.
 The issue is therefore the same in every state, and no check of the design
 can tell the mutant from it.
+Run MT15 (section 2) proves this with the equivalence tool.
+
+Runs W7 and W8 repeat the two targets on branch ``records`` from
+``e604a42`` with 4 threads (``make window-sim CHECKS=build/rec_checks``,
+19 s, and ``make window-sim-faults CHECKS=build/rec_checks``, 37 s, with
+their builds).
+The testbench of release 1.3 resets the core four times in the core_reset
+run, which now checks 128 slot starts and 6,384 store reads; the converge
+and hard runs give the counts of run W1.
+Run W8 fails every run of mutants 92, 97 and 11 with the first failures of
+runs W2 and W6, and passes mutant 4::
+
+   caught  mutant_92: WINDOW FAIL at 896.322 ns, ldpc_tb.dut.u_part5.u_seq_b.u_window_check:
+       holds pass 3 at S + 2, 0 groups read, expected pass 1
+   caught  mutant_97: WINDOW FAIL at 1197.139 ns, ldpc_tb.dut.u_part0.u_seq_a.u_window_check:
+       holds tag 1, its block started with tag 0 (S + 2)
+   caught  mutant_11: WINDOW FAIL at 1298.040 ns, ldpc_tb.dut.u_part7.u_syn_check:
+       xchg_syn 2f5b outside the group and check cycles (at S + 109 S + 428 S + 749)
+   passed  mutant_4: equivalent, not caught
 
 5 Earlier Runs in the Testbench
 ===============================
@@ -220,10 +319,12 @@ checker's first failure.
 6 Not Checked
 =============
 
-The window check is not part of the sign-off, so the sign-off's counts stay
-29 of 30 and 18 of 20 (run MT1).
-Mutants 4, 92 and 97 stay survivors there, and the sign-off's proof of each
-is still undecided.
+The window check and the proofs of section 2 are not part of the sign-off,
+so the sign-off's counts stay 29 of 30 and 18 of 20 (runs MT1 and C9).
+Mutants 4, 92 and 97 stay survivors there, and the sign-off's own proof of
+each is still undecided.
+Mutant 4 is proved equivalent by the project's own proof (run MT15);
+mutants 92 and 97 are not proved either way at the top's ports.
 Mutants 92 and 97 are caught by the window check only, which shows that
 they change state that the specification fixes but not that any output of
 the top changes.

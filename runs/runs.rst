@@ -218,6 +218,18 @@ A run that decided something has a record of its own.
                                        pass in 1,344 s, beside run C9
    CI9   .ci/run              95b2d8f  fresh clone of 1c7f39b: 24 of 24 steps       release_13.rst
                                        pass in 935 s, alone
+   W7    window-sim           95b2d8f  3 runs pass; core_reset checks 128 slot      bench_mutants.rst
+                                       starts with the bench of release 1.3
+   W8    window-sim-faults    95b2d8f  mutants 92, 97 and 11 fail 3 of 3 runs,      bench_mutants.rst
+                                       mutant 4 passes
+   MT15  mutant-equiv         95b2d8f  mutant 4 on slot B's sequencer: proved       bench_mutants.rst
+                                       equivalent to the RTL
+   MT16  mutant-equiv-fault   95b2d8f  bit 6 of the same comparison: not            bench_mutants.rst
+                                       equivalent, as required
+   MT17  mutant-equiv         95b2d8f  mutant 92 on the partition: not equivalent   bench_mutants.rst
+                                       at a store macro's write data
+   MT18  mutant-equiv         95b2d8f  mutant 97 on the partition: not equivalent   bench_mutants.rst
+                                       at a store macro's write data
    H1    handoff-views        95b2d8f  release 1.1's views with the sign-off's      handoff_budgets.rst
                                        budget registers: read-back and budget
                                        check pass
@@ -261,8 +273,9 @@ Runs R4b, D7, D8 and F7 were made in the working build with the flow of
 their record.
 Run C8G signed off the grade's levels that ``make handoff`` built in run
 C8's clone and build folder.
-Runs H1 to H3 and IM1 were made on branch ``records`` from ``e604a42``,
-on run C9's layouts, H1 to H3 with 8 threads.
+Runs W7, W8, MT15 to MT18, H1 to H3 and IM1 were made on branch
+``records`` from ``e604a42``, on run C9's layouts, W7 to MT18 with 4
+threads and H1 to H3 with 8.
 Runs M1 to M3 and K1 to K8S were made in the working build with 8 threads,
 while the grade's scripts went from commit ``aaa2547`` to ``6d7c827``, on
 the RTL of ``95b2d8f`` with ECO 1's patch; the grade builds the partition
