@@ -511,6 +511,10 @@ both releases.
    Static drop, VDD                   0.974%          0.974%
    =================================  ==============  ==============
 
+Run C9's sign-off, on the same layouts, reads the same hold slack in the
+shift mode as in the functional mode at every corner of both tops, so the
+hold row is also the worst of both modes.
+
 The power and drop figures rest on the memory's typical-only view and are
 estimates.
 
@@ -593,8 +597,15 @@ these figures or from the grade's views.
    Power, decoder, workload           426.28 mW       456.06 mW
    Static drop, VDD                   0.974%          1.042%
    Setup slack, func, slow            60.7 ps         72.5 ps
-   Hold slack, func, fast             7.2 ps          8.9 ps
+   Top hold slack, fast               7.2 ps          8.9 ps
+   Partition hold slack, fast         3.4 ps          5.9 ps
    =================================  ==============  ==============
+
+Each hold figure is the worst of the functional and shift modes in run
+C9's sign-off reports.
+The two modes read the same hold at every corner, except in the 1.15 GHz
+partition at the fast corner, where the shift mode reads 5.9 ps and the
+functional mode 9.5 ps.
 
 The power and drop figures rest on the memory's typical-only view and are
 estimates.

@@ -148,9 +148,12 @@ extraction, and the top of release 1.0 gains the fault check.
    Planted faults caught          1 of 1                   5 of 5                   4 of 4
    =============================  =======================  =======================  =======================
 
+Hold is the worst of the functional and shift modes, which read alike at
+every corner of the three tops.
 The partitions give C6's and C8's figures: +37.8 ps of setup at SS and
-+3.4 ps of hold at FF at 943 ps, +48.8 and +9.5 ps at 869 ps, and 28 of 30
-and 20 of 20 mutants each.
++3.4 ps of hold at FF at 943 ps in both modes, +48.8 ps of setup at 869 ps
+and +5.9 ps of hold at FF in the shift mode (+9.5 ps in the functional
+mode), and 28 of 30 and 20 of 20 mutants each.
 In every top the mutant proof ran this time, found mutants 0 and 8
 equivalent, and left 4, 92 and 97 as survivors, as listed in
 ``runs/bench_mutants.rst``.

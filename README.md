@@ -70,12 +70,14 @@ which moves their setup slack by less than 1 ps. The RTL of release 1.0 is
 `95b2d8f`; release 1.1 is that RTL with `eco/eco1_rtl.patch`. Where the
 two releases differ, the table gives 1.0 first and 1.1 after the arrow.
 The macros' only timing and power view is typical, so every timing, power
-and drop figure that involves them is an estimate.
+and drop figure that involves them is an estimate. Each hold figure of the
+sign-off is the worst of the functional and the shift mode at its corner,
+read from the sign-off's report of the level.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 943 ps, every corner | setup +37.8 / +178.7 / +223.9 ps, hold +25.4 / +15.8 / +3.4 ps (SS / TT / FF) | C9 |
-| Core clock, top | 943 ps, every corner | setup +63.2 / +152.4 / +206.1 ps, hold +26.3 / +16.3 / +9.1 ps; 1.1: setup +60.7 / +152.0 / +205.3 ps, hold +18.4 / +12.2 / +7.2 ps | C9 |
+| Core clock, partition | 943 ps, every corner | setup +37.8 / +178.7 / +223.9 ps, hold +25.4 / +15.8 / +3.4 ps (SS / TT / FF), the same in the functional and shift modes | C9 |
+| Core clock, top | 943 ps, every corner | setup +63.2 / +152.4 / +206.1 ps, hold +26.3 / +16.3 / +9.1 ps; 1.1: setup +60.7 / +152.0 / +205.3 ps, hold +18.4 / +12.2 / +7.2 ps; hold the same in both modes at both releases | C9 |
 | Flat timing, top with eight partitions | 943 ps | setup +1.0 ps (1.1: +10.8 ps) at SS on a scan output, hold +3.4 ps at FF inside a partition, both releases and modes; no scan link between the clocks; all 16 flag hops positive. On the sign-off's extraction and budget registers, one session a corner; runs C3 to C6 read +48.0 and +14.9 ps on ideal clocks, run C8 +1.7 and -2.3 ps on the flow's extraction | C9 |
 | Register clock, scan shift | 10 ns | shift setup +2.97 ns (1.1: +2.96 ns) or more, hold as above, at every corner | C9 |
 | LLR input, decoded output, register port | 380 ps, 425 ps, 5 ns | met (the sign-off's port budgets) | C9 |
@@ -107,8 +109,8 @@ section 5). The grade keeps every other target of the table above.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 869 ps, every corner | setup +48.8 / +100.4 / +119.1 ps, hold +27.8 / +16.3 / +9.5 ps (SS / TT / FF) | C9 |
-| Core clock, top | 869 ps, every corner | setup +72.5 / +167.3 / +218.5 ps, hold +23.6 / +15.4 / +8.9 ps | C9 |
+| Core clock, partition | 869 ps, every corner | setup +48.8 / +100.4 / +119.1 ps, hold +27.8 / +16.3 / +5.9 ps (SS / TT / FF); the FF figure is the shift mode's, where the functional mode reads +9.5 ps, and SS and TT are the same in both modes | C9 |
+| Core clock, top | 869 ps, every corner | setup +72.5 / +167.3 / +218.5 ps, hold +23.6 / +15.4 / +8.9 ps, the same in both modes | C9 |
 | Flat timing, top with eight partitions | 869 ps | setup +30.7 ps (func, SS, on a scan output), hold +9.0 ps (FF, both modes); no scan link between the clocks; all 16 flag hops positive, worst +156.1 ps setup at SS (u_part3, hop 2), +45.9 ps hold at FF (u_part5, hop 2) | C9 |
 | Drop-in for release 1.1 | same outline, pins, supply pins and pin order | outline 617.976 x 286.2 um, 266 pins and both supply pins each in place; partition 145.80 x 126.09 um with the same ports | C9, `make targets` |
 | Block interval, latency, iterations | 320, 700, 6 | 320, 672, 6 | C9, workload run |
