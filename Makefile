@@ -150,6 +150,8 @@ ci:
 	$(CI_STEP) xprop-sim-faults $(MAKE) --no-print-directory xprop-sim-faults
 	$(CI_STEP) window-sim $(MAKE) --no-print-directory window-sim
 	$(CI_STEP) window-sim-faults $(MAKE) --no-print-directory window-sim-faults
+	$(CI_STEP) mutant-equiv $(MAKE) --no-print-directory mutant-equiv
+	$(CI_STEP) mutant-equiv-fault $(MAKE) --no-print-directory mutant-equiv-fault
 	$(CI_STEP) scan-sim $(MAKE) --no-print-directory scan-sim-part CHECK_STAGE=3_gplace
 	$(CI_STEP) scan-sim-faults $(MAKE) --no-print-directory scan-sim-faults CHECK_STAGE=3_gplace
 	$(CI_STEP) --fails "unparsed line" views-vs-flat-fault \
@@ -258,6 +260,13 @@ extract_rc = $(call stage,$(2)/6_final.rc.stamp,$(2)/6_final.def flow/extract.tc
 flat_references = mkdir -p $(TOP)/logs && LEVEL=ldpc_top BUILD=$(TOP) CORNER=$(1) \
     openroad -threads $(THREADS) -no_init -no_splash -exit -log $(TOP)/logs/flat_references_$(1).log \
         scripts/flat_references.tcl > /dev/null || { tail -n 20 $(TOP)/logs/flat_references_$(1).log; false; }
+
+# The same registers for the hand-off views, a file a level and corner in
+# the hand-off folder: $(call handoff_references,level,build,corner)
+handoff_references = mkdir -p $(HANDOFF)/logs $(HANDOFF)/reports && LEVEL=$(1) BUILD=$(2) CORNER=$(3) \
+    REFERENCE_OUT=$(HANDOFF)/reports/$(1)_$(3).reference \
+    openroad -threads $(THREADS) -no_init -no_splash -exit -log $(HANDOFF)/logs/references_$(1)_$(3).log \
+        scripts/flat_references.tcl > /dev/null || { tail -n 20 $(HANDOFF)/logs/references_$(1)_$(3).log; false; }
 
 # The partition's views for the tops' sign-off and the hand-off, on those
 # parasitics, one session a corner
@@ -473,7 +482,7 @@ eco2-source: eco1-source
 # Speed grade 1.15 GHz: release 1.1's decoder closed at 869 ps
 # --------------------------------------------------------------------------
 
-.PHONY: grade grade-measure grade-part grade-part-gplace grade-part-equiv grade-part-signoff grade-top grade-top-signoff grade-checks
+.PHONY: grade grade-measure grade-part grade-part-gplace grade-part-equiv grade-part-signoff grade-top grade-top-signoff grade-top-picture grade-checks
 
 # The grade builds release 1.1's RTL (release 1.0's with ECO 1's patch) to
 # GDS anew at both levels, in folders of its own, with its own functional
@@ -527,6 +536,12 @@ grade-top: grade-part eco1-final
 
 grade-top-signoff: grade-top
 	$(call grade_make,top-signoff)
+
+# The grade top's picture in the documents, drawn from its merged GDS as
+# ECO 1's is. It reads the finished layout and starts no stage.
+grade-top-picture:
+	klayout -zz -r flow/top_picture.py -rd gds=$(GRADE_TOP)/6_final.gds -rd out=doc/images/ldpc_top_1150.png \
+	    -rd width=1200 -rd height=560
 
 # The project's own checks on the grade's top: flat timing at 869 ps, scan
 # shift through every chain of both levels, the four-state simulation of
@@ -665,7 +680,8 @@ window-sim:
 
 # Copies of the RTL with one change of a sign-off's surviving mutants each:
 # the top's 4, 92 and 97 and the partition's 11. The checkers must fail on
-# mutants 92, 97 and 11. Mutant 4 is equivalent, so its copy must pass.
+# mutants 92, 97 and 11. Mutant 4 is proved equivalent on its sequencer
+# (mutant-equiv), so its copy must pass.
 window_copy = rm -rf $(WINDOW)/$(1) && mkdir -p $(WINDOW)/$(1) && cp -r rtl $(WINDOW)/$(1)/ \
     && patch -s -p1 -d $(WINDOW)/$(1) < tests/cases/$(1).patch
 window_mutant = $(MAKE) --no-print-directory window-sim WINDOW_SOURCE=$(WINDOW)/$(1)/rtl WINDOW_OUT=$(WINDOW)/$(1)
@@ -684,6 +700,35 @@ window-sim-faults:
 	$(call window_mutant,mutant_4) > $(WINDOW)/mutant_4.log 2>&1 \
 	    && echo "passed  mutant_4: equivalent, not caught" \
 	    || { tail -n 10 $(WINDOW)/mutant_4.log; echo "window-sim-faults: mutant 4 failed the checker"; false; }
+
+# Mutant 4 of the top's sign-off proved on slot B's sequencer alone. The
+# sequencer is synthesized from a patched copy, proved equal to that copy
+# and then to the RTL as it stands. MUTANT_PATCH may name another change,
+# with MUTANT_TOP, MUTANT_RTL and MUTANT_SDC for another module: the fault
+# sets another bit of the same comparison, which must fail.
+MUTANT_EQ       ?= $(CHECKS)/mutant_eq
+MUTANT_EQ_FAULT ?= $(CHECKS)/mutant_eq_fault
+MUTANT_PATCH    ?= tests/cases/mutant_4_seq.patch
+MUTANT_TOP      ?= part_seq_b
+MUTANT_RTL      ?= rtl/ldpc_pkg.sv rtl/part_seq.sv tests/cases/part_seq_b.sv
+MUTANT_SDC      ?= tests/cases/part_seq.sdc
+MUTANT_COPY      = $(patsubst rtl/%,$(MUTANT_EQ)/rtl/%,$(MUTANT_RTL))
+
+.PHONY: mutant-equiv mutant-equiv-fault
+
+# The SLVT share bounds the leakage of a whole level and means nothing for
+# a mutant's proof, so it is lifted here
+mutant-equiv: SLVT_MAX = 100
+mutant-equiv:
+	rm -rf $(MUTANT_EQ) && mkdir -p $(MUTANT_EQ) && cp -r rtl $(MUTANT_EQ)/ && patch -s -p1 -d $(MUTANT_EQ) < $(MUTANT_PATCH)
+	$(call synthesize,$(MUTANT_TOP),$(MUTANT_COPY),$(MUTANT_SDC),$(MUTANT_EQ))
+	$(call equivalence,$(MUTANT_TOP),$(MUTANT_COPY),$(MUTANT_EQ),eq_mutant)
+	$(call equivalence,$(MUTANT_TOP),$(MUTANT_RTL),$(MUTANT_EQ),eq_rtl)
+	@echo "mutant-equiv: $(MUTANT_TOP) with $(MUTANT_PATCH) proved equal to the RTL"
+
+mutant-equiv-fault:
+	scripts/expect_failure mutant_6_seq '$(EQ_FAIL_TEXT)' $(MUTANT_EQ_FAULT).log \
+	    $(MAKE) --no-print-directory mutant-equiv MUTANT_PATCH=tests/cases/mutant_6_seq.patch MUTANT_EQ=$(MUTANT_EQ_FAULT)
 
 # --------------------------------------------------------------------------
 # Testbench at both core periods, and its faults at the edges of the resets
@@ -800,13 +845,14 @@ handoff: eco2-final part-signoff-views
 GRADE_HANDOFF ?= build/handoff_1150
 grade-handoff: grade-eco2-final
 	$(call grade_make,part-signoff-views)
-	$(call grade_make,handoff-views HANDOFF=$(GRADE_HANDOFF) HANDOFF_TOP=build/ldpc_top_1150_eco2)
+	$(call grade_make,handoff-views HANDOFF=$(GRADE_HANDOFF) HANDOFF_TOP=build/ldpc_top_1150_eco2 \
+	    HANDOFF_SIGNOFF_TOP=build/signoff/ldpc_top_1150_eco2)
 
 handoff-views: export TOP_BUILD = $(HANDOFF_TOP)
 handoff-views:
 	$(call extract_rc,ldpc_top,$(HANDOFF_TOP))
 	mkdir -p $(HANDOFF)
-	rm -f $(HANDOFF)/ldpc_*.* $(HANDOFF)/pin_order.csv $(HANDOFF)/notes.rst $(HANDOFF)/logs/*.log
+	rm -f $(HANDOFF)/ldpc_*.* $(HANDOFF)/pin_order.csv $(HANDOFF)/notes.rst $(HANDOFF)/logs/*.log $(HANDOFF)/reports/*
 	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/ldpc_top.gds
 	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF)/ldpc_top.v
 	cp $(HANDOFF_TOP)/6_final.rc.spef $(HANDOFF)/ldpc_top_rcx_typical.spef
@@ -816,6 +862,8 @@ handoff-views:
 	cp constraints/pin_order.csv $(HANDOFF)/
 	for corner in $(HANDOFF_CORNERS); do \
 	    $(call layout,ldpc_top,$(HANDOFF),handoff,$${corner}); \
+	    $(call handoff_references,ldpc_top,$(HANDOFF_TOP),$${corner}); \
+	    $(call handoff_references,ldpc_part,$(PART),$${corner}); \
 	    for mode in func shift; do \
 	        $(call handoff_sdc,ldpc_top,$(HANDOFF),$${mode},$${corner}); \
 	        $(call handoff_sdc,ldpc_part,$(HANDOFF),$${mode},$${corner}); \
@@ -825,21 +873,32 @@ handoff-views:
 	    --rules $(PLATFORM)/rcx_patterns.rules --ram-lib $(PLATFORM)/lib/NLDM/fakeram7_64x28.lib
 	$(MAKE) --no-print-directory handoff-check
 
+# Both levels read back, then the port budgets of every SDC against the
+# registers picked for its corner, the flat timing's and the sign-off's
+HANDOFF_SIGNOFF_TOP  ?= build/signoff/ldpc_top_eco2
+HANDOFF_SIGNOFF_PART ?= $(SIGNOFF_OUT)
 handoff-check:
-	$(call handoff_check,$(HANDOFF))
+	@status=0; mkdir -p $(HANDOFF)/reports; \
+	$(call handoff_check,$(HANDOFF)) || status=1; \
+	python3 scripts/handoff_references.py --folder $(HANDOFF) --flat $(HANDOFF_TOP)/reports \
+	    --signoff-top $(HANDOFF_SIGNOFF_TOP) --signoff-part $(HANDOFF_SIGNOFF_PART) \
+	    > $(HANDOFF)/reports/handoff_references.rpt || status=1; \
+	cat $(HANDOFF)/reports/handoff_references.rpt || status=1; \
+	exit $$status
 
-# Three bad folders, each of which the check must fail: one without the top's
-# LEF, one whose constraints name a port that the top lacks, and one whose
-# top parasitics lack the clock net
+# Four bad folders, each of which the check must fail: one without the top's
+# LEF, one whose constraints name a port that the top lacks, one whose top
+# parasitics lack the clock net, and one with one port budget of the top
+# moved to another register
+HANDOFF_FAULTS = no_top_lef unknown_port unannotated moved_reference
 handoff-faults:
-	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/no_top_lef $(HANDOFF_FAULT)/unknown_port $(HANDOFF_FAULT)/unannotated
-	for view in $(HANDOFF)/*.*; do \
-	    ln -s $$(realpath $$view) $(HANDOFF_FAULT)/no_top_lef/; \
-	    ln -s $$(realpath $$view) $(HANDOFF_FAULT)/unknown_port/; \
-	    ln -s $$(realpath $$view) $(HANDOFF_FAULT)/unannotated/; \
+	rm -rf $(HANDOFF_FAULT) && for fault in $(HANDOFF_FAULTS); do \
+	    mkdir -p $(HANDOFF_FAULT)/$$fault/reports; \
+	    for view in $(HANDOFF)/*.*; do ln -s $$(realpath $$view) $(HANDOFF_FAULT)/$$fault/; done; \
+	    for view in $(HANDOFF)/reports/*.reference; do ln -s $$(realpath $$view) $(HANDOFF_FAULT)/$$fault/reports/; done; \
 	done
 	rm $(HANDOFF_FAULT)/no_top_lef/ldpc_top.lef $(HANDOFF_FAULT)/unknown_port/ldpc_top_func_slow.sdc \
-	    $(HANDOFF_FAULT)/unannotated/ldpc_top_rcx_typical.spef
+	    $(HANDOFF_FAULT)/unannotated/ldpc_top_rcx_typical.spef $(HANDOFF_FAULT)/moved_reference/ldpc_top_func_slow.sdc
 	awk '/^\*D_NET/ && !done { skip = 1 } skip && /^\*END/ { skip = 0; done = 1; next } !skip' \
 	    $(HANDOFF)/ldpc_top_rcx_typical.spef > $(HANDOFF_FAULT)/unannotated/ldpc_top_rcx_typical.spef
 	scripts/expect_failure unannotated '^FAIL  ldpc_top_rcx_typical\.spef: every driver with a load annotated' \
@@ -852,3 +911,10 @@ handoff-faults:
 	scripts/expect_failure unknown_port "^FAIL  ldpc_top_func_slow\.sdc: .*'llr_ready' not found" \
 	    $(HANDOFF_FAULT)/unknown_port.log \
 	    $(MAKE) --no-print-directory handoff-check HANDOFF=$(HANDOFF_FAULT)/unknown_port
+	other=$$(awk '$$1 == "clk" { print $$2 }' $(HANDOFF)/reports/ldpc_top_fast.reference); \
+	awk -v other="$$other" '!done && /-clock \[get_clocks \{clk\}\].*-reference_pin/ { \
+	    sub(/-reference_pin \[get_pins \{[^}]*\}\]/, "-reference_pin [get_pins {" other "}]"); done = 1 } 1' \
+	    $(HANDOFF)/ldpc_top_func_slow.sdc > $(HANDOFF_FAULT)/moved_reference/ldpc_top_func_slow.sdc
+	scripts/expect_failure moved_reference '^FAIL  ldpc_top_func_slow\.sdc: budgets on the registers of ldpc_top_slow' \
+	    $(HANDOFF_FAULT)/moved_reference.log \
+	    $(MAKE) --no-print-directory handoff-check HANDOFF=$(HANDOFF_FAULT)/moved_reference

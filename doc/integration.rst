@@ -462,6 +462,17 @@ because the PHY times its own, and they leave out the bounds between
 ``clk`` and ``reg_clk``.
 The constraints come one file to a corner, because each port budget refers
 to the register whose clock arrives nearest the mean at that corner.
+That register is picked in OpenROAD for each level and corner, with one
+corner loaded, on the parasitics above and the partition's sign-off views,
+as the sign-off and the flat timing pick it.
+The router's budget helper, which picked them up to run C9, chose another
+register than the sign-off's for 13 of the 18 budget references of both
+folders, one for each level, corner and clock
+(``runs/handoff_budgets.rst``).
+The read-back compares every budget of every file with the register picked
+for its corner, with the flat timing's registers at the slow and fast
+corners, and with the sign-off's effective constraints of each mode and
+corner.
 Both SPEF files come from the platform's only set of RC rules, which names
 no corner and is taken as typical.
 Every timing figure of these views that passes the memory macros rests on
@@ -499,6 +510,10 @@ both releases.
    Hold slack, func, fast             9.1 ps          7.2 ps
    Static drop, VDD                   0.974%          0.974%
    =================================  ==============  ==============
+
+Run C9's sign-off, on the same layouts, reads the same hold slack in the
+shift mode as in the functional mode at every corner of both tops, so the
+hold row is also the worst of both modes.
 
 The power and drop figures rest on the memory's typical-only view and are
 estimates.
@@ -582,8 +597,15 @@ these figures or from the grade's views.
    Power, decoder, workload           426.28 mW       456.06 mW
    Static drop, VDD                   0.974%          1.042%
    Setup slack, func, slow            60.7 ps         72.5 ps
-   Hold slack, func, fast             7.2 ps          8.9 ps
+   Top hold slack, fast               7.2 ps          8.9 ps
+   Partition hold slack, fast         3.4 ps          5.9 ps
    =================================  ==============  ==============
+
+Each hold figure is the worst of the functional and shift modes in run
+C9's sign-off reports.
+The two modes read the same hold at every corner, except in the 1.15 GHz
+partition at the fast corner, where the shift mode reads 5.9 ps and the
+functional mode 9.5 ps.
 
 The power and drop figures rest on the memory's typical-only view and are
 estimates.
