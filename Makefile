@@ -722,20 +722,37 @@ bench-periods: eco2-source
 BENCH_FAULTS = $(BENCH)/faults
 bench_fault = rm -rf $(BENCH_FAULTS)/$(1) && mkdir -p $(BENCH_FAULTS)/$(1) \
     && cp -r $(ECO2_SOURCE)/rtl $(ECO2_SOURCE)/tb $(BENCH_FAULTS)/$(1)/ \
-    && python3 tests/cases/bench_fault.py $(1) $(BENCH_FAULTS)/$(1)/$(2) \
+    && python3 tests/cases/bench_fault.py $(1) $(BENCH_FAULTS)/$(1)/$(2) $(ECO_SOURCE)/rtl \
     && $(call bench_build,$(call bench_sources,$(BENCH_FAULTS)/$(1)),$(BENCH_FAULTS)/$(1)) \
     && for period in $(4); do \
         scripts/expect_failure "$(1) at $$period ns" '$(5)' $(BENCH_FAULTS)/$(1)/$(3).$$period.log \
             $(call bench_run,$(BENCH_FAULTS)/$(1),$(3),$$period) || exit 1; \
     done
 
+# Faults of the design at the edges of both resets
 bench-faults: eco2-source
-	@$(call bench_fault,reply_gate_back,rtl,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*LAST read 00000000 in register cycle [0-9]+ after edge e)
+	@$(call bench_fault,eco2_reply_cleared_in_reset,rtl,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*LAST read 00000000 in register cycle [0-9]+ after edge e)
+	@$(call bench_fault,eco2_copies_kept_after_resets,rtl,reg_reset,$(BENCH_PERIODS),^BENCH FAIL.*read [0-9a-f]+ in register cycle [0-9]+ after a register reset that ended [0-9]+ register cycles after the core reset)
+	@$(call bench_fault,eco2_read_data_on_core_reset,rtl,core_reset,0.943,^BENCH FAIL.*read in flight at edge e of core reset [0-9]+ returned)
+	@$(call bench_fault,eco2_core_reset_cleared_late,rtl,core_reset,0.943,^BENCH FAIL.*LAST read 00000100 [0-9.]+ register cycles after core reset [0-9]+ of the minimum length left reset)
+	@$(call bench_fault,eco2_counts_kept_in_short_reset,rtl,core_reset,0.943,^BENCH FAIL.*register cycles after core reset [0-9]+ shorter than the minimum ended, not 0 or a later count)
+	@$(call bench_fault,eco2_ctrl_reset_by_core_reset,rtl,registers,0.943,^BENCH FAIL.*CTRL written in flight when the core reset began: read 00000371)
+	@$(call bench_fault,eco2_ctrl_write_dropped_in_core_reset,rtl,registers,0.943,^BENCH FAIL.*LAST read [0-9a-f]+. possible now)
+	@$(call bench_fault,eco2_write_dropped_after_register_reset,rtl,reg_reset,0.943,^BENCH FAIL.*CTRL written by the request held through the register reset: read 00000371)
+	@$(call bench_fault,eco2_read_data_late_after_register_reset,rtl,reg_reset,0.943,^BENCH FAIL.*ID in the cycle after a register reset: read 00000000)
 	@$(call bench_fault,core_reset_early,rtl,core_reset,0.943,^BENCH FAIL.*LAST in the first register cycle after core reset [0-9]+ of the minimum length)
 	@$(call bench_fault,register_reset_early,rtl,reg_reset,0.943,^BENCH FAIL.*a read sampled at edge e of the register reset was not acknowledged)
-	@$(call bench_fault,iters_writes_stop_en,rtl,registers,0.943,^BENCH FAIL.*CTRL after writes to unmapped addresses: read 00000121)
+	@$(call bench_fault,iters_writes_stop_en,rtl,registers,0.943,^BENCH FAIL.*CTRL after writes to unmapped addresses: read 00000240)
+
+# Faults of the bench's own coverage checks
 	@$(call bench_fault,bench_one_parity,tb,core_reset,0.943,^BENCH FAIL.*bench: no read in register cycle [0-9]+ after edge e)
 	@$(call bench_fault,bench_one_block,tb,core_reset,0.943,^BENCH FAIL.*bench: LAST bit [0-9] never set before a core reset)
+	@$(call bench_fault,bench_no_beat_after_register_reset,tb,reg_reset,0.943,^BENCH FAIL.*bench: no beat in the first register cycle after any register reset)
+	@$(call bench_fault,bench_reset_one_cycle_long,tb,core_reset,0.943,^BENCH FAIL.*bench: core reset [0-9]+ lasted [0-9.]+ ns from edge e to edge f, not the minimum)
+	@$(call bench_fault,bench_short_reset_at_minimum,tb,core_reset,0.943,^BENCH FAIL.*bench: core reset [0-9]+ lasted [0-9.]+ ns, not shorter than the minimum)
+	@$(call bench_fault,bench_reset_edge_late,tb,core_reset,0.943,^BENCH FAIL.*bench: edge e of core reset [0-9]+ not in the register cycle after edge)
+	@$(call bench_fault,bench_register_reset_gap_off,tb,reg_reset,0.943,^BENCH FAIL.*bench: register reset [0-9]+ did not begin in the core reset and end [0-9]+ register cycles after it)
+	@$(call bench_fault,bench_both_resets_one_parity,tb,reg_reset,0.943,^BENCH FAIL.*bench: no read in register cycle [0-9]+ after a register reset that ended after a core reset)
 
 # --------------------------------------------------------------------------
 # Sign-off of both levels
