@@ -4,7 +4,7 @@
    ==========================================================================
 
 ==================================================
-Testbench at the Edges of Both Resets: Runs E1-E3
+Testbench at the Edges of Both Resets: Runs E1-E5
 ==================================================
 
 1 Checks
@@ -136,21 +136,173 @@ change.
 The line is ldpc_top_eco1's; release 1.0's reads the same in core reset 7.
 The sign-off's bench stays failed until the tops carry ECO 2.
 
-5 Not Covered
+5 Checks Added after Run E3
+===========================
+
+The interface document now leaves a status read after a core reset
+shorter than the minimum unspecified until the copies are renewed
+(section 5.1), and lets a status read in the first cycle after a register
+reset show 0 or a renewed copy, with CORE_RESET following the core within
+3 register cycles (section 5.2).
+The bench was changed to match, and checks were added as listed below.
+
+.. table:: Checks changed or added after run E3
+
+   ================================  =========================================================
+   Check                             Requirement and message
+   ================================  =========================================================
+   Short core resets                 No value check from edge e until 42 register cycles after
+                                     the reset ends, in the rounds and in the monitor; then
+                                     ``... shorter than the minimum ended, not 0 or a later
+                                     count``. The check of the earlier reads against the value
+                                     before, the reset value or 0 is removed.
+   First cycle after a register      0 or a value that the core held since the reset began,
+   reset                             CORE_RESET in either state for LAST: ``... in the cycle
+                                     after a register reset, expected 0 or a copy renewed
+                                     since it began``
+   CTRL write in flight at a core    The write in flight carries the tune set's CTRL with
+   reset                             THRESH bit 0 inverted, the write inside the reset the
+                                     set's own CTRL, and the tune set's four blocks follow, so
+                                     their status shows which write applied (section 4.3)
+   Register reset across the end of  In reg_reset, 8 register resets that begin in a core
+   a core reset                      reset and end 1, 2, 3 or 10 register cycles after the
+                                     first register edge after the core leaves it, with the
+                                     first read in the cycle that begins at f + 1 or f + 2.
+                                     Every read in the first 8 register cycles must show the
+                                     reset value, 0 or a count since the core reset: ``...
+                                     after a register reset that ended N register cycles
+                                     after the core reset, not its reset value, 0 or a count
+                                     since the core reset``
+   ================================  =========================================================
+
+Before each of the 8 resets the bench delivers one block and truncates
+another, and fails itself if a status register still reads its reset
+value.
+It also fails itself if a register reset does not begin inside the core
+reset and end at its gap, or if one of the 8 register cycles is never read.
+
+6 Runs E4 at Both Periods
+=========================
+
+Run E4 is ``make bench-periods`` for each RTL set at commit ``9097dde``,
+every test of the design's list at 943 and 869 ps.
+The three sets ran side by side in 84 to 99 s each.
+The verdicts are given below.
+
+.. table:: Run E4, tests passed of 12
+
+   ==============================  ==========  ==========
+   RTL set                         943 ps      869 ps
+   ==============================  ==========  ==========
+   Release 1.0                     11          11
+   Release 1.1                     11          11
+   ECO 2                           12          12
+   ==============================  ==========  ==========
+
+Releases 1.0 and 1.1 fail core_reset alone, with the same lines as in run
+E1, and pass the new register resets of reg_reset, because their reply
+word clears in the core reset.
+
+.. code-block:: text
+
+   FAIL  r10 0.943 core_reset: BENCH FAIL at 17523.300 ns, cycle 18583: LAST read 00000000 in register cycle 3 after edge e of core reset 7, ...
+   FAIL  r10 0.869 core_reset: BENCH FAIL at 1393.300 ns, cycle 1603: LAST read 00000000, possible now: 00000012 00000100
+   FAIL  r11 0.943 core_reset: BENCH FAIL at 20993.300 ns, cycle 22262: LAST read 00000000 in register cycle 3 after edge e of core reset 9, ...
+   FAIL  r11 0.869 core_reset: BENCH FAIL at 19843.300 ns, cycle 22835: LAST read 00000000 in register cycle 3 after edge e of core reset 9, ...
+
+7 Planted Faults, Run E5
+========================
+
+Run E5 is ``make bench-faults`` at the same commit, 20 faults in copies of
+ECO 2's RTL and release 1.1's bench, 4 min 39 s at 4 simulator threads.
+Every fault was caught with its expected message.
+The table gives the check that each fault was planted for and, where it
+differs, the first failure of the run.
+
+.. table:: Run E5 (all at 943 ps unless noted)
+
+   =========================================  ==========  ===============================================  ==============================================
+   Fault                                      Run         Expected failure (first match)                   First failure of the run
+   =========================================  ==========  ===============================================  ==============================================
+   eco2_reply_cleared_in_reset, 943 and       core_reset  LAST read 00000000 in register cycle 3 after     Same
+   869 ps                                                 edge e of core reset 9
+   eco2_copies_kept_after_resets, 943 and     reg_reset   DROPS read 00010000 in register cycle 3 after a  Same
+   869 ps                                                 register reset that ended 1 register cycles
+                                                          after the core reset
+   eco2_read_data_on_core_reset               core_reset  ITERS read in flight at edge e of core reset 0   LAST read 00000000 at 1,713 ns (monitor)
+                                                          returned 00000000
+   eco2_core_reset_cleared_late               core_reset  LAST read 00000100 5.8 register cycles after     Same, the only failure
+                                                          core reset 12 of the minimum length left reset
+   eco2_counts_kept_in_short_reset            core_reset  BLOCKS read 00000001 42.7 register cycles after  Same
+                                                          core reset 16 shorter than the minimum ended
+   eco2_ctrl_reset_by_core_reset              registers   CTRL written in flight when the core reset       CTRL: read 00000371 (monitor, same read)
+                                                          began: read 00000371, expected 00000251
+   eco2_ctrl_write_dropped_in_core_reset      registers   LAST read 00000013, possible now: 00000000       CTRL: read 00000251 (read-back after the
+                                                          00000014                                         write inside the reset)
+   eco2_write_dropped_after_register_reset    reg_reset   CTRL written by the request held through the     CTRL: read 00000371 (monitor, same read)
+                                                          register reset: read 00000371
+   eco2_read_data_late_after_register_reset   reg_reset   ID in the cycle after a register reset: read     CTRL after the register reset: read 00000000
+                                                          00000000
+   core_reset_early                           core_reset  LAST in the first register cycle after core      LAST read 00000111 in register cycle 3 of
+                                                          reset 14 of the minimum length                   core reset 1
+   register_reset_early                       reg_reset   a read sampled at edge e of the register reset   a write sampled one cycle after the register
+                                                          was not acknowledged                             reset began was not acknowledged
+   iters_writes_stop_en                       registers   CTRL after writes to unmapped addresses: read    CTRL after writing fffffc0e to address 05
+                                                          00000240
+   bench_one_parity                           core_reset  bench: no read in register cycle 2 after edge e  Same
+   bench_one_block                            core_reset  bench: LAST bit 0 never set before a core reset  Same
+   bench_no_beat_after_register_reset         reg_reset   bench: no beat in the first register cycle       Same
+                                                          after any register reset
+   bench_reset_one_cycle_long                 core_reset  bench: core reset 12 lasted 31.119 ns from edge  Same
+                                                          e to edge f, not the minimum
+   bench_short_reset_at_minimum               core_reset  bench: core reset 18 lasted 30.176 ns, not       Same, the only failure
+                                                          shorter than the minimum
+   bench_reset_edge_late                      core_reset  bench: edge e of core reset 0 not in the         Same
+                                                          register cycle after edge 598
+   bench_register_reset_gap_off               reg_reset   bench: register reset 0 did not begin in the     Same
+                                                          core reset and end 1 register cycles after it
+   bench_both_resets_one_parity               reg_reset   bench: no read in register cycle 2 after a       Same
+                                                          register reset that ended after a core reset
+   =========================================  ==========  ===============================================  ==============================================
+
+``eco2_copies_kept_after_resets`` is ECO 2 with release 1.1's
+``top_regs.sv``, which copies the reply word kept through the core reset
+when the register reset ends after the core's.
+``eco2_ctrl_write_dropped_in_core_reset`` would pass the bench of run E3,
+where both CTRL writes carried the same value.
+The faults named ``bench_`` are in the bench, and show its placement and
+coverage checks failing.
+
+8 Not Covered
 =============
 
-No planted fault was seen to fail these checks: the read in flight at
-edge e of a core reset, the reads after a reset of the minimum length
-other than the first, both checks of the short resets, the CTRL write in
-flight at a core reset, the write held from edge e + 2 of a register
-reset, and the reads in the cycle that begins at f + 1.
-The CTRL write in flight is written again with the same value inside the
-reset, so the decoded blocks after it do not tell the two writes apart.
-The value before a core reset is taken from the bench's status events
-since the last read of each register, not from the copy at edge e.
-The core_reset run's watchdog grows by 1,800 core cycles a reset, because
-the run now holds 15 or 19 resets.
-In the cycle after a register reset, LAST may read 0x100 with the core out
-of reset: section 4.2 lets CORE_RESET follow the core within 3 register
-cycles, while section 5.2 gives 0.
-The bench accepts 0x100 there.
+The rows below give what the bench still does not show, or shows only in
+part.
+
+- The read in flight at edge e is taken at the register edge before e, so
+  only an asynchronous fault can change it.
+  ``eco2_read_data_on_core_reset`` fails 40 checks or more (the bench
+  prints the first 40), and its message is the eighth printed, so a bench
+  change that adds failures before it can hide the message.
+- The short-reset rounds no longer check any read before the copies are
+  renewed, as section 5.1 now allows.
+- After a register reset that ends after a core reset, LAST may read
+  0x100 in any of the 8 register cycles.
+  The bench does not check that CORE_RESET clears within 3 register
+  cycles there.
+- A read in the first cycle after a register reset is matched against
+  every value that the core may have held since the reset began, as the
+  bench's status events bound it, not against the copy at that edge.
+- No planted fault shows LAST with CORE_RESET set beside nonzero fields,
+  which the bench now accepts in that cycle.
+- In ``eco2_ctrl_write_dropped_in_core_reset`` the tune blocks showed the
+  wrong CTRL in LAST and ITERS, with no ``dec_data`` failure among the 40
+  printed.
+- The value before a core reset is still taken from the bench's status
+  events since the last read of each register, not from the copy at edge e.
+- The reg_reset run's watchdog grows by 1,800 core cycles for each of the 8
+  new resets.
+- Commits ``0ebaf3a`` and ``cbe8e8b`` were not simulated on their own.
+  Runs E4 and E5 ran the bench of ``5297a2f``, which is unchanged at
+  ``9097dde``.
+- The sign-off's bench group (run E3) was not run again.
