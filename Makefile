@@ -132,6 +132,11 @@ ci:
 	$(CI_STEP) part-design signoff run signoff/ldpc_part.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 	$(CI_STEP) eco1-source $(MAKE) --no-print-directory eco1-source
 	$(CI_STEP) eco1-design signoff run signoff/ldpc_top_eco1.toml -j $(THREADS) --only lock,design,bench,coverage
+	$(CI_STEP) eco2-source $(MAKE) --no-print-directory eco2-source
+	$(CI_STEP) eco2-design signoff run signoff/ldpc_top_eco2.toml -j $(THREADS) --only lock,design,bench,coverage,faults
+	$(CI_STEP) grade-eco2-design signoff run signoff/ldpc_top_1150_eco2.toml -j $(THREADS) --only lock,design,bench,faults
+	$(CI_STEP) bench-periods $(MAKE) --no-print-directory bench-periods-eco2
+	$(CI_STEP) bench-faults $(MAKE) --no-print-directory bench-faults
 	$(CI_STEP) grade-part-design signoff run signoff/ldpc_part_1150.toml -j $(THREADS) --only lock,design,bench
 	$(CI_STEP) grade-top-design signoff run signoff/ldpc_top_1150.toml -j $(THREADS) --only lock,design,bench,faults
 	$(CI_STEP) flow $(MAKE) --no-print-directory ci-flow

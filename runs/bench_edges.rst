@@ -151,11 +151,12 @@ The bench was changed to match, and checks were added as listed below.
    ================================  =========================================================
    Check                             Requirement and message
    ================================  =========================================================
-   Short core resets                 No value check from edge e until 42 register cycles after
-                                     the reset ends, in the rounds and in the monitor; then
-                                     ``... shorter than the minimum ended, not 0 or a later
-                                     count``. The check of the earlier reads against the value
-                                     before, the reset value or 0 is removed.
+   Short core resets                 The monitor keeps release 1.3's check of every read
+                                     around the reset (a whole value that the status model
+                                     allows, with 42 register cycles' allowance for the
+                                     renewal), which is stricter than section 5.1 now asks;
+                                     from 42 register cycles after the reset ends, ``...
+                                     shorter than the minimum ended, not 0 or a later count``
    First cycle after a register      0 or a value that the core held since the reset began,
    reset                             CORE_RESET in either state for LAST: ``... in the cycle
                                      after a register reset, expected 0 or a copy renewed
@@ -284,8 +285,13 @@ part.
   ``eco2_read_data_on_core_reset`` fails 40 checks or more (the bench
   prints the first 40), and its message is the eighth printed, so a bench
   change that adds failures before it can hide the message.
-- The short-reset rounds no longer check any read before the copies are
-  renewed, as section 5.1 now allows.
+- Around a reset shorter than the minimum the bench still requires a whole
+  value that its status model allows, as release 1.3's bench did, although
+  section 5.1 leaves that read unspecified until the copies are renewed.
+  Zero-delay simulation shows no mixed copy; the case of a reg_clk edge
+  that meets the core's first transfer after such a reset (ECO 2's review,
+  EC2-4) is not simulated.
+  Run E6 (below) repeats the runs with that check.
 - After a register reset that ends after a core reset, LAST may read
   0x100 in any of the 8 register cycles.
   The bench does not check that CORE_RESET clears within 3 register
@@ -306,3 +312,13 @@ part.
   Runs E4 and E5 ran the bench of ``5297a2f``, which is unchanged at
   ``9097dde``.
 - The sign-off's bench group (run E3) was not run again.
+
+9 Run E6
+========
+
+Run E6 repeats ``make bench-periods`` for the three sets and ``make
+bench-faults`` after the monitor was given back release 1.3's check of the
+reads around a reset shorter than the minimum (4 simulator threads).
+ECO 2 passes 24 of 24 runs, releases 1.0 and 1.1 fail core_reset alone at
+both periods with the lines of run E4, and all 20 planted faults are caught
+with the messages of run E5.
