@@ -78,6 +78,15 @@ FAULTS = {
                                     "    core_out_seen <= {core_out_seen[1:0], core_rst_seen_n};\n    if (!rst_n)\n")
                            .replace("core_reset <= ~core_rst_seen_n;",
                                     "core_reset <= ~core_rst_seen_n | ~&core_out_seen;"))]),
+    # CORE_RESET clears one register cycle later than ECO 2's, by one more
+    # flop after the synchronizer
+    "eco2_core_reset_cleared_late1": ("top_regs.sv", [
+        (CORE_RESET_BLOCK,
+         "  logic core_out_seen;\n\n"
+         + CORE_RESET_BLOCK.replace("    if (!rst_n)\n",
+                                    "    core_out_seen <= core_rst_seen_n;\n    if (!rst_n)\n")
+                           .replace("core_reset <= ~core_rst_seen_n;",
+                                    "core_reset <= ~core_rst_seen_n | ~core_out_seen;"))]),
     # the read data register cleared at once by the core's reset
     "eco2_read_data_on_core_reset": ("top_regs.sv", [
         (READ_BLOCK, """  always_ff @(posedge reg_clk) begin
@@ -157,8 +166,8 @@ FAULTS = {
         ("repeat (cycles - 1) @(negedge clk);", "repeat (cycles) @(negedge clk);")]),
     # testbench: the reset just under the minimum made of the minimum length
     "bench_short_reset_at_minimum": ("ldpc_tb.sv", [
-        ("int'($ceil(RESET_MIN*REG_PERIOD / period_ns)) - 1, 1'b0);",
-         "int'($ceil(RESET_MIN*REG_PERIOD / period_ns)), 1'b0);")]),
+        ("reset_edge_round(round, 2, minimum - 1, 1'b0, 0);",
+         "reset_edge_round(round, 2, minimum, 1'b0, 0);")]),
     # testbench: edge e of each core reset one register cycle late
     "bench_reset_edge_late": ("ldpc_tb.sv", [
         ("        start_edge = reg_edge_count;\n        @(negedge clk);\n",
