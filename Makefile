@@ -798,6 +798,7 @@ bench-faults: eco2-source
 	@$(call bench_fault,eco2_read_data_late_after_register_reset,rtl,reg_reset,0.943,^BENCH FAIL.*ID in the cycle after a register reset: read 00000000)
 	@$(call bench_fault,core_reset_early,rtl,core_reset,0.943,^BENCH FAIL.*LAST in the first register cycle after core reset [0-9]+ of the minimum length)
 	@$(call bench_fault,register_reset_early,rtl,reg_reset,0.943,^BENCH FAIL.*a read sampled at edge e of the register reset was not acknowledged)
+	@$(call bench_fault,eco2_stop_en_not_sent,rtl,registers,$(BENCH_PERIODS),^BENCH FAIL.*LAST read 00000013, possible now)
 	@$(call bench_fault,iters_writes_stop_en,rtl,registers,0.943,^BENCH FAIL.*CTRL after writes to unmapped addresses: read 00000240)
 
 # Faults of the bench's own coverage checks

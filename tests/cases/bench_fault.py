@@ -144,6 +144,10 @@ FAULTS = {
     "register_reset_early": ("ldpc_top.sv", [
         (".rst_n          (register_rst_n),\n    .scan_en        (scan_en),\n    .reg_req",
          ".rst_n          (register_rst_n & reg_rst_n),\n    .scan_en        (scan_en),\n    .reg_req")]),
+    # STOP_EN sent to the core stuck at 1, which only blocks decoded with
+    # STOP_EN 0 show
+    "eco2_stop_en_not_sent": ("top_regs.sv", [
+        ("request_ctrl   <= {offset, thresh, stop_en};", "request_ctrl   <= {offset, thresh, 1'b1};")]),
     # a write to ITERS also writes STOP_EN
     "iters_writes_stop_en": ("top_regs.sv", [
         ("    end else if (ctrl_write) begin\n      stop_en <= reg_wdata[0];",
