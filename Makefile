@@ -791,6 +791,7 @@ bench-faults: eco2-source
 	@$(call bench_fault,eco2_read_data_on_core_reset,rtl,core_reset,0.943,^BENCH FAIL.*read in flight at edge e of core reset [0-9]+ returned)
 	@$(call bench_fault,eco2_core_reset_cleared_late,rtl,core_reset,0.943,^BENCH FAIL.*LAST read 00000100 [0-9.]+ register cycles after core reset [0-9]+ of the minimum length left reset)
 	@$(call bench_fault,eco2_core_reset_cleared_late1,rtl,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*LAST read 00000100 [0-9.]+ register cycles after core reset [0-9]+ of the minimum length left reset)
+	@$(call bench_fault,eco2_core_reset_held_after_register_reset,rtl,reg_reset,$(BENCH_PERIODS),^BENCH FAIL.*LAST read 00000100 in register cycle 4 after a register reset that ended)
 	@$(call bench_fault,eco2_counts_kept_in_short_reset,rtl,core_reset,0.943,^BENCH FAIL.*register cycles after core reset [0-9]+ shorter than the minimum ended, not 0 or a later count)
 	@$(call bench_fault,eco2_ctrl_reset_by_core_reset,rtl,registers,0.943,^BENCH FAIL.*CTRL written in flight when the core reset began: read 00000371)
 	@$(call bench_fault,eco2_ctrl_write_dropped_in_core_reset,rtl,registers,0.943,^BENCH FAIL.*LAST read [0-9a-f]+. possible now)

@@ -87,6 +87,16 @@ FAULTS = {
                                     "    core_out_seen <= core_rst_seen_n;\n    if (!rst_n)\n")
                            .replace("core_reset <= ~core_rst_seen_n;",
                                     "core_reset <= ~core_rst_seen_n | ~core_out_seen;"))]),
+    # CORE_RESET held after a register reset until its fourth cycle, one
+    # cycle past the allowance
+    "eco2_core_reset_held_after_register_reset": ("top_regs.sv", [
+        (CORE_RESET_BLOCK,
+         "  logic [2:0] rst_held;\n\n"
+         + CORE_RESET_BLOCK.replace("    if (!rst_n)\n      core_reset",
+                                    "    if (!rst_n)\n      rst_held <= 3'd0;\n    else\n"
+                                    "      rst_held <= {rst_held[1:0], 1'b1};\n    if (!rst_n)\n      core_reset")
+                           .replace("core_reset <= ~core_rst_seen_n;",
+                                    "core_reset <= ~core_rst_seen_n | ~&rst_held;"))]),
     # the read data register cleared at once by the core's reset
     "eco2_read_data_on_core_reset": ("top_regs.sv", [
         (READ_BLOCK, """  always_ff @(posedge reg_clk) begin
