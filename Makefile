@@ -752,10 +752,13 @@ BENCH_ROOT_eco2 = $(ECO2_SOURCE)
 BENCH_DESIGN    = designs/$(if $(filter r10,$(BENCH_SET)),ldpc_top,ldpc_top_eco1).json
 BENCH_TESTS     = $(shell python3 -c "import json, sys; \
     print(' '.join(arg.split('=', 1)[1] for arg in json.load(open(sys.argv[1]))['bench']['plusargs']))" $(BENCH_DESIGN))
+BENCH_ALL_TESTS = workload frame converge sixth params core_reset reg_reset overrun truncate registers backtoback hard
 bench_sources   = $(patsubst rtl/%,$(1)/rtl/%,$(WINDOW_RTL)) $(1)/tb/ldpc_tb.sv
 
 bench-periods: eco2-source
 	@[ -n "$(BENCH_ROOT_$(BENCH_SET))" ] || { echo "bench-periods: BENCH_SET must be r10, r11 or eco2"; false; }
+	@[ "$(sort $(BENCH_TESTS))" = "$(sort $(BENCH_ALL_TESTS))" ] || \
+	    { echo "bench-periods: $(BENCH_DESIGN) lists '$(BENCH_TESTS)', not the bench's 12 tests"; false; }
 	$(call bench_build,$(call bench_sources,$(BENCH_ROOT_$(BENCH_SET))),$(BENCH)/$(BENCH_SET))
 	@status=0; for period in $(BENCH_PERIODS); do for test in $(BENCH_TESTS); do \
 	    log=$(BENCH)/$(BENCH_SET)/$$test.$$period.log; \
@@ -801,6 +804,14 @@ bench-faults: eco2-source
 	@$(call bench_fault,register_reset_early,rtl,reg_reset,0.943,^BENCH FAIL.*a read sampled at edge e of the register reset was not acknowledged)
 	@$(call bench_fault,eco2_stop_en_not_sent,rtl,registers,$(BENCH_PERIODS),^BENCH FAIL.*LAST read 00000013, possible now)
 	@$(call bench_fault,iters_writes_stop_en,rtl,registers,0.943,^BENCH FAIL.*CTRL after writes to unmapped addresses: read 00000240)
+
+# A design whose test list cannot be read, or holds one test
+	@scripts/expect_failure "bench-periods without a test list" "^bench-periods: .* lists .*, not the bench.s 12 tests" \
+	    $(BENCH_FAULTS)/no_tests.log $(MAKE) --no-print-directory bench-periods BENCH_DESIGN=$(BENCH_FAULTS)/none.json \
+	    -o eco1-source -o eco2-source
+	@scripts/expect_failure "bench-periods with one test" "^bench-periods: .* lists .*, not the bench.s 12 tests" \
+	    $(BENCH_FAULTS)/one_test.log $(MAKE) --no-print-directory bench-periods BENCH_DESIGN=tests/cases/bench_one_test.json \
+	    -o eco1-source -o eco2-source
 
 # Faults of the bench's own coverage checks
 	@$(call bench_fault,bench_one_parity,tb,core_reset,0.943,^BENCH FAIL.*bench: no read in register cycle [0-9]+ after edge e)
