@@ -818,6 +818,7 @@ bench-faults: eco2-source
 	@$(call bench_fault,bench_one_block,tb,core_reset,0.943,^BENCH FAIL.*bench: LAST bit [0-9] never set before a core reset)
 	@$(call bench_fault,bench_no_beat_after_register_reset,tb,reg_reset,0.943,^BENCH FAIL.*bench: no beat in the first register cycle after any register reset)
 	@$(call bench_fault,bench_reset_one_cycle_long,tb,core_reset,0.943,^BENCH FAIL.*bench: core reset [0-9]+ lasted [0-9.]+ ns from edge e to edge f, not the minimum)
+	@$(call bench_fault,bench_minimum_read_late,tb,core_reset,0.943,^BENCH FAIL.*bench: first read after core reset [0-9]+ sampled at register edge [0-9]+, not [0-9]+ at the end of register cycle)
 	@$(call bench_fault,bench_short_reset_at_minimum,tb,core_reset,0.943,^BENCH FAIL.*bench: core reset [0-9]+ lasted [0-9.]+ ns, not shorter than the minimum)
 	@$(call bench_fault,bench_reset_edge_late,tb,core_reset,0.943,^BENCH FAIL.*bench: edge e of core reset [0-9]+ not in the register cycle after edge)
 	@$(call bench_fault,bench_register_reset_gap_off,tb,reg_reset,0.943,^BENCH FAIL.*bench: register reset [0-9]+ did not begin in the core reset and end [0-9]+ register cycles after it)

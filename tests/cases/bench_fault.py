@@ -171,6 +171,9 @@ FAULTS = {
     # testbench: the same block delivered before every reset
     "bench_one_block": ("ldpc_tb.sv", [
         ("      next = base + (round + 1) % 3;", "      next = base;")]),
+    # testbench: the first read after a minimum reset one register cycle late
+    "bench_minimum_read_late": ("ldpc_tb.sv", [
+        ("      repeat (parity) @(posedge reg_clk);", "      repeat (parity + 1) @(posedge reg_clk);")]),
     # testbench: the register resets after the blocks instead of across them
     "bench_no_beat_after_register_reset": ("ldpc_tb.sv", [
         ("        idle_until(last - BEATS);\n        for (int a = 0;",
