@@ -774,55 +774,78 @@ bench-periods: eco2-source
 bench-periods-r10 bench-periods-r11 bench-periods-eco2: bench-periods-%:
 	$(MAKE) --no-print-directory bench-periods BENCH_SET=$*
 
-# Copies of ECO 2's RTL and bench with one fault each (tests/cases/
-# bench_fault.py), which the named run must fail with the given message:
-# $(call bench_fault,fault,folder of the fault,test,periods,message)
-BENCH_FAULTS = $(BENCH)/faults
-bench_fault = rm -rf $(BENCH_FAULTS)/$(1) && mkdir -p $(BENCH_FAULTS)/$(1) \
-    && cp -r $(ECO2_SOURCE)/rtl $(ECO2_SOURCE)/tb $(BENCH_FAULTS)/$(1)/ \
-    && python3 tests/cases/bench_fault.py $(1) $(BENCH_FAULTS)/$(1)/$(2) $(ECO_SOURCE)/rtl \
-    && $(call bench_build,$(call bench_sources,$(BENCH_FAULTS)/$(1)),$(BENCH_FAULTS)/$(1)) \
+# Copies of an RTL set and its bench with one fault each (tests/cases/
+# bench_fault.py), which the named run must fail with the given message.
+# Each fault is a target of its own in its own folder, so that two run at
+# once: $(call bench_fault,fault,folder of the fault,test,periods,message)
+# for ECO 2's RTL and bench, with release 1.0's as a sixth argument (.).
+BENCH_FAULTS     = $(BENCH)/faults
+BENCH_FAULT_JOBS = 2
+BENCH_FAULT_RUNS =
+bench_fault_copy = $(BENCH_FAULTS)/$(if $(2),r10_)$(1)
+bench_fault_run  = rm -rf $(call bench_fault_copy,$(1),$(6)) && mkdir -p $(call bench_fault_copy,$(1),$(6)) \
+    && cp -r $(or $(6),$(ECO2_SOURCE))/rtl $(or $(6),$(ECO2_SOURCE))/tb $(call bench_fault_copy,$(1),$(6))/ \
+    && python3 tests/cases/bench_fault.py $(1) $(call bench_fault_copy,$(1),$(6))/$(2) $(ECO_SOURCE)/rtl \
+    && $(call bench_build,$(call bench_sources,$(call bench_fault_copy,$(1),$(6))),$(call bench_fault_copy,$(1),$(6))) \
     && for period in $(4); do \
-        scripts/expect_failure "$(1) at $$period ns" '$(5)' $(BENCH_FAULTS)/$(1)/$(3).$$period.log \
-            $(call bench_run,$(BENCH_FAULTS)/$(1),$(3),$$period) || exit 1; \
+        scripts/expect_failure "$(if $(6),release 1.0 bench )$(1) at $$period ns" '$(5)' \
+            $(call bench_fault_copy,$(1),$(6))/$(3).$$period.log \
+            $(call bench_run,$(call bench_fault_copy,$(1),$(6)),$(3),$$period) || exit 1; \
     done
 
+define bench_fault
+BENCH_FAULT_RUNS += bench-fault-$(if $(6),r10-)$(1)
+.PHONY: bench-fault-$(if $(6),r10-)$(1)
+bench-fault-$(if $(6),r10-)$(1): eco2-source
+	@$$(call bench_fault_run,$(1),$(2),$(3),$(4),$(5),$(6))
+endef
+
 # Faults of the design at the edges of both resets
-bench-faults: eco2-source
-	@$(call bench_fault,eco2_reply_cleared_in_reset,rtl,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*LAST read 00000000 in register cycle [0-9]+ after edge e)
-	@$(call bench_fault,eco2_copies_kept_after_resets,rtl,reg_reset,$(BENCH_PERIODS),^BENCH FAIL.*read [0-9a-f]+ in register cycle [0-9]+ after a register reset that ended [0-9]+ register cycles after the core reset)
-	@$(call bench_fault,eco2_read_data_on_core_reset,rtl,core_reset,0.943,^BENCH FAIL.*read in flight at edge e of core reset [0-9]+ returned)
-	@$(call bench_fault,eco2_core_reset_cleared_late,rtl,core_reset,0.943,^BENCH FAIL.*LAST read 00000100 [0-9.]+ register cycles after core reset [0-9]+ of the minimum length left reset)
-	@$(call bench_fault,eco2_core_reset_cleared_late1,rtl,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*LAST read 00000100 [0-9.]+ register cycles after core reset [0-9]+ of the minimum length left reset)
-	@$(call bench_fault,eco2_core_reset_held_after_register_reset,rtl,reg_reset,$(BENCH_PERIODS),^BENCH FAIL.*LAST read 00000100 in register cycle 4 after a register reset that ended)
-	@$(call bench_fault,eco2_counts_kept_in_short_reset,rtl,core_reset,0.943,^BENCH FAIL.*register cycles after core reset [0-9]+ shorter than the minimum ended, not 0 or a later count)
-	@$(call bench_fault,eco2_ctrl_reset_by_core_reset,rtl,registers,0.943,^BENCH FAIL.*CTRL written in flight when the core reset began: read 00000371)
-	@$(call bench_fault,eco2_ctrl_write_dropped_in_core_reset,rtl,registers,0.943,^BENCH FAIL.*LAST read [0-9a-f]+. possible now)
-	@$(call bench_fault,eco2_write_dropped_after_register_reset,rtl,reg_reset,0.943,^BENCH FAIL.*CTRL written by the request held through the register reset: read 00000371)
-	@$(call bench_fault,eco2_read_data_late_after_register_reset,rtl,reg_reset,0.943,^BENCH FAIL.*ID in the cycle after a register reset: read 00000000)
-	@$(call bench_fault,core_reset_early,rtl,core_reset,0.943,^BENCH FAIL.*LAST in the first register cycle after core reset [0-9]+ of the minimum length)
-	@$(call bench_fault,register_reset_early,rtl,reg_reset,0.943,^BENCH FAIL.*a read sampled at edge e of the register reset was not acknowledged)
-	@$(call bench_fault,eco2_stop_en_not_sent,rtl,registers,$(BENCH_PERIODS),^BENCH FAIL.*LAST read 00000013, possible now)
-	@$(call bench_fault,iters_writes_stop_en,rtl,registers,0.943,^BENCH FAIL.*CTRL after writes to unmapped addresses: read 00000240)
+$(eval $(call bench_fault,eco2_reply_cleared_in_reset,rtl,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*LAST read 00000000 in register cycle [0-9]+ after edge e))
+$(eval $(call bench_fault,eco2_copies_kept_after_resets,rtl,reg_reset,$(BENCH_PERIODS),^BENCH FAIL.*read [0-9a-f]+ in register cycle [0-9]+ after a register reset that ended [0-9]+ register cycles after the core reset))
+$(eval $(call bench_fault,eco2_read_data_on_core_reset,rtl,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*read in flight at edge e of core reset [0-9]+ returned))
+$(eval $(call bench_fault,eco2_core_reset_cleared_late,rtl,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*LAST read 00000100 [0-9.]+ register cycles after core reset [0-9]+ of the minimum length left reset))
+$(eval $(call bench_fault,eco2_core_reset_cleared_late1,rtl,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*LAST read 00000100 [0-9.]+ register cycles after core reset [0-9]+ of the minimum length left reset))
+$(eval $(call bench_fault,eco2_core_reset_held_after_register_reset,rtl,reg_reset,$(BENCH_PERIODS),^BENCH FAIL.*LAST read 00000100 in register cycle 4 after a register reset that ended))
+$(eval $(call bench_fault,eco2_counts_kept_in_short_reset,rtl,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*register cycles after core reset [0-9]+ shorter than the minimum ended. not 0 or a later count))
+$(eval $(call bench_fault,eco2_ctrl_reset_by_core_reset,rtl,registers,$(BENCH_PERIODS),^BENCH FAIL.*CTRL written in flight when the core reset began: read 00000371))
+$(eval $(call bench_fault,eco2_ctrl_write_dropped_in_core_reset,rtl,registers,$(BENCH_PERIODS),^BENCH FAIL.*CTRL written in the core reset: read [0-9a-f]+. expected))
+$(eval $(call bench_fault,eco2_write_dropped_after_register_reset,rtl,reg_reset,$(BENCH_PERIODS),^BENCH FAIL.*CTRL written by the request held through the register reset: read 00000371))
+$(eval $(call bench_fault,eco2_read_data_late_after_register_reset,rtl,reg_reset,$(BENCH_PERIODS),^BENCH FAIL.*ID in the cycle after a register reset: read 00000000))
+$(eval $(call bench_fault,core_reset_early,rtl,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*LAST in the first register cycle after core reset [0-9]+ of the minimum length))
+$(eval $(call bench_fault,register_reset_early,rtl,reg_reset,$(BENCH_PERIODS),^BENCH FAIL.*a read sampled at edge e of the register reset was not acknowledged))
+$(eval $(call bench_fault,eco2_stop_en_not_sent,rtl,registers,$(BENCH_PERIODS),^BENCH FAIL.*final LAST: read [0-9a-f]+. expected 00000006))
+$(eval $(call bench_fault,iters_writes_stop_en,rtl,registers,$(BENCH_PERIODS),^BENCH FAIL.*CTRL after writes to unmapped addresses: read 00000240))
+
+# Faults of the bench's own placement and coverage checks, two of them also
+# in release 1.0's bench of three status registers
+$(eval $(call bench_fault,bench_one_parity,tb,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*bench: no read in register cycle [0-9]+ after edge e))
+$(eval $(call bench_fault,bench_one_block,tb,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*bench: LAST bit [0-9] never set before a core reset))
+$(eval $(call bench_fault,bench_no_beat_after_register_reset,tb,reg_reset,$(BENCH_PERIODS),^BENCH FAIL.*bench: no beat in the first register cycle after any register reset))
+$(eval $(call bench_fault,bench_reset_one_cycle_long,tb,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*bench: core reset [0-9]+ lasted [0-9.]+ ns from edge e to edge f. not the minimum))
+$(eval $(call bench_fault,bench_minimum_read_late,tb,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*bench: first read after core reset [0-9]+ sampled at register edge [0-9]+. not [0-9]+ at the end of register cycle))
+$(eval $(call bench_fault,bench_short_reset_at_minimum,tb,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*bench: core reset [0-9]+ lasted [0-9.]+ ns. not shorter than the minimum))
+$(eval $(call bench_fault,bench_reset_edge_late,tb,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*bench: edge e of core reset [0-9]+ not in the register cycle after edge))
+$(eval $(call bench_fault,bench_register_reset_gap_off,tb,reg_reset,$(BENCH_PERIODS),^BENCH FAIL.*bench: register reset [0-9]+ did not begin in the core reset and end [0-9]+ register cycles after it))
+$(eval $(call bench_fault,bench_both_resets_one_parity,tb,reg_reset,$(BENCH_PERIODS),^BENCH FAIL.*bench: no read in register cycle [0-9]+ after a register reset that ended after a core reset))
+$(eval $(call bench_fault,bench_one_parity,tb,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*bench: no read in register cycle [0-9]+ after edge e,.))
+$(eval $(call bench_fault,bench_reset_edge_late,tb,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*bench: edge e of core reset [0-9]+ not in the register cycle after edge,.))
 
 # A design whose test list cannot be read, or holds one test
+BENCH_FAULT_RUNS += bench-fault-no-tests bench-fault-one-test
+.PHONY: bench-fault-no-tests bench-fault-one-test
+bench-fault-no-tests: eco2-source
 	@scripts/expect_failure "bench-periods without a test list" "^bench-periods: .* lists .*, not the bench.s 12 tests" \
 	    $(BENCH_FAULTS)/no_tests.log $(MAKE) --no-print-directory bench-periods BENCH_DESIGN=$(BENCH_FAULTS)/none.json \
 	    -o eco1-source -o eco2-source
+bench-fault-one-test: eco2-source
 	@scripts/expect_failure "bench-periods with one test" "^bench-periods: .* lists .*, not the bench.s 12 tests" \
 	    $(BENCH_FAULTS)/one_test.log $(MAKE) --no-print-directory bench-periods BENCH_DESIGN=tests/cases/bench_one_test.json \
 	    -o eco1-source -o eco2-source
 
-# Faults of the bench's own coverage checks
-	@$(call bench_fault,bench_one_parity,tb,core_reset,0.943,^BENCH FAIL.*bench: no read in register cycle [0-9]+ after edge e)
-	@$(call bench_fault,bench_one_block,tb,core_reset,0.943,^BENCH FAIL.*bench: LAST bit [0-9] never set before a core reset)
-	@$(call bench_fault,bench_no_beat_after_register_reset,tb,reg_reset,0.943,^BENCH FAIL.*bench: no beat in the first register cycle after any register reset)
-	@$(call bench_fault,bench_reset_one_cycle_long,tb,core_reset,0.943,^BENCH FAIL.*bench: core reset [0-9]+ lasted [0-9.]+ ns from edge e to edge f, not the minimum)
-	@$(call bench_fault,bench_minimum_read_late,tb,core_reset,0.943,^BENCH FAIL.*bench: first read after core reset [0-9]+ sampled at register edge [0-9]+, not [0-9]+ at the end of register cycle)
-	@$(call bench_fault,bench_short_reset_at_minimum,tb,core_reset,0.943,^BENCH FAIL.*bench: core reset [0-9]+ lasted [0-9.]+ ns, not shorter than the minimum)
-	@$(call bench_fault,bench_reset_edge_late,tb,core_reset,0.943,^BENCH FAIL.*bench: edge e of core reset [0-9]+ not in the register cycle after edge)
-	@$(call bench_fault,bench_register_reset_gap_off,tb,reg_reset,0.943,^BENCH FAIL.*bench: register reset [0-9]+ did not begin in the core reset and end [0-9]+ register cycles after it)
-	@$(call bench_fault,bench_both_resets_one_parity,tb,reg_reset,0.943,^BENCH FAIL.*bench: no read in register cycle [0-9]+ after a register reset that ended after a core reset)
+# Every fault, two at a time once the sources are made
+bench-faults: eco2-source
+	@$(MAKE) --no-print-directory -j $(BENCH_FAULT_JOBS) $(BENCH_FAULT_RUNS) -o eco1-source -o eco2-source
 
 # --------------------------------------------------------------------------
 # Sign-off of both levels
