@@ -820,6 +820,7 @@ $(eval $(call bench_fault,iters_writes_stop_en,rtl,registers,$(BENCH_PERIODS),^B
 # Faults of the bench's own placement and coverage checks, two of them also
 # in release 1.0's bench of three status registers
 $(eval $(call bench_fault,bench_one_parity,tb,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*bench: no read in register cycle [0-9]+ after edge e))
+$(eval $(call bench_fault,bench_parity_by_phase,tb,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*bench: [A-Z]+ never read in register cycle [0-9]+ after edge e in phase [0-9]))
 $(eval $(call bench_fault,bench_one_block,tb,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*bench: LAST bit [0-9] never set before a core reset))
 $(eval $(call bench_fault,bench_no_beat_after_register_reset,tb,reg_reset,$(BENCH_PERIODS),^BENCH FAIL.*bench: no beat in the first register cycle after any register reset))
 $(eval $(call bench_fault,bench_reset_one_cycle_long,tb,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*bench: core reset [0-9]+ lasted [0-9.]+ ns from edge e to edge f. not the minimum))

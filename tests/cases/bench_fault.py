@@ -167,7 +167,11 @@ FAULTS = {
 
     # testbench: every reset read from the same parity of register cycles
     "bench_one_parity": ("ldpc_tb.sv", [
-        ("    parity = (first + phase) % 2;", "    parity = 1;")]),
+        ("    parity = (first + phase + round / window) % 2;", "    parity = 1;")]),
+    # testbench: one parity for each first register and phase, which still
+    # reads every register cycle over all of them
+    "bench_parity_by_phase": ("ldpc_tb.sv", [
+        ("    parity = (first + phase + round / window) % 2;", "    parity = (first + phase) % 2;")]),
     # testbench: the same block delivered before every reset
     "bench_one_block": ("ldpc_tb.sv", [
         ("      next = base + (round + 1) % 3;", "      next = base;")]),
