@@ -4,7 +4,7 @@
    ==========================================================================
 
 ==================================================
-Testbench at the Edges of Both Resets: Runs E1-E5
+Testbench at the Edges of Both Resets: Runs E1-E7
 ==================================================
 
 1 Checks
@@ -322,3 +322,160 @@ reads around a reset shorter than the minimum (4 simulator threads).
 ECO 2 passes 24 of 24 runs, releases 1.0 and 1.1 fail core_reset alone at
 both periods with the lines of run E4, and all 20 planted faults are caught
 with the messages of run E5.
+
+10 Run E7
+=========
+
+10.1 Checks Changed
+-------------------
+
+The bench was compared with release 1.3's (commit ``e604a42``) and with the
+interface document, and the checks below were made stricter.
+A status read is taken at the register edge that ends its request cycle and
+shows the value from before that edge, so a bound of 3 register cycles
+after an edge admits reads sampled up to that edge and no later.
+
+.. table:: Checks changed for run E7
+
+   =======================  ==========================================================================
+   Row                      Change
+   =======================  ==========================================================================
+   TB-10                    After a core reset of the minimum length, LAST may read 0x100 only in
+                            reads sampled up to 3 register cycles after clk edge f + 1, where 4 were
+                            allowed. LAST is read in register cycles 3 and 5 after each minimum reset,
+                            a fifth minimum round reads it in cycles 2 and 4, and the bench fails
+                            itself if one of cycles 2 to 5 goes unread. The monitor's LAST 0 after any
+                            reset of the minimum length or longer is due 3 register cycles after
+                            f + 1, in place of 42; with the monitor's usual allowance of the request
+                            cycle it accepts 0x100 up to the read sampled 4 cycles after f + 1
+   TB-11, TB-20             After a register reset, 0x100 and CORE_RESET beside other fields are
+                            accepted only for reads sampled from edge f + 1 to f + 4 of that reset.
+                            The monitor took them from edge e, and the register resets that end after
+                            a core reset took 0x100 in all 8 cycles, where they now take it only in
+                            reads requested up to cycle 3. The monitor's window of CORE_RESET beside
+                            other fields is a release 1.3 check made looser by section 5.2
+   TB-13                    The registers run writes the params set's CTRL (0x120) inside a second
+                            core reset and sends four params blocks after it, as release 1.3 did,
+                            after the tune part of run E6
+   TB-15                    ``make bench-periods`` fails unless the design lists exactly the bench's
+                            12 tests
+   TB-17                    The first read after each minimum reset must be sampled at the end of
+                            register cycle 1 (cycle 2 in the fifth round), counted from the first
+                            register edge after clk edge f + 1
+   TB-16                    Every planted fault runs at 943 and 869 ps, two faults at a time in their
+                            own folders, and each expected message names the check the fault is
+                            planted for
+   TB-12                    Each first register and phase of the read-through resets runs at both
+                            parities (9 rounds more in release 1.0's bench, 12 in release 1.1's), and
+                            the bench fails unless every status register is read in every one of the
+                            10 register cycles after edge e in every phase
+   =======================  ==========================================================================
+
+The core_reset run now has 28 core resets in release 1.1's bench (21 in
+release 1.0's) and ends at 54.4 us at 943 ps and 57.9 us at 869 ps.
+After a reset shorter than the minimum the bench still takes 42 register
+cycles for the renewal of the copies, 2 more than the 40 of section 5.1,
+because the allowance of ``COPY_DELAY`` comes from release 1.3 (TB-18).
+A read in that span is still checked by the monitor's whole-value rule of
+run E6.
+
+10.2 Runs at Both Periods
+-------------------------
+
+Run E7 is ``make bench-periods`` for each RTL set at commit ``70b286c``,
+the three sets side by side in 81 to 90 s each.
+The verdicts are given below.
+
+.. table:: Run E7, tests passed of 12
+
+   ==============================  ==========  ==========
+   RTL set                         943 ps      869 ps
+   ==============================  ==========  ==========
+   Release 1.0                     11          11
+   Release 1.1                     11          11
+   ECO 2                           12          12
+   ==============================  ==========  ==========
+
+Releases 1.0 and 1.1 fail core_reset alone, with the first lines of run E4.
+Each now also fails in one of the added rounds (core reset 13 of release
+1.0, 17 of release 1.1), where LAST reads 0 in register cycle 3.
+
+.. code-block:: text
+
+   FAIL  r10 0.943 core_reset: BENCH FAIL at 17523.300 ns, cycle 18583: LAST read 00000000 in register cycle 3 after edge e of core reset 7, ...
+   FAIL  r10 0.869 core_reset: BENCH FAIL at 1393.300 ns, cycle 1603: LAST read 00000000, possible now: 00000012 00000100
+   FAIL  r11 0.943 core_reset: BENCH FAIL at 20993.300 ns, cycle 22262: LAST read 00000000 in register cycle 3 after edge e of core reset 9, ...
+   FAIL  r11 0.869 core_reset: BENCH FAIL at 19843.300 ns, cycle 22835: LAST read 00000000 in register cycle 3 after edge e of core reset 9, ...
+
+10.3 Planted Faults
+-------------------
+
+Run E7 of ``make bench-faults`` plants 27 faults, each run at 943 and
+869 ps, and runs ``make bench-periods`` on a missing design file and on a
+design that lists one test.
+All 56 runs failed with their expected messages in 6 min 28 s, two faults
+at a time with 4 simulator threads each.
+The faults that are new, or whose expected message changed, are listed
+below with the message at 943 ps; the message at 869 ps is the same except
+for the register edges.
+
+.. table:: New or changed faults of run E7
+
+   ==========================================  ==========  =========================================================
+   Fault                                       Run         Message
+   ==========================================  ==========  =========================================================
+   eco2_core_reset_cleared_late1               core_reset  LAST read 00000100 3.8 register cycles after core reset 24
+                                                           of the minimum length left reset, expected 0
+   eco2_core_reset_held_after_register_reset   reg_reset   LAST read 00000100 in register cycle 4 after a register
+                                                           reset that ended 2 register cycles after the core reset
+   eco2_stop_en_not_sent                       registers   final LAST: read 00000011, expected 00000006
+   eco2_ctrl_write_dropped_in_core_reset       registers   CTRL written in the core reset: read 00000251, expected
+                                                           00000241
+   bench_minimum_read_late                     core_reset  bench: first read after core reset 24 sampled at register
+                                                           edge 4600, not 4599 at the end of register cycle 1
+   bench_parity_by_phase                       core_reset  bench: BLOCKS never read in register cycle 1 after edge e
+                                                           in phase 0 of the renewal
+   bench_one_parity, release 1.0's bench       core_reset  bench: no read in register cycle 2 after edge e of any
+                                                           core reset
+   bench_reset_edge_late, release 1.0's bench  core_reset  bench: edge e of core reset 0 not in the register cycle
+                                                           after edge 583
+   bench-periods on none.json and on           (make)      bench-periods: ... lists '', not the bench's 12 tests
+   bench_one_test.json
+   ==========================================  ==========  =========================================================
+
+``eco2_core_reset_cleared_late1`` clears CORE_RESET one register cycle
+later than ECO 2 (one more flop after the synchronizer).
+``eco2_core_reset_held_after_register_reset`` keeps CORE_RESET set after a
+register reset until edge f + 5, one cycle past the allowance.
+``eco2_stop_en_not_sent`` sends STOP_EN to the core stuck at 1.
+These three passed the bench of run E6; they were run on it in a
+scratch build, which is not in the project.
+``bench_parity_by_phase`` is the parity choice of run E6, which reads every
+register cycle over all rounds and so passes the union check.
+The expected message of ``eco2_ctrl_write_dropped_in_core_reset`` is now
+the read-back of the CTRL written in the core reset, its first failure,
+in place of any failing LAST read.
+
+10.4 Rows Left
+--------------
+
+The review rows below were not changed by run E7.
+
+- TB-14: the renewed copy after a register reset is still matched against
+  every value since the reset began, bounded by the copies' late times,
+  and no block is truncated inside a register reset, so a stale copy kept
+  through it is not told from a renewed one. This needs a new drop in the
+  reg_reset run and a bound by the core's update deadline, which was not
+  done in the time of this run.
+- TB-16: the message of ``eco2_read_data_on_core_reset`` is still one of
+  40 or more printed, so failures added before it can push it out of the
+  printed 40.
+- TB-18: the 42-cycle renewal allowance is kept and stated in 10.1.
+- TB-19: no change was needed, as no event falls between the last read
+  before a core reset and its edge e.
+- TB-20: no planted fault sets CORE_RESET beside renewed fields in the
+  window of reads sampled from f + 1 to f + 4, so the window's lower bound
+  is not seen to fail.
+- TB-21 needed no change.
+
+The sign-off's bench group (run E3) was not run again.
