@@ -371,8 +371,9 @@ after an edge admits reads sampled up to that edge and no later.
                             10 register cycles after edge e in every phase
    =======================  ==========================================================================
 
-The core_reset run now has 28 core resets in release 1.1's bench (21 in
-release 1.0's) and ends at 54.4 us at 943 ps and 57.9 us at 869 ps.
+The core_reset run now has 32 rounds of core resets in release 1.1's bench
+(25 in release 1.0's) and ends at 54.4 us at 943 ps and 57.9 us at 869 ps
+on ECO 2's RTL.
 After a reset shorter than the minimum the bench still takes 42 register
 cycles for the renewal of the copies, 2 more than the 40 of section 5.1,
 because the allowance of ``COPY_DELAY`` comes from release 1.3 (TB-18).
