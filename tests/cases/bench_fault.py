@@ -78,6 +78,25 @@ FAULTS = {
                                     "    core_out_seen <= {core_out_seen[1:0], core_rst_seen_n};\n    if (!rst_n)\n")
                            .replace("core_reset <= ~core_rst_seen_n;",
                                     "core_reset <= ~core_rst_seen_n | ~&core_out_seen;"))]),
+    # CORE_RESET clears one register cycle later than ECO 2's, by one more
+    # flop after the synchronizer
+    "eco2_core_reset_cleared_late1": ("top_regs.sv", [
+        (CORE_RESET_BLOCK,
+         "  logic core_out_seen;\n\n"
+         + CORE_RESET_BLOCK.replace("    if (!rst_n)\n",
+                                    "    core_out_seen <= core_rst_seen_n;\n    if (!rst_n)\n")
+                           .replace("core_reset <= ~core_rst_seen_n;",
+                                    "core_reset <= ~core_rst_seen_n | ~core_out_seen;"))]),
+    # CORE_RESET held after a register reset until its fourth cycle, one
+    # cycle past the allowance
+    "eco2_core_reset_held_after_register_reset": ("top_regs.sv", [
+        (CORE_RESET_BLOCK,
+         "  logic [2:0] rst_held;\n\n"
+         + CORE_RESET_BLOCK.replace("    if (!rst_n)\n      core_reset",
+                                    "    if (!rst_n)\n      rst_held <= 3'd0;\n    else\n"
+                                    "      rst_held <= {rst_held[1:0], 1'b1};\n    if (!rst_n)\n      core_reset")
+                           .replace("core_reset <= ~core_rst_seen_n;",
+                                    "core_reset <= ~core_rst_seen_n | ~&rst_held;"))]),
     # the read data register cleared at once by the core's reset
     "eco2_read_data_on_core_reset": ("top_regs.sv", [
         (READ_BLOCK, """  always_ff @(posedge reg_clk) begin
@@ -135,6 +154,10 @@ FAULTS = {
     "register_reset_early": ("ldpc_top.sv", [
         (".rst_n          (register_rst_n),\n    .scan_en        (scan_en),\n    .reg_req",
          ".rst_n          (register_rst_n & reg_rst_n),\n    .scan_en        (scan_en),\n    .reg_req")]),
+    # STOP_EN sent to the core stuck at 1, which only blocks decoded with
+    # STOP_EN 0 show
+    "eco2_stop_en_not_sent": ("top_regs.sv", [
+        ("request_ctrl   <= {offset, thresh, stop_en};", "request_ctrl   <= {offset, thresh, 1'b1};")]),
     # a write to ITERS also writes STOP_EN
     "iters_writes_stop_en": ("top_regs.sv", [
         ("    end else if (ctrl_write) begin\n      stop_en <= reg_wdata[0];",
@@ -144,10 +167,17 @@ FAULTS = {
 
     # testbench: every reset read from the same parity of register cycles
     "bench_one_parity": ("ldpc_tb.sv", [
-        ("    parity = (first + phase) % 2;", "    parity = 1;")]),
+        ("    parity = (first + phase + round / window) % 2;", "    parity = 1;")]),
+    # testbench: one parity for each first register and phase, which still
+    # reads every register cycle over all of them
+    "bench_parity_by_phase": ("ldpc_tb.sv", [
+        ("    parity = (first + phase + round / window) % 2;", "    parity = (first + phase) % 2;")]),
     # testbench: the same block delivered before every reset
     "bench_one_block": ("ldpc_tb.sv", [
         ("      next = base + (round + 1) % 3;", "      next = base;")]),
+    # testbench: the first read after a minimum reset one register cycle late
+    "bench_minimum_read_late": ("ldpc_tb.sv", [
+        ("      repeat (parity) @(posedge reg_clk);", "      repeat (parity + 1) @(posedge reg_clk);")]),
     # testbench: the register resets after the blocks instead of across them
     "bench_no_beat_after_register_reset": ("ldpc_tb.sv", [
         ("        idle_until(last - BEATS);\n        for (int a = 0;",
@@ -157,8 +187,8 @@ FAULTS = {
         ("repeat (cycles - 1) @(negedge clk);", "repeat (cycles) @(negedge clk);")]),
     # testbench: the reset just under the minimum made of the minimum length
     "bench_short_reset_at_minimum": ("ldpc_tb.sv", [
-        ("int'($ceil(RESET_MIN*REG_PERIOD / period_ns)) - 1, 1'b0);",
-         "int'($ceil(RESET_MIN*REG_PERIOD / period_ns)), 1'b0);")]),
+        ("reset_edge_round(round, 2, minimum - 1, 1'b0, 0);",
+         "reset_edge_round(round, 2, minimum, 1'b0, 0);")]),
     # testbench: edge e of each core reset one register cycle late
     "bench_reset_edge_late": ("ldpc_tb.sv", [
         ("        start_edge = reg_edge_count;\n        @(negedge clk);\n",
