@@ -29,6 +29,11 @@ Rows TB-1 to TB-9 come from the review of the testbench change of release
 1.3 (reads around a core reset and writes to read-only and unlisted
 addresses), read by a reviewer who had only the interface document and
 the change, after it was written and before the clean run.
+Rows TB-10 to TB-21 come from the review of the testbench change of
+release 1.4 (the register port at the edges of both resets), read by a
+reviewer who had only the interface document and the change.
+The review of ECO 2's plan is in that plan's own record (rows EC2-1 to
+EC2-8).
 
 2 Findings
 ==========
@@ -262,8 +267,9 @@ The table lists every finding with its disposition.
        CTRL holds 0x120, so it differs from CTRL in only two field bits;
        seen while the testbench change of release 1.3 was written.
      - Weakness
-     - None. Listed.
-     - Not covered.
+     - Release 1.4: release 1.1's bench writes CTRL's complement in every field
+       bit to ITERS.
+     - registers run (run E7); fault iters_writes_stop_en.
    * - EC-1
      - Filler cells are removed over the whole die and placed again, so a
        comparison that counts them would see hundreds of removed cells
@@ -398,18 +404,20 @@ The table lists every finding with its disposition.
        ITERS), so only BLOCKS was read at the start of the window and a
        copy that cleared 2 to 6 register cycles late passed.
      - Weakness
-     - The order rotates with the reset's round, so each register is read
-       first in one round. Each register first in each of the three phases
-       of the copies' renewal would take 9 or 12 rounds and is not done.
-     - core_reset run (run B2); the phase by register product is open.
+     - Release 1.4: each register is read first in each of the three renewal
+       phases, at both parities, and the bench fails itself unless every
+       register is read in every register cycle of the first 10 after
+       edge e in every phase.
+     - core_reset run at 943 and 869 ps (run E7); bench faults bench_one_parity
+       and bench_parity_by_phase.
    * - TB-3
      - Before each reset LAST holds 0x12 and BLOCKS.FAILED is 0 in three
        of the four rounds, so ITER[0], ITER[2] and both FAILED bits are
        never shown to clear.
      - Weakness
-     - None yet; the blocks sent before the resets are those of the misc
-       set. Listed.
-     - Not covered.
+     - Release 1.4: before some reset every LAST field and BLOCKS.FAILED is off
+       zero, and the bench fails itself otherwise.
+     - core_reset run (run E7); bench fault bench_one_block.
    * - TB-4
      - The reset values are now due 10 register cycles after the reset
        begins instead of two core cycles and 12 register cycles.
@@ -422,16 +430,21 @@ The table lists every finding with its disposition.
        after the window opens, unchecked; the interface document does not
        say which edge begins the core reset.
      - Note
-     - The bench fails if the first read comes before two core cycles and
-       10 register cycles after rst_n is sampled low. The document is
-       unchanged.
-     - core_reset run (run B2).
+     - Release 1.4: the interface document counts the 10 register cycles from
+       clk edge e, at which rst_n is first sampled low (section 5.1),
+       and the bench reads in every register cycle from e and fails
+       itself if e is not where it placed it.
+     - core_reset run (run E7); bench fault bench_reset_edge_late.
    * - TB-6
      - No register access is in flight when a core reset begins, in the
        new part or the old (interface document, section 6).
      - Note
-     - None. Listed.
-     - Not covered.
+     - Release 1.4: a status read and a CTRL write in flight when a core reset
+       begins, a read sampled at edge e of a register reset and a write
+       held from e + 2 are checked against sections 5.1, 5.2 and 6.
+     - core_reset, registers and reg_reset runs (run E7); faults
+       eco2_read_data_on_core_reset, eco2_ctrl_reset_by_core_reset,
+       register_reset_early, eco2_write_dropped_after_register_reset.
    * - TB-7
      - In release 1.0's registers run the new writes to unlisted addresses
        carried 0, as the old ones did, since the complement of CTRL's
@@ -443,9 +456,12 @@ The table lists every finding with its disposition.
      - The interface document gives no minimum length of a core reset for
        the counters to read 0 after it.
      - Note
-     - None; the bench's resets last about 21 register cycles (25 in
-       ECO 1's). Listed.
-     - Not covered for short resets.
+     - Release 1.4: the interface document sets a minimum core reset of 3
+       reg_clk cycles and gives the outcome of shorter ones; the bench
+       reads after resets of exactly the minimum and after resets of one
+       core cycle to just under the minimum.
+     - core_reset run (run E7); faults core_reset_early,
+       eco2_core_reset_cleared_late1, eco2_counts_kept_in_short_reset.
    * - TB-9
      - Release 1.0's bench on release 1.0's RTL at 869 ps fails the
        core_reset run: LAST reads 0 about three register cycles into the
@@ -454,7 +470,97 @@ The table lists every finding with its disposition.
        bench fails the same way, and release 1.1's RTL has the same
        mechanism, which no read of its bench meets.
      - Note
-     - Not a signed-off configuration: the 1.15 GHz grade is of release
-       1.1, whose bench passes. The interface document does not say
-       whether LAST may read 0 there. Listed.
+     - Repaired by ECO 2 in release 1.4 on release 1.1's top and the 1.15 GHz
+       grade's top (doc/eco2.rst). Release 1.0's top, release 1.1's top
+       and the grade's top without ECO 2 keep their layouts; the miss is
+       listed in the sign-off's pending file as their erratum.
+     - core_reset run at both periods on every RTL set (run E7); fault
+       eco2_reply_cleared_in_reset.
+   * - TB-10
+     - CORE_RESET was accepted up to 4 register cycles after the core left
+       reset, and the first read that had to show 0 came 5 to 6 cycles
+       after it, so CORE_RESET cleared one or two cycles late passed.
+     - Serious
+     - LAST may read 0x100 only in reads sampled up to 3 register cycles after
+       f + 1, and the minimum-length rounds read LAST in cycles 2 to 5.
+     - core_reset run (run E7); fault eco2_core_reset_cleared_late1.
+   * - TB-11
+     - After a register reset that ends after a core reset, LAST was accepted
+       at 0x100 in all 8 cycles read, where the document allows 3.
+     - Minor
+     - 0x100 is accepted only in reads requested up to cycle 3.
+     - reg_reset run (run E7); fault eco2_core_reset_held_after_register_reset.
+   * - TB-12
+     - Phases 0 and 2 had the same parity, so each register was read in only
+       half the window's cycles in each phase, and the coverage self-
+       check tested only the union over registers.
+     - Minor
+     - Every (first register, phase) runs at both parities, and the self-check
+       covers register, phase and cycle.
+     - core_reset run (run E7); bench fault bench_parity_by_phase.
+   * - TB-13
+     - The registers run had moved from the params set, whose CTRL differs from
+       the reset value in every field, to the tune set, so a STOP_EN
+       written in a core reset that never reached the core passed.
+     - Minor
+     - A params CTRL is also written inside a second core reset and four params
+       blocks follow.
+     - registers run (run E7); fault eco2_stop_en_not_sent.
+   * - TB-14
+     - The set of renewed copies accepted after a register reset includes
+       values out of date well before it, and no status event falls near
+       those resets, so a copy kept stale through the reset cannot fail.
+     - Minor
+     - None yet: it needs a block truncated inside a register reset and a bound
+       from the core's update time. Listed.
      - Not covered.
+   * - TB-15
+     - bench-periods ran no test and passed when the design's test list could
+       not be read.
+     - Minor
+     - It fails unless the design lists exactly the 12 tests.
+     - Make step on a missing design and on a one-test list (run E7).
+   * - TB-16
+     - Most planted faults ran at 943 ps only, release 1.0's bench had none,
+       and some expected messages matched any failure.
+     - Minor
+     - Every fault runs at both periods, two coverage faults run in release
+       1.0's bench too, and each pattern names its check. A message can
+       still be pushed past the 40 failures that the bench prints in
+       eco2_read_data_on_core_reset.
+     - bench-faults, 56 runs (run E7).
+   * - TB-17
+     - The minimum-length rounds did not check that their first read lands in
+       the first register cycle after the reset, as release 1.3 did.
+     - Minor
+     - The first read must be sampled at the end of cycle 1 (cycle 2 in one
+       round), counted from clk edge f + 1.
+     - core_reset run (run E7); bench fault bench_minimum_read_late.
+   * - TB-18
+     - After a short reset the renewal limit is 42 register cycles, against the
+       document's 40.
+     - Note
+     - Kept as release 1.3 had it, and stated in the run record as 2 cycles
+       looser.
+     - Not covered for the 2 cycles.
+   * - TB-19
+     - The value before a core reset is taken from the bench's status model
+       since the last read, not from the copy at edge e, and the old
+       value is accepted one cycle past the 10-cycle window, as in
+       release 1.3.
+     - Note
+     - None.
+     - Not covered.
+   * - TB-20
+     - LAST with CORE_RESET set beside other fields was accepted from edge e of
+       a register reset to f + 4, which release 1.3 refused.
+     - Note
+     - Accepted only from f + 1 to f + 4, as section 5.2 allows; no fault shows
+       CORE_RESET beside renewed fields.
+     - reg_reset run (run E7).
+   * - TB-21
+     - At one step of the change the monitor accepted any status value around
+       short core resets, which release 1.3 checked.
+     - Note
+     - Release 1.3's check was restored before the change was merged.
+     - core_reset run (runs E6 and E7).

@@ -234,7 +234,7 @@ The table lists the findings and their disposition.
      - Serious
      - Fixed: the copies are held clear while CORE_RESET is set
        (section 3).
-     - Testbench, register reset around the end of a core reset
+     - reg_reset run (run E7); fault eco2_copies_kept_after_resets
    * - EC2-2
      - Power-up with the core reset released first, as the testbench
        does: the unknown reply word is copied, and BLOCKS, DROPS, ITERS
@@ -266,7 +266,7 @@ The table lists the findings and their disposition.
      - None in the logic. The interface document leaves status reads
        after a reset shorter than the minimum unspecified until the
        copies are renewed (section 5.1).
-     - Testbench, short resets, for the renewal only
+     - Testbench, short resets, at zero delay only
    * - EC2-5
      - The planted fault that undoes the change may survive the bench,
        whose reads in reset began 10 reg_clk cycles after it.
