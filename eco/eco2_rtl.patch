@@ -1,5 +1,28 @@
-ECO 2: the core's reply word keeps its value through a core reset
+ECO 2: the core's reply word kept through a core reset, and the copies held clear while CORE_RESET is set
 
+--- a/rtl/top_regs.sv
++++ b/rtl/top_regs.sv
+@@ -117,7 +117,10 @@
+   end
+ 
+   // The copies clear at the edge at which the core reset is first seen, the
+-  // same edge at which CORE_RESET is set, so no read mixes the two.
++  // same edge at which CORE_RESET is set, so no read mixes the two. They
++  // also stay clear while CORE_RESET is set: the core keeps its reply word
++  // through its reset, and a transfer that completes as either reset ends
++  // would otherwise copy the counts from before the core reset.
+   ldpc_clock_gate u_copy_gate (
+     .clk         (reg_clk),
+     .enable      (complete | ~core_rst_seen_n | ~rst_n),
+@@ -126,7 +129,7 @@
+   );
+ 
+   always_ff @(posedge copy_clk) begin
+-    if (!rst_n || !core_rst_seen_n)
++    if (!rst_n || !core_rst_seen_n || core_reset)
+       status <= 101'd0;
+     else
+       status <= reply_status;
 --- a/rtl/top_status.sv
 +++ b/rtl/top_status.sv
 @@ -145,10 +145,15 @@
