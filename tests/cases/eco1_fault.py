@@ -3,13 +3,12 @@
 # eco1_fault.py : deliberate test bugs in ECO 1's patched RTL
 # ==========================================================================
 """deliberate test bug: plants one fault of the register ITERS in the
-patched copy of the RTL that make eco1-source writes, for the sign-off's
-fault check of the ECO's configuration."""
+patched copy of the RTL that make eco1-source writes (or in the folder
+given second, such as ECO 2's copy), for the sign-off's fault check of the
+ECO's configuration."""
 
 import sys
 from pathlib import Path
-
-SOURCE = Path("build/eco1_source/rtl")
 
 FAULTS = {
     "sum_plus_one": ("top_status.sv",
@@ -26,11 +25,11 @@ FAULTS = {
                      ""),
 }
 
-name = sys.argv[1] if len(sys.argv) == 2 else ""
+name = sys.argv[1] if len(sys.argv) in (2, 3) else ""
 if name not in FAULTS:
-    sys.exit(f"eco1_fault: name one of {', '.join(FAULTS)}")
+    sys.exit(f"eco1_fault: name one of {', '.join(FAULTS)}, then the RTL folder if not build/eco1_source/rtl")
 file, old, new = FAULTS[name]
-path = SOURCE / file
+path = Path(sys.argv[2] if len(sys.argv) == 3 else "build/eco1_source/rtl") / file
 text = path.read_text()
 if text.count(old) != 1:
     sys.exit(f"eco1_fault: {path} does not hold the text of {name} once")
