@@ -455,12 +455,24 @@ eco1-checks: eco1-final
 # ECO 2: the reply word kept through a core reset, on both grades' tops
 # --------------------------------------------------------------------------
 
-.PHONY: eco2-source
+.PHONY: eco2-source eco2-synth eco2-layout eco2-final eco2-signoff eco2-checks \
+        grade-eco2-synth grade-eco2-layout grade-eco2-final grade-eco2-signoff grade-eco2-checks
 
 # Release 1.1's sources with ECO 2's patches, in a copy of their own
 ECO2_SOURCE  ?= build/eco2_source
 ECO2_PATCHES  = $(sort $(wildcard eco/eco2_*.patch))
 ECO2_TOP_RTL  = $(addprefix $(ECO2_SOURCE)/,$(TOP_RTL))
+
+# Both grades take the same edit. The targets below build the 1.06 GHz
+# grade's, on ECO 1's routed top; the grade-eco2-* targets run them again
+# with the 1.15 GHz grade's folders, constraints and settings, on that
+# grade's routed top.
+ECO2             ?= build/ldpc_top_eco2
+ECO2_BASE        ?= $(ECO)
+ECO2_BASE_TARGET ?= eco1-final
+ECO2_CONFIG      ?= signoff/ldpc_top_eco2.toml
+ECO2_SIGNOFF_OUT ?= build/signoff/ldpc_top_eco2
+ECO2_REFERENCE   ?=
 
 eco2-source: eco1-source
 	$(call stage,$(ECO2_SOURCE)/source.stamp,$(ECO_SOURCE)/source.stamp $(ECO2_PATCHES), \
@@ -468,6 +480,85 @@ eco2-source: eco1-source
 	    rm -rf $(ECO2_SOURCE)/rtl $(ECO2_SOURCE)/tb $(ECO2_SOURCE)/tests && mkdir -p $(ECO2_SOURCE) && \
 	    cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests $(ECO2_SOURCE)/ && \
 	    for patch in $(ECO2_PATCHES); do patch -s -p1 -d $(ECO2_SOURCE) < $$patch; done)
+
+eco2-synth: eco2-source
+	$(call stage,$(ECO2)/synth.stamp,$(ECO2_TOP_RTL) $(TOP_SDC) $(PART_BOX_LIB) tools/synth.tcl tools/synth_stats.py, \
+	    $(ECO2)/synth.v $(ECO2)/synth.stats, \
+	    mkdir -p $(ECO2) && $(call synthesize,ldpc_top,$(ECO2_TOP_RTL),$(TOP_FUNC_SDC),$(ECO2),ldpc_part,$(PART_BOX_LIB)))
+
+# The patched logic put on the routed top: the changed sinks found by
+# comparing the patched netlist with the top's final netlist, new cells
+# placed beside their neighbours with every other cell locked, repaired on
+# global routes where they miss and routed; the routed layout then goes
+# through the project's ECO step, which repairs only what misses on
+# extracted wires
+eco2-layout: export ECO_START = $(ECO2_BASE)/6_final.odb
+eco2-layout: $(ECO2_BASE_TARGET) eco2-synth
+	$(call stage,$(ECO2)/5_eco.stamp,$(ECO2_BASE)/6_final.odb $(ECO2_BASE)/6_final.v $(ECO2)/synth.v $(PART_VIEWS) $(TOP_SDC) $(TOP_FLOW) \
+	        constraints/ldpc_top_shift.sdc flow/eco2.tcl flow/eco.tcl scripts/eco_changes.py scripts/eco_cones.py $(REFERENCE_FLOW), \
+	    $(ECO2)/5_eco.odb, \
+	    python3 scripts/eco_changes.py --netlist $(ECO2)/synth.v --layout $(ECO2_BASE)/6_final.v --top ldpc_top \
+	        --libs "$(SYNTH_LIBS)" --prefix eco2_ --out $(ECO2)/eco2_changes.tcl > $(ECO2)/eco2_changes.log && \
+	    $(call layout,ldpc_top,$(ECO2),eco2) && \
+	    $(call port_references,$(ECO2),5_route) $(call layout,ldpc_top,$(ECO2),eco))
+
+# Final database, netlist, parasitics, GDS and picture, as for ECO 1
+stream_eco2 = klayout -zz -r flow/stream.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" \
+                  -rd design=$(ECO2)/6_final.def -rd top=ldpc_top -rd cells="$(CELL_GDS)" \
+                  -rd allow_empty='fakeram7_.*|ldpc_part' -rd out=$(ECO2)/6_final_own.gds > $(ECO2)/logs/stream.log 2>&1 && \
+              klayout -zz -r flow/merge_gds.py -rd design=$(ECO2)/6_final_own.gds -rd block=ldpc_part \
+                  -rd block_gds=$(PART)/6_final.gds -rd allow_empty='fakeram7_.*' -rd out=$(ECO2)/6_final.gds \
+                  >> $(ECO2)/logs/stream.log 2>&1 || { tail -20 $(ECO2)/logs/stream.log; false; }
+
+eco2-final: eco2-layout
+	$(call stage,$(ECO2)/6_final.stamp,$(ECO2)/5_eco.odb $(PART_VIEWS) $(PART)/reports/6_final.clock.rpt $(PART)/6_final.gds $(TOP_SDC) $(TOP_FLOW) flow/final_top.tcl flow/clock_report_top.tcl flow/stream.py flow/merge_gds.py flow/top_picture.py $(REFERENCE_FLOW), \
+	    $(ECO2)/6_final.odb $(ECO2)/6_final.def $(ECO2)/6_final.v $(ECO2)/6_final.spef $(ECO2)/6_final.gds $(ECO2)/reports/6_final.reference, \
+	    $(call layout,ldpc_top,$(ECO2),final_top) && $(call port_references,$(ECO2),6_final) $(stream_eco2) && \
+	    klayout -zz -r flow/top_picture.py -rd gds=$(ECO2)/6_final.gds -rd out=$(ECO2)/reports/6_final_top.png \
+	        -rd width=1200 -rd height=560 >> $(ECO2)/logs/stream.log 2>&1)
+
+eco2-signoff: eco2-final part-signoff-views
+	signoff run $(ECO2_CONFIG) -j $(THREADS) --out $(ECO2_SIGNOFF_OUT) -D top=$(ECO2) -D release=$(ECO2_BASE) \
+	    -D partition=$(PART) --record
+
+# Flat timing, scan shift through the top's chains, the four-state
+# simulation of ECO 2's RTL and the targets. Every check runs, and the
+# target fails after if any did.
+ECO2_CHECKS = $(ECO2)/checks
+ECO2_XPROP  = $(ECO2_TOP_RTL) $(addprefix $(ECO2_SOURCE)/,$(sort $(wildcard rtl/part_*.sv)) $(MEMORY_MODEL) tests/xprop_tb.sv)
+eco2-checks: eco2-final
+	@status=0; \
+	$(MAKE) --no-print-directory flat-timing TOP=$(ECO2) -o top-final || status=1; \
+	$(MAKE) --no-print-directory scan-sim-top TOP=$(ECO2) CHECK_STAGE=6_final CHECKS=$(ECO2_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory xprop-sim XPROP_SOURCES="$(ECO2_XPROP)" CHECKS=$(ECO2_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory targets TOP=$(ECO2) CHECK_STAGE=6_final TARGETS_REFERENCE="$(ECO2_REFERENCE)" || status=1; \
+	exit $$status
+
+# The 1.15 GHz grade's edit, on its routed top and partition. Its pins are
+# held to release 1.1's top, as for the grade's own top.
+GRADE_ECO2      ?= build/ldpc_top_1150_eco2
+GRADE_ECO2_VARS  = GRADE=1150 PART=$(GRADE_PART) \
+                   PART_FUNC_SDC=constraints/ldpc_part_1150_func.sdc TOP_FUNC_SDC=constraints/ldpc_top_1150_func.sdc \
+                   PIN_REFERENCE=$(ECO)/6_final.def PORT_REFERENCE_CORNER=slow \
+                   ECO2=$(GRADE_ECO2) ECO2_BASE=$(GRADE_TOP) ECO2_BASE_TARGET= \
+                   ECO2_CONFIG=signoff/ldpc_top_1150_eco2.toml ECO2_SIGNOFF_OUT=build/signoff/ldpc_top_1150_eco2 \
+                   ECO2_REFERENCE="--reference-part-def $(PART)/6_final.def --reference-top-def $(ECO)/6_final.def"
+grade_eco2_make  = $(MAKE) --no-print-directory $(GRADE_ECO2_VARS) $(1)
+
+grade-eco2-synth: eco2-source
+	$(call grade_eco2_make,eco2-synth)
+
+grade-eco2-layout: grade-top eco2-source
+	$(call grade_eco2_make,eco2-layout)
+
+grade-eco2-final: grade-eco2-layout
+	$(call grade_eco2_make,eco2-final)
+
+grade-eco2-signoff: grade-eco2-final
+	$(call grade_eco2_make,eco2-signoff)
+
+grade-eco2-checks: grade-eco2-final
+	$(call grade_eco2_make,eco2-checks)
 
 # --------------------------------------------------------------------------
 # Speed grade 1.15 GHz: release 1.1's decoder closed at 869 ps
