@@ -269,7 +269,7 @@ The table lists every finding with its disposition.
      - Weakness
      - Release 1.4: release 1.1's bench writes CTRL's complement in every field
        bit to ITERS.
-     - registers run (run E7); fault iters_writes_stop_en.
+     - registers run (run N7); fault iters_writes_stop_en.
    * - EC-1
      - Filler cells are removed over the whole die and placed again, so a
        comparison that counts them would see hundreds of removed cells
@@ -408,7 +408,7 @@ The table lists every finding with its disposition.
        phases, at both parities, and the bench fails itself unless every
        register is read in every register cycle of the first 10 after
        edge e in every phase.
-     - core_reset run at 943 and 869 ps (run E7); bench faults bench_one_parity
+     - core_reset run at 943 and 869 ps (run N7); bench faults bench_one_parity
        and bench_parity_by_phase.
    * - TB-3
      - Before each reset LAST holds 0x12 and BLOCKS.FAILED is 0 in three
@@ -417,7 +417,7 @@ The table lists every finding with its disposition.
      - Weakness
      - Release 1.4: before some reset every LAST field and BLOCKS.FAILED is off
        zero, and the bench fails itself otherwise.
-     - core_reset run (run E7); bench fault bench_one_block.
+     - core_reset run (run N7); bench fault bench_one_block.
    * - TB-4
      - The reset values are now due 10 register cycles after the reset
        begins instead of two core cycles and 12 register cycles.
@@ -434,7 +434,7 @@ The table lists every finding with its disposition.
        clk edge e, at which rst_n is first sampled low (section 5.1),
        and the bench reads in every register cycle from e and fails
        itself if e is not where it placed it.
-     - core_reset run (run E7); bench fault bench_reset_edge_late.
+     - core_reset run (run N7); bench fault bench_reset_edge_late.
    * - TB-6
      - No register access is in flight when a core reset begins, in the
        new part or the old (interface document, section 6).
@@ -442,7 +442,7 @@ The table lists every finding with its disposition.
      - Release 1.4: a status read and a CTRL write in flight when a core reset
        begins, a read sampled at edge e of a register reset and a write
        held from e + 2 are checked against sections 5.1, 5.2 and 6.
-     - core_reset, registers and reg_reset runs (run E7); faults
+     - core_reset, registers and reg_reset runs (run N7); faults
        eco2_read_data_on_core_reset, eco2_ctrl_reset_by_core_reset,
        register_reset_early, eco2_write_dropped_after_register_reset.
    * - TB-7
@@ -460,7 +460,7 @@ The table lists every finding with its disposition.
        reg_clk cycles and gives the outcome of shorter ones; the bench
        reads after resets of exactly the minimum and after resets of one
        core cycle to just under the minimum.
-     - core_reset run (run E7); faults core_reset_early,
+     - core_reset run (run N7); faults core_reset_early,
        eco2_core_reset_cleared_late1, eco2_counts_kept_in_short_reset.
    * - TB-9
      - Release 1.0's bench on release 1.0's RTL at 869 ps fails the
@@ -474,7 +474,7 @@ The table lists every finding with its disposition.
        grade's top (doc/eco2.rst). Release 1.0's top, release 1.1's top
        and the grade's top without ECO 2 keep their layouts; the miss is
        listed in the sign-off's pending file as their erratum.
-     - core_reset run at both periods on every RTL set (run E7); fault
+     - core_reset run at both periods on every RTL set (run N7); fault
        eco2_reply_cleared_in_reset.
    * - TB-10
      - CORE_RESET was accepted up to 4 register cycles after the core left
@@ -483,13 +483,13 @@ The table lists every finding with its disposition.
      - Serious
      - LAST may read 0x100 only in reads sampled up to 3 register cycles after
        f + 1, and the minimum-length rounds read LAST in cycles 2 to 5.
-     - core_reset run (run E7); fault eco2_core_reset_cleared_late1.
+     - core_reset run (run N7); fault eco2_core_reset_cleared_late1.
    * - TB-11
      - After a register reset that ends after a core reset, LAST was accepted
        at 0x100 in all 8 cycles read, where the document allows 3.
      - Minor
      - 0x100 is accepted only in reads requested up to cycle 3.
-     - reg_reset run (run E7); fault eco2_core_reset_held_after_register_reset.
+     - reg_reset run (run N7); fault eco2_core_reset_held_after_register_reset.
    * - TB-12
      - Phases 0 and 2 had the same parity, so each register was read in only
        half the window's cycles in each phase, and the coverage self-
@@ -497,7 +497,7 @@ The table lists every finding with its disposition.
      - Minor
      - Every (first register, phase) runs at both parities, and the self-check
        covers register, phase and cycle.
-     - core_reset run (run E7); bench fault bench_parity_by_phase.
+     - core_reset run (run N7); bench fault bench_parity_by_phase.
    * - TB-13
      - The registers run had moved from the params set, whose CTRL differs from
        the reset value in every field, to the tune set, so a STOP_EN
@@ -505,7 +505,7 @@ The table lists every finding with its disposition.
      - Minor
      - A params CTRL is also written inside a second core reset and four params
        blocks follow.
-     - registers run (run E7); fault eco2_stop_en_not_sent.
+     - registers run (run N7); fault eco2_stop_en_not_sent.
    * - TB-14
      - The set of renewed copies accepted after a register reset includes
        values out of date well before it, and no status event falls near
@@ -519,7 +519,7 @@ The table lists every finding with its disposition.
        not be read.
      - Minor
      - It fails unless the design lists exactly the 12 tests.
-     - Make step on a missing design and on a one-test list (run E7).
+     - Make step on a missing design and on a one-test list (run N7).
    * - TB-16
      - Most planted faults ran at 943 ps only, release 1.0's bench had none,
        and some expected messages matched any failure.
@@ -528,14 +528,14 @@ The table lists every finding with its disposition.
        1.0's bench too, and each pattern names its check. A message can
        still be pushed past the 40 failures that the bench prints in
        eco2_read_data_on_core_reset.
-     - bench-faults, 56 runs (run E7).
+     - bench-faults, 56 runs (run N7).
    * - TB-17
      - The minimum-length rounds did not check that their first read lands in
        the first register cycle after the reset, as release 1.3 did.
      - Minor
      - The first read must be sampled at the end of cycle 1 (cycle 2 in one
        round), counted from clk edge f + 1.
-     - core_reset run (run E7); bench fault bench_minimum_read_late.
+     - core_reset run (run N7); bench fault bench_minimum_read_late.
    * - TB-18
      - After a short reset the renewal limit is 42 register cycles, against the
        document's 40.
@@ -557,10 +557,10 @@ The table lists every finding with its disposition.
      - Note
      - Accepted only from f + 1 to f + 4, as section 5.2 allows; no fault shows
        CORE_RESET beside renewed fields.
-     - reg_reset run (run E7).
+     - reg_reset run (run N7).
    * - TB-21
      - At one step of the change the monitor accepted any status value around
        short core resets, which release 1.3 checked.
      - Note
      - Release 1.3's check was restored before the change was merged.
-     - core_reset run (runs E6 and E7).
+     - core_reset run (runs N6 and N7).

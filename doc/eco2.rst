@@ -52,10 +52,10 @@ because the core's reset state crosses in a synchronizer of its own and is
 registered once more before it sets CORE_RESET.
 For that cycle LAST reads its cleared fields with CORE_RESET at 0.
 
-The traces of run E0 (release 1.0's RTL at 869 ps, core_reset test)
+The traces of run N0 (release 1.0's RTL at 869 ps, core_reset test)
 show the sequence:
 
-.. table:: Run E0, first core reset of the core_reset test
+.. table:: Run N0, first core reset of the core_reset test
 
    ===========  ===============================================================
    Time (ns)    Event
@@ -234,7 +234,7 @@ The table lists the findings and their disposition.
      - Serious
      - Fixed: the copies are held clear while CORE_RESET is set
        (section 3).
-     - reg_reset run (run E7); fault eco2_copies_kept_after_resets
+     - reg_reset run (run N7); fault eco2_copies_kept_after_resets
    * - EC2-2
      - Power-up with the core reset released first, as the testbench
        does: the unknown reply word is copied, and BLOCKS, DROPS, ITERS

@@ -4,7 +4,7 @@
    ==========================================================================
 
 ==================================================
-Testbench at the Edges of Both Resets: Runs E1-E7
+Testbench at the Edges of Both Resets: Runs N1-N7
 ==================================================
 
 1 Checks
@@ -50,14 +50,14 @@ fields (PF-5).
 2 Runs at Both Periods
 ======================
 
-Run E1 is ``make bench-periods`` for each RTL set, every test of the
+Run N1 is ``make bench-periods`` for each RTL set, every test of the
 design's list at 943 and 869 ps.
 ECO 2 was run twice: from the committed patch, and from the patch in the
 work tree at the time, which also holds the copies clear while CORE_RESET
 is set.
 The verdicts are given below.
 
-.. table:: Run E1, tests passed of 12
+.. table:: Run N1, tests passed of 12
 
    ==============================  ==========  ==========
    RTL set                         943 ps      869 ps
@@ -88,11 +88,11 @@ These are the defect that ECO 2 repairs, an erratum of the released RTL.
 3 Planted Faults
 ================
 
-Run E2 is ``make bench-faults`` on copies of ECO 2's committed RTL and
+Run N2 is ``make bench-faults`` on copies of ECO 2's committed RTL and
 release 1.1's bench (101 s on this machine).
 Every fault was caught, as listed below.
 
-.. table:: Run E2
+.. table:: Run N2
 
    =====================  =====================  ======================================================
    Fault                  Run                    First matching failure
@@ -118,10 +118,10 @@ fail.
 4 Sign-off Bench
 ================
 
-Run E3 is the sign-off's bench group of the three tops (``--only
+Run N3 is the sign-off's bench group of the three tops (``--only
 bench``), which runs release 1.0's RTL at 943 ps, release 1.1's at 943 ps
 and release 1.1's at 869 ps (the 1.15 GHz grade).
-Every top fails core_reset alone, with the failure of run E1.
+Every top fails core_reset alone, with the failure of run N1.
 The summed simulation time is 13.1 to 14.6 s, against 12.9 s before the
 change.
 
@@ -136,7 +136,7 @@ change.
 The line is ldpc_top_eco1's; release 1.0's reads the same in core reset 7.
 The sign-off's bench stays failed until the tops carry ECO 2.
 
-5 Checks Added after Run E3
+5 Checks Added after Run N3
 ===========================
 
 The interface document now leaves a status read after a core reset
@@ -146,7 +146,7 @@ reset show 0 or a renewed copy, with CORE_RESET following the core within
 3 register cycles (section 5.2).
 The bench was changed to match, and checks were added as listed below.
 
-.. table:: Checks changed or added after run E3
+.. table:: Checks changed or added after run N3
 
    ================================  =========================================================
    Check                             Requirement and message
@@ -182,15 +182,15 @@ value.
 It also fails itself if a register reset does not begin inside the core
 reset and end at its gap, or if one of the 8 register cycles is never read.
 
-6 Runs E4 at Both Periods
+6 Runs N4 at Both Periods
 =========================
 
-Run E4 is ``make bench-periods`` for each RTL set at commit ``9097dde``,
+Run N4 is ``make bench-periods`` for each RTL set at commit ``9097dde``,
 every test of the design's list at 943 and 869 ps.
 The three sets ran side by side in 84 to 99 s each.
 The verdicts are given below.
 
-.. table:: Run E4, tests passed of 12
+.. table:: Run N4, tests passed of 12
 
    ==============================  ==========  ==========
    RTL set                         943 ps      869 ps
@@ -201,7 +201,7 @@ The verdicts are given below.
    ==============================  ==========  ==========
 
 Releases 1.0 and 1.1 fail core_reset alone, with the same lines as in run
-E1, and pass the new register resets of reg_reset, because their reply
+N1, and pass the new register resets of reg_reset, because their reply
 word clears in the core reset.
 
 .. code-block:: text
@@ -211,16 +211,16 @@ word clears in the core reset.
    FAIL  r11 0.943 core_reset: BENCH FAIL at 20993.300 ns, cycle 22262: LAST read 00000000 in register cycle 3 after edge e of core reset 9, ...
    FAIL  r11 0.869 core_reset: BENCH FAIL at 19843.300 ns, cycle 22835: LAST read 00000000 in register cycle 3 after edge e of core reset 9, ...
 
-7 Planted Faults, Run E5
+7 Planted Faults, Run N5
 ========================
 
-Run E5 is ``make bench-faults`` at the same commit, 20 faults in copies of
+Run N5 is ``make bench-faults`` at the same commit, 20 faults in copies of
 ECO 2's RTL and release 1.1's bench, 4 min 39 s at 4 simulator threads.
 Every fault was caught with its expected message.
 The table gives the check that each fault was planted for and, where it
 differs, the first failure of the run.
 
-.. table:: Run E5 (all at 943 ps unless noted)
+.. table:: Run N5 (all at 943 ps unless noted)
 
    =========================================  ==========  ===============================================  ==============================================
    Fault                                      Run         Expected failure (first match)                   First failure of the run
@@ -269,7 +269,7 @@ differs, the first failure of the run.
 ``eco2_copies_kept_after_resets`` is ECO 2 with release 1.1's
 ``top_regs.sv``, which copies the reply word kept through the core reset
 when the register reset ends after the core's.
-``eco2_ctrl_write_dropped_in_core_reset`` would pass the bench of run E3,
+``eco2_ctrl_write_dropped_in_core_reset`` would pass the bench of run N3,
 where both CTRL writes carried the same value.
 The faults named ``bench_`` are in the bench, and show its placement and
 coverage checks failing.
@@ -291,7 +291,7 @@ part.
   Zero-delay simulation shows no mixed copy; the case of a reg_clk edge
   that meets the core's first transfer after such a reset (ECO 2's review,
   EC2-4) is not simulated.
-  Run E6 (below) repeats the runs with that check.
+  Run N6 (below) repeats the runs with that check.
 - After a register reset that ends after a core reset, LAST may read
   0x100 in any of the 8 register cycles.
   The bench does not check that CORE_RESET clears within 3 register
@@ -309,21 +309,21 @@ part.
 - The reg_reset run's watchdog grows by 1,800 core cycles for each of the 8
   new resets.
 - Commits ``0ebaf3a`` and ``cbe8e8b`` were not simulated on their own.
-  Runs E4 and E5 ran the bench of ``5297a2f``, which is unchanged at
+  Runs N4 and N5 ran the bench of ``5297a2f``, which is unchanged at
   ``9097dde``.
-- The sign-off's bench group (run E3) was not run again.
+- The sign-off's bench group (run N3) was not run again.
 
-9 Run E6
+9 Run N6
 ========
 
-Run E6 repeats ``make bench-periods`` for the three sets and ``make
+Run N6 repeats ``make bench-periods`` for the three sets and ``make
 bench-faults`` after the monitor was given back release 1.3's check of the
 reads around a reset shorter than the minimum (4 simulator threads).
 ECO 2 passes 24 of 24 runs, releases 1.0 and 1.1 fail core_reset alone at
-both periods with the lines of run E4, and all 20 planted faults are caught
-with the messages of run E5.
+both periods with the lines of run N4, and all 20 planted faults are caught
+with the messages of run N5.
 
-10 Run E7
+10 Run N7
 =========
 
 10.1 Checks Changed
@@ -335,7 +335,7 @@ A status read is taken at the register edge that ends its request cycle and
 shows the value from before that edge, so a bound of 3 register cycles
 after an edge admits reads sampled up to that edge and no later.
 
-.. table:: Checks changed for run E7
+.. table:: Checks changed for run N7
 
    =======================  ==========================================================================
    Row                      Change
@@ -356,7 +356,7 @@ after an edge admits reads sampled up to that edge and no later.
                             other fields is a release 1.3 check made looser by section 5.2
    TB-13                    The registers run writes the params set's CTRL (0x120) inside a second
                             core reset and sends four params blocks after it, as release 1.3 did,
-                            after the tune part of run E6
+                            after the tune part of run N6
    TB-15                    ``make bench-periods`` fails unless the design lists exactly the bench's
                             12 tests
    TB-17                    The first read after each minimum reset must be sampled at the end of
@@ -378,16 +378,16 @@ After a reset shorter than the minimum the bench still takes 42 register
 cycles for the renewal of the copies, 2 more than the 40 of section 5.1,
 because the allowance of ``COPY_DELAY`` comes from release 1.3 (TB-18).
 A read in that span is still checked by the monitor's whole-value rule of
-run E6.
+run N6.
 
 10.2 Runs at Both Periods
 -------------------------
 
-Run E7 is ``make bench-periods`` for each RTL set at commit ``70b286c``,
+Run N7 is ``make bench-periods`` for each RTL set at commit ``70b286c``,
 the three sets side by side in 81 to 90 s each.
 The verdicts are given below.
 
-.. table:: Run E7, tests passed of 12
+.. table:: Run N7, tests passed of 12
 
    ==============================  ==========  ==========
    RTL set                         943 ps      869 ps
@@ -397,7 +397,7 @@ The verdicts are given below.
    ECO 2                           12          12
    ==============================  ==========  ==========
 
-Releases 1.0 and 1.1 fail core_reset alone, with the first lines of run E4.
+Releases 1.0 and 1.1 fail core_reset alone, with the first lines of run N4.
 Each now also fails in one of the added rounds (core reset 13 of release
 1.0, 17 of release 1.1), where LAST reads 0 in register cycle 3.
 
@@ -411,7 +411,7 @@ Each now also fails in one of the added rounds (core reset 13 of release
 10.3 Planted Faults
 -------------------
 
-Run E7 of ``make bench-faults`` plants 27 faults, each run at 943 and
+Run N7 of ``make bench-faults`` plants 27 faults, each run at 943 and
 869 ps, and runs ``make bench-periods`` on a missing design file and on a
 design that lists one test.
 All 56 runs failed with their expected messages in 6 min 28 s, two faults
@@ -420,7 +420,7 @@ The faults that are new, or whose expected message changed, are listed
 below with the message at 943 ps; the message at 869 ps is the same except
 for the register edges.
 
-.. table:: New or changed faults of run E7
+.. table:: New or changed faults of run N7
 
    ==========================================  ==========  =========================================================
    Fault                                       Run         Message
@@ -449,9 +449,9 @@ later than ECO 2 (one more flop after the synchronizer).
 ``eco2_core_reset_held_after_register_reset`` keeps CORE_RESET set after a
 register reset until edge f + 5, one cycle past the allowance.
 ``eco2_stop_en_not_sent`` sends STOP_EN to the core stuck at 1.
-These three passed the bench of run E6; they were run on it in a
+These three passed the bench of run N6; they were run on it in a
 scratch build, which is not in the project.
-``bench_parity_by_phase`` is the parity choice of run E6, which reads every
+``bench_parity_by_phase`` is the parity choice of run N6, which reads every
 register cycle over all rounds and so passes the union check.
 The expected message of ``eco2_ctrl_write_dropped_in_core_reset`` is now
 the read-back of the CTRL written in the core reset, its first failure,
@@ -460,7 +460,7 @@ in place of any failing LAST read.
 10.4 Rows Left
 --------------
 
-The review rows below were not changed by run E7.
+The review rows below were not changed by run N7.
 
 - TB-14: the renewed copy after a register reset is still matched against
   every value since the reset began, bounded by the copies' late times,
@@ -479,4 +479,4 @@ The review rows below were not changed by run E7.
   is not seen to fail.
 - TB-21 needed no change.
 
-The sign-off's bench group (run E3) was not run again.
+The sign-off's bench group (run N3) was not run again.

@@ -1,0 +1,111 @@
+..
+   ==========================================================================
+   release_14.rst : release 1.4, the register port at the reset edges
+   ==========================================================================
+
+==========================================================
+Release 1.4: Register Port at the Edges of Both Resets
+==========================================================
+
+1 Change
+========
+
+The interface document now gives every outcome of the register port
+around both resets in register cycles (sections 5.1 and 5.2): the reads
+from clk edge e, at which ``rst_n`` is first sampled low, until 10 reg_clk
+cycles after it, a minimum core reset of 3 reg_clk cycles and the outcome
+of shorter ones, accesses in flight as either reset begins, and the first
+cycle after each reset.
+The testbench checks each outcome at 943 ps and at 869 ps on the RTL of
+releases 1.0 and 1.1 and of ECO 2 (``runs/bench_edges.rst``, runs N1 to
+N7).
+Releases 1.0 and 1.1 fail one outcome, and ECO 2 (``doc/eco2.rst``)
+repairs it on release 1.1's top and on the 1.15 GHz grade's top.
+
+2 Run N0: the Miss
+==================
+
+Run N0 built release 1.3's testbench with a trace of the status crossing
+added (a copy of the bench that the repository does not keep) and ran the
+core_reset test on release 1.0's RTL at 869 ps.
+It failed as the design review's row TB-9 says:
+
+.. code-block:: text
+
+   BENCH FAIL at 1393.300 ns, cycle 1603: LAST read 00000000, possible now: 00000012 00000100
+
+The trace showed the reply toggle flipping at 1346 ns with LAST's word of
+0x012, ``rst_n`` falling at 1355.2 ns, the reply word cleared by the reset
+at 1357.8 ns while its toggle was still crossing, the cleared word copied
+at the reg_clk edge of 1373.3 ns, and CORE_RESET set only at 1383.3 ns.
+ECO 2's plan gives the sequence as a table and the cause.
+
+3 Testbench
+===========
+
+The testbench change is recorded in ``runs/bench_edges.rst``.
+In run N7 (commit ``430c067``'s bench) ECO 2's RTL passed all 12 tests at
+both periods.
+Releases 1.0 and 1.1 fail core_reset alone at both periods, with LAST
+reading 0 two or three register cycles after edge e, and the sign-off's
+bench, coverage, mutant and gate-level checks of their tops fail or are
+not judged for that reason.
+``make bench-faults`` plants 27 faults, each at both periods, and catches
+every one with the message of the check that it targets.
+The change was read against the interface document by a reviewer who had
+not written it (design review rows TB-10 to TB-21); TB-14 is left open.
+
+4 ECO 2
+=======
+
+ECO 2's plan was reviewed before the layout edit (rows EC2-1 to EC2-8 of
+the plan).
+The review found that the first version of the change, which only kept
+the reply word through a core reset, copied old counts when a register
+reset ends after a core reset, and unknown bits after power-up; the
+patch therefore also keeps the copies clear while CORE_RESET is set.
+The four-state simulation now reads the status in the first register
+cycles after both resets, and its new fault case (ECO 2 without the
+register side) is caught.
+The layout runs are recorded in ``runs/eco2.rst``.
+
+.. table:: Sign-off of the ECO 2 tops (runs Z1 and Z2, 8 threads)
+
+   ========================  ========================  ========================
+   Figure                    ``ldpc_top_eco2``         ``ldpc_top_1150_eco2``
+   ========================  ========================  ========================
+   Verdict                   SIGNOFF PASS              FAIL on the record alone
+   Cells added               3                         2
+   Cells removed             5                         1
+   Cells moved               0                         0
+   Nets rerouted             12                        8
+   Setup SS/TT/FF (ps)       +60.7 / +152.0 / +205.3   +72.6 / +167.1 / +218.5
+   Hold SS/TT/FF (ps)        +18.5 / +12.2 / +7.2      +23.6 / +15.4 / +8.9
+   Static drop VDD           0.974%                    1.042%
+   Power (estimate)          426.28 mW                 456.06 mW
+   Mutants                   29 of 30, 18 of 20        29 of 30, 18 of 20
+   Planted faults            6 of 6                    6 of 6
+   ========================  ========================  ========================
+
+Hold is the same in both modes on both tops.
+Run Z1 was made with the testbench of run N3's time, and run Z2 with run
+N7's.
+Run Z2 failed only its figure record, because ``runs/signoff.csv`` had no
+row for ``ldpc_top_1150_eco2``; run Z3 (the sign-off's bench, size,
+placement, routing, power, slack and constraint checks with ``--record``)
+wrote the row.
+Against their base tops in run C9 (release 1.1's top: setup +60.7 /
++152.0 / +205.3 ps, hold +18.4 / +12.2 / +7.2 ps; the grade's top: setup
++72.5 / +167.3 / +218.5 ps, hold +23.6 / +15.4 / +8.9 ps), no slack moves
+by more than 0.2 ps, because the edit touches only the reply gate's enable
+and the copies' clear term.
+
+5 Errata
+========
+
+Release 1.0's top, release 1.1's top and the 1.15 GHz grade's top without
+ECO 2 keep their layouts.
+Each fails the core_reset test of the new testbench, and ``signoff/pending``
+lists the bench, gate-level, coverage and mutant items of their sign-off
+as errata repaired in release 1.4, with the steps ``bench-periods-r10`` and
+``bench-periods-r11`` of ``make signoff``.

@@ -15,6 +15,10 @@ Release 1.3 signs off both grades in one run: its testbench reads the
 status registers through core resets, its flat timing and its partition
 views rest on the sign-off's own extraction, and the 1.15 GHz top drops
 one setting that no report justified.
+Release 1.4 gives the register port's outcomes at the edges of both resets
+in register cycles, tests them at both core periods, and repairs the one
+that releases 1.0 and 1.1 miss (LAST read 0 as a core reset begins) by
+ECO 2 on both grades' routed tops (`doc/eco2.rst`).
 
 ![Routed top of release 1.1: eight partitions in two rows, the top's logic in the north band and the middle channel, pins on the north edge](doc/images/ldpc_top_eco1.png)
 
@@ -31,7 +35,8 @@ left out.
 Each release is named by the commit that its clean rebuild signed off; the
 repository carries no tags. `make signoff` on the latest commit rebuilds
 all of them: the levels of release 1.0 exactly as they were, then ECO 1 on
-release 1.0's routed top, then both levels of the 1.15 GHz grade.
+release 1.0's routed top, then ECO 2 on ECO 1's routed top, then both
+levels of the 1.15 GHz grade and ECO 2 on the grade's routed top.
 
 | Release | Commit | Signed off by | Change |
 |---|---|---|---|
@@ -39,6 +44,7 @@ release 1.0's routed top, then both levels of the 1.15 GHz grade.
 | 1.1 | `9850b86` | Clean rebuild C6 of `9850b86`: SIGNOFF PASS for the partition, the top of release 1.0 and the top of ECO 1 | ECO 1: the read-only register ITERS at address 0x05 (`doc/eco1.rst`, `runs/eco1.rst`) |
 | 1.2 (not signed off in full) | `bfec14a` | Clean rebuild C8 of `bfec14a`: SIGNOFF PASS for the partition and the tops of releases 1.0 and 1.1 with C6's figures, then `make signoff` stopped at a flat timing miss of ECO 1's top; in the same clone the grade's levels, built by `make handoff`, gave SIGNOFF PASS for the partition and SIGNOFF OPEN for the top (runs C8G and C8H, `runs/grade_1150.rst`) | The 1.15 GHz grade of release 1.1 (`doc/grade_1150.rst`, `runs/grade_1150.rst`); the 1.06 GHz grade as in release 1.1 |
 | 1.3 | `f1727e8` | Clean rebuild C9: one `make signoff` of `8115876` from a fresh clone gave SIGNOFF PASS for the partition and the top of release 1.0, the top of release 1.1 and both levels of the 1.15 GHz grade, with every own check on the three tops passing; `make handoff` of `f1727e8` in the same clone then built and read back the views of both grades | The testbench reads the status registers through core resets (`runs/release_13.rst`); flat timing and the tops' partition views on the sign-off's extraction (`runs/views_flat.rst`); the grade's top without run K3's setup margin (`runs/grade_1150.rst`, section 5) |
+| 1.4 (not yet signed off by a clean run) | none yet | Runs Z1 and Z2 on run C9's build: SIGNOFF PASS for ECO 2's top at 943 ps, and every check but the figure record passing for ECO 2's top at 869 ps, whose record row run Z3 wrote; every own check on both ECO 2 tops passes (`runs/release_14.rst`, `runs/eco2.rst`) | The register port at the edges of both resets: interface document sections 5.1 and 5.2, the testbench at both periods (`runs/bench_edges.rst`), ECO 2 on release 1.1's top and the grade's top (`doc/eco2.rst`); release 1.0's and 1.1's tops and the grade's top without ECO 2 keep their layouts, with the miss listed as their erratum |
 
 Between `8115876` and `f1727e8` only documents, comments, the tools'
 list and the hand-off check changed; `make signoff` reads none of them but
@@ -124,7 +130,39 @@ section 5). The grade keeps every other target of the table above.
 | Planted faults | each fails the bench | 4 of 4 faults of ITERS at 869 ps, `eco1_copy_kept_in_reset` among them | C9 |
 | Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, partition (28 checks), top (30 checks) | C9 |
 
+### ECO 2 (release 1.4)
+
+The figures below come from runs Z1 and Z2, the sign-off of the ECO 2
+tops on run C9's build, and run N7 of the testbench
+(`runs/release_14.rst`, `runs/eco2.rst`, `runs/bench_edges.rst`). The
+partitions are those of C9.
+
+| Target | Limit | ECO 2's top, 943 ps | ECO 2's top, 869 ps | Run |
+|---|---|---|---|---|
+| Core clock, top | every corner | setup +60.7 / +152.0 / +205.3 ps, hold +18.5 / +12.2 / +7.2 ps (SS / TT / FF), the same in both modes | setup +72.6 / +167.1 / +218.5 ps, hold +23.6 / +15.4 / +8.9 ps, the same in both modes | Z1, Z2 |
+| Flat timing | as the release | setup +10.8 ps at SS, hold +3.4 ps at FF | setup +30.8 ps at SS, hold +9.0 ps at FF | Z1, Z2 checks |
+| Edit against the routed top | plan's goals | 3 cells added, 5 removed, 0 moved, 12 nets rerouted | 2 added, 1 removed, 0 moved, 8 nets rerouted | Z1, Z2 |
+| Static IR drop, power | 2.0% top | 0.974% VDD, 426.28 mW (estimate) | 1.042% VDD, 456.06 mW (estimate) | Z1, Z2 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | Z1, Z2 |
+| Register port at the reset edges | interface document, sections 5.1 and 5.2 | every test passes at 943 and 869 ps; releases 1.0 and 1.1 fail core_reset | the same | N7 |
+| Planted faults | each fails the bench | 27 of 27 at both periods (`make bench-faults`), and ECO 2 undone fails both tops' sign-off bench | the same | N7, Z1, Z2 |
+
 ## Status
+
+Release 1.4 is built and signed off on run C9's build, but not yet by a
+clean run. On the layouts of C9, ECO 2 edited release 1.1's routed top
+(3 cells added, 5 removed, none moved, 12 nets rerouted) and the 1.15 GHz
+grade's (2 added, 1 removed, 8 nets rerouted). Run Z1 gave SIGNOFF PASS
+for ECO 2's top at 943 ps, with release 1.1's timing (setup +60.7 ps at
+SS, hold +7.2 ps at FF). Run Z2 passed every check of ECO 2's top at
+869 ps (setup +72.6 ps, hold +8.9 ps) but the figure record, whose row was
+missing and was then written by run Z3. Flat timing (+10.8 and +30.8 ps
+setup at SS, +3.4 and +9.0 ps hold at FF), scan shift through 51 chains,
+the four-state simulation and the targets pass on both ECO 2 tops. The
+tops of releases 1.0 and 1.1 and the grade's top without ECO 2 fail the
+core_reset test where LAST reads 0 two or three register cycles after
+the reset's edge e; `signoff/pending` lists that as their erratum, which
+leaves their coverage and mutant runs unjudged.
 
 Release 1.3 is signed off in one run. Run C9, one `make signoff` from a
 fresh clone of `8115876` with an empty build folder on 8 threads, gave
@@ -149,19 +187,20 @@ Open, each listed in `signoff/pending` or in the records:
   order that differs from the standard would pass every check.
 - Paths into and out of the store macros, the grade's included, rest on
   the memory's typical-only view with 10% derates.
-- The testbench's review left weaknesses open (design review rows TB-2
-  in part, TB-3, TB-6, TB-8, TB-9 and PF-5): the reset values are not
-  read first in every phase of the copies' renewal, some LAST and FAILED
-  bits are never set before a reset, no register access is in flight when
-  a core reset begins, short core resets are not checked, and release
-  1.0's RTL at 869 ps, which is no signed-off configuration, fails the
-  core_reset run where LAST reads 0 early in a reset.
+- Release 1.0's top, release 1.1's top and the grade's top without ECO 2
+  fail the core_reset test (the erratum above, listed in
+  `signoff/pending`); ECO 2's tops carry the repair.
+- The testbench accepts, after a register reset, renewed copies up to 42
+  register cycles old (design review row TB-14), and a reg_clk edge that
+  meets the core's first transfer after a reset shorter than the minimum
+  is not simulated (ECO 2's review, EC2-4); the interface document leaves
+  that read unspecified until the copies are renewed.
 - The router's timer counts output budgets from the reference register's
   early clock arrival at setup, where the sign-off takes the late one, so
   the flat timing reads output ports about 70 ps stricter at SS than the
-  sign-off; the hand-off SDCs are written by the router, whose budget
-  helper may pick other reference registers than the sign-off's
-  (`runs/views_flat.rst`, section 7).
+  sign-off (`runs/views_flat.rst`, section 7). The hand-off SDCs' budgets
+  now name the registers that the sign-off picks, and the hand-off check
+  compares them (`runs/handoff_budgets.rst`).
 - The sign-off's mutant draws on ECO 1's and the grade's tops took no site
   in the new logic of ITERS. Four planted faults of ITERS stand in for
   them, and the bench catches all four at 943 ps and at 869 ps.
@@ -187,9 +226,9 @@ Open, each listed in `signoff/pending` or in the records:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the RTL and bench at both levels (coverage, and the partition's mutants), the partition through global placement, equivalence, early sign-off, the floorplan check, the four-state and scan shift simulations and the slot-window check; for ECO 1, the patched sources and the sign-off of its RTL and bench with coverage; for the 1.15 GHz grade, the lock, design and bench checks of both levels and the partition through global placement with its early sign-off |
-| `make signoff` | In order: both levels of release 1.0 to GDS with the ECO stage and their sign-off, then the own checks on release 1.0's top, ECO 1 on the routed top with its sign-off and own checks, then both levels of the 1.15 GHz grade with their sign-off and own checks. Every step runs, and the failed ones are named at the end with whether `signoff/pending` lists them |
-| `make handoff` | The hand-off views of release 1.1 (the top of ECO 1) into `build/handoff` and of the 1.15 GHz grade into `build/handoff_1150`, read back in fresh sessions; `HANDOFF_TOP=build/ldpc_top` gives release 1.0's |
+| `make ci` | The test command: sign-off of the RTL and bench at both levels (coverage, and the partition's mutants), the partition through global placement, equivalence, early sign-off, the floorplan check, the four-state and scan shift simulations and the slot-window check; for ECO 1, the patched sources and the sign-off of its RTL and bench with coverage; for ECO 2, its sources, the lock, design, bench and fault checks of both ECO 2 tops, the testbench at both periods on ECO 2's RTL and its 27 planted faults; for the 1.15 GHz grade, the lock, design and bench checks of both levels and the partition through global placement with its early sign-off |
+| `make signoff` | In order: both levels of release 1.0 to GDS with the ECO stage and their sign-off, the own checks on release 1.0's top and the testbench at both periods on its RTL; ECO 1 on the routed top with its sign-off and own checks and the testbench on release 1.1's RTL; ECO 2 on ECO 1's top with its sign-off, own checks and the testbench on ECO 2's RTL; then both levels of the 1.15 GHz grade and ECO 2 on the grade's top, each with its sign-off and own checks. Every step runs, the failed ones are named at the end with whether `signoff/pending` lists them, and the run fails only on an unlisted one |
+| `make handoff` | The hand-off views of ECO 2's top at 943 ps into `build/handoff` and of ECO 2's top of the 1.15 GHz grade into `build/handoff_1150`, read back in fresh sessions, with every port budget checked against the sign-off's registers; `HANDOFF_TOP` names another build of the top |
 | `make grade-top` / `make grade-checks` | The 1.15 GHz grade's partition and top to GDS, and its flat timing, scan, four-state and target checks |
 | `make flat-timing` | The top and its eight partitions timed as one netlist, one session a mode and corner, on the parasitics that the sign-off extracts and with its port budget registers; `TOP=build/ldpc_top_eco1` for release 1.1 |
 | `make views-vs-flat` | Every register data pin and output of the top timed with the partitions by their views and flat, and the difference (`VIEWS=abstract` for the layout's views) |
