@@ -129,10 +129,10 @@ ci-flow: part-gplace
 CI_STEP = scripts/ci_step
 ci:
 	$(CI_STEP) top-design signoff run signoff/ldpc_top.toml -j $(THREADS) --only lock,design,bench,coverage,faults
-	$(CI_STEP) part-design signoff run signoff/ldpc_part.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 	$(CI_STEP) eco1-source $(MAKE) --no-print-directory eco1-source
-	$(CI_STEP) eco1-design signoff run signoff/ldpc_top_eco1.toml -j $(THREADS) --only lock,design,bench,coverage
 	$(CI_STEP) eco2-source $(MAKE) --no-print-directory eco2-source
+	$(CI_STEP) part-design signoff run signoff/ldpc_part.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
+	$(CI_STEP) eco1-design signoff run signoff/ldpc_top_eco1.toml -j $(THREADS) --only lock,design,bench,coverage
 	$(CI_STEP) eco2-design signoff run signoff/ldpc_top_eco2.toml -j $(THREADS) --only lock,design,bench,coverage,faults
 	$(CI_STEP) grade-eco2-design signoff run signoff/ldpc_top_1150_eco2.toml -j $(THREADS) --only lock,design,bench,faults
 	$(CI_STEP) bench-periods $(MAKE) --no-print-directory bench-periods-eco2
@@ -288,7 +288,8 @@ part-signoff-views: part-views
 # The whole sign-off of the routed partition, in a folder of its own; its
 # figures go to runs/signoff.csv
 SIGNOFF_OUT ?= build/signoff/ldpc_part
-part-signoff: part-views
+# The partition's testbench drives it through ECO 2's top (designs/ldpc_part.json)
+part-signoff: part-views eco2-source
 	signoff run $(PART_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) -D layout=$(PART)/6_final --record
 
 # --------------------------------------------------------------------------
@@ -624,7 +625,7 @@ grade-part: eco1-source
 grade-part-equiv:
 	$(call grade_make,part-equiv)
 
-grade-part-signoff: grade-part
+grade-part-signoff: grade-part eco2-source
 	$(call grade_make,part-signoff)
 
 grade-top: grade-part eco1-final

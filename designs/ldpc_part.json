@@ -34,17 +34,17 @@
   "bench": {
     "top": "ldpc_tb",
     "files": [
-      "rtl/ldpc_top.sv",
-      "rtl/top_collector.sv",
-      "rtl/top_control.sv",
-      "rtl/top_exchange.sv",
-      "rtl/top_loader.sv",
-      "rtl/top_port.sv",
-      "rtl/top_regs.sv",
-      "rtl/top_status.sv",
-      "rtl/top_syndrome.sv",
+      "build/eco2_source/rtl/ldpc_top.sv",
+      "build/eco2_source/rtl/top_collector.sv",
+      "build/eco2_source/rtl/top_control.sv",
+      "build/eco2_source/rtl/top_exchange.sv",
+      "build/eco2_source/rtl/top_loader.sv",
+      "build/eco2_source/rtl/top_port.sv",
+      "build/eco2_source/rtl/top_regs.sv",
+      "build/eco2_source/rtl/top_status.sv",
+      "build/eco2_source/rtl/top_syndrome.sv",
       "rtl/ldpc_sync.sv",
-      "tb/ldpc_tb.sv"
+      "build/eco2_source/tb/ldpc_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -34,17 +34,17 @@
   "bench": {
     "top": "ldpc_tb",
     "files": [
-      "build/eco1_source/rtl/ldpc_top.sv",
-      "build/eco1_source/rtl/top_collector.sv",
-      "build/eco1_source/rtl/top_control.sv",
-      "build/eco1_source/rtl/top_exchange.sv",
-      "build/eco1_source/rtl/top_loader.sv",
-      "build/eco1_source/rtl/top_port.sv",
-      "build/eco1_source/rtl/top_regs.sv",
-      "build/eco1_source/rtl/top_status.sv",
-      "build/eco1_source/rtl/top_syndrome.sv",
+      "build/eco2_source/rtl/ldpc_top.sv",
+      "build/eco2_source/rtl/top_collector.sv",
+      "build/eco2_source/rtl/top_control.sv",
+      "build/eco2_source/rtl/top_exchange.sv",
+      "build/eco2_source/rtl/top_loader.sv",
+      "build/eco2_source/rtl/top_port.sv",
+      "build/eco2_source/rtl/top_regs.sv",
+      "build/eco2_source/rtl/top_status.sv",
+      "build/eco2_source/rtl/top_syndrome.sv",
       "rtl/ldpc_sync.sv",
-      "build/eco1_source/tb/ldpc_tb.sv"
+      "build/eco2_source/tb/ldpc_tb.sv"
     ],
     "inc": [],
     "data": [
