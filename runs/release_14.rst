@@ -69,7 +69,7 @@ cycles after both resets, and its new fault case (ECO 2 without the
 register side) is caught.
 The layout runs are recorded in ``runs/eco2.rst``.
 
-.. table:: Sign-off of the ECO 2 tops (runs Z1 and Z2, 8 threads)
+.. table:: Sign-off of the ECO 2 tops (runs Z4 and Z6, 8 threads)
 
    ========================  ========================  ========================
    Figure                    ``ldpc_top_eco2``         ``ldpc_top_1150_eco2``
@@ -88,10 +88,10 @@ The layout runs are recorded in ``runs/eco2.rst``.
    ========================  ========================  ========================
 
 Hold is the same in both modes on both tops.
-Run Z1 was made with the testbench of run N3's time, and run Z2 with run
+Run Z4 was made with the testbench of run N3's time, and run Z6 with run
 N7's.
-Run Z2 failed only its figure record, because ``runs/signoff.csv`` had no
-row for ``ldpc_top_1150_eco2``; run Z3 (the sign-off's bench, size,
+Run Z6 failed only its figure record, because ``runs/signoff.csv`` had no
+row for ``ldpc_top_1150_eco2``; run Z7 (the sign-off's bench, size,
 placement, routing, power, slack and constraint checks with ``--record``)
 wrote the row.
 Against their base tops in run C9 (release 1.1's top: setup +60.7 /
