@@ -63,6 +63,22 @@ ldpc_top_1150,setup_slack_ns,0.07253
 ldpc_top_1150,synth_cells,5090
 ldpc_top_1150,timed_endpoints,12526
 ldpc_top_1150,wire_length_um,298800
+ldpc_top_1150_eco2,bench_block_interval_cycles,320
+ldpc_top_1150_eco2,bench_block_iterations,6
+ldpc_top_1150_eco2,bench_decode_latency_cycles,672
+ldpc_top_1150_eco2,cell_area_um2,1833.33
+ldpc_top_1150_eco2,core_area_um2,97438.7
+ldpc_top_1150_eco2,die_area_um2,176865
+ldpc_top_1150_eco2,excepted_endpoints,226
+ldpc_top_1150_eco2,exceptions,9
+ldpc_top_1150_eco2,hold_slack_ns,0.008947
+ldpc_top_1150_eco2,max_delays_ns,0.869
+ldpc_top_1150_eco2,period_ns,0.869
+ldpc_top_1150_eco2,power_mw,456.057
+ldpc_top_1150_eco2,setup_slack_ns,0.072558
+ldpc_top_1150_eco2,synth_cells,4933
+ldpc_top_1150_eco2,timed_endpoints,12526
+ldpc_top_1150_eco2,wire_length_um,298802
 ldpc_top_eco1,bench_block_interval_cycles,320
 ldpc_top_eco1,bench_block_iterations,6
 ldpc_top_eco1,bench_decode_latency_cycles,671
@@ -79,3 +95,19 @@ ldpc_top_eco1,setup_slack_ns,0.060714
 ldpc_top_eco1,synth_cells,4967
 ldpc_top_eco1,timed_endpoints,12526
 ldpc_top_eco1,wire_length_um,305417
+ldpc_top_eco2,bench_block_interval_cycles,320
+ldpc_top_eco2,bench_block_iterations,6
+ldpc_top_eco2,bench_decode_latency_cycles,671
+ldpc_top_eco2,cell_area_um2,1918.04
+ldpc_top_eco2,core_area_um2,97438.7
+ldpc_top_eco2,die_area_um2,176865
+ldpc_top_eco2,excepted_endpoints,226
+ldpc_top_eco2,exceptions,9
+ldpc_top_eco2,hold_slack_ns,0.007217
+ldpc_top_eco2,max_delays_ns,0.943
+ldpc_top_eco2,period_ns,0.943
+ldpc_top_eco2,power_mw,426.28
+ldpc_top_eco2,setup_slack_ns,0.060715
+ldpc_top_eco2,synth_cells,4941
+ldpc_top_eco2,timed_endpoints,12526
+ldpc_top_eco2,wire_length_um,305422
