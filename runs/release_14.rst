@@ -69,12 +69,12 @@ cycles after both resets, and its new fault case (ECO 2 without the
 register side) is caught.
 The layout runs are recorded in ``runs/eco2.rst``.
 
-.. table:: Sign-off of the ECO 2 tops (runs Z4 and Z6, 8 threads)
+.. table:: Sign-off of the ECO 2 tops (runs Z4 and Z5, 8 threads)
 
    ========================  ========================  ========================
    Figure                    ``ldpc_top_eco2``         ``ldpc_top_1150_eco2``
    ========================  ========================  ========================
-   Verdict                   SIGNOFF PASS              FAIL on the record alone
+   Verdict                   SIGNOFF PASS              SIGNOFF PASS
    Cells added               3                         2
    Cells removed             5                         1
    Cells moved               0                         0
@@ -88,12 +88,17 @@ The layout runs are recorded in ``runs/eco2.rst``.
    ========================  ========================  ========================
 
 Hold is the same in both modes on both tops.
-Run Z4 was made with the testbench of run N3's time, and run Z6 with run
-N7's.
-Run Z6 failed only its figure record, because ``runs/signoff.csv`` had no
-row for ``ldpc_top_1150_eco2``; run Z7 (the sign-off's bench, size,
-placement, routing, power, slack and constraint checks with ``--record``)
-wrote the row.
+Run Z4 ran its bench, coverage and gate-level checks with the testbench of
+run N3's time and its fault checks with run N7's; run Z5 used run N7's
+throughout.
+The ECO's record (``runs/eco2.rst``) gives the runs Z1 to Z7 and the own
+checks of both tops (runs Z6 and Z7).
+Run Q5, a second sign-off of the grade's ECO 2 top with run N7's
+testbench and without ``--record``, gave the same figures and failed only
+the figure record, which then had no row for that top.
+ECO 2's top at 943 ps has not yet run its gate-level and mutant checks
+with run N7's testbench; CI runs its bench, coverage and fault checks with
+it.
 Against their base tops in run C9 (release 1.1's top: setup +60.7 /
 +152.0 / +205.3 ps, hold +18.4 / +12.2 / +7.2 ps; the grade's top: setup
 +72.5 / +167.3 / +218.5 ps, hold +23.6 / +15.4 / +8.9 ps), no slack moves
@@ -109,3 +114,20 @@ Each fails the core_reset test of the new testbench, and ``signoff/pending``
 lists the bench, gate-level, coverage and mutant items of their sign-off
 as errata repaired in release 1.4, with the steps ``bench-periods-r10`` and
 ``bench-periods-r11`` of ``make signoff``.
+Runs Q1 to Q3 are those tops' sign-off checks that use the testbench, on
+run C9's build with run N7's testbench: each fails or leaves unjudged only
+the items now listed. Run Q1 ran before the rows were written and ended
+SIGNOFF FAIL on exactly those items; runs Q2 and Q3, and a run of CI's
+checks of release 1.0's top, ended SIGNOFF PARTIAL with them open.
+The partitions are unchanged in every release, and their testbench now
+drives them through ECO 2's top; run Q4 passed the partition's bench,
+coverage and mutant checks that way (28 of 30 and 20 of 20, as in run
+C9).
+
+6 Hand-off
+==========
+
+Runs H4 and H5 (``make handoff`` on run C9's build with the ECO 2 tops)
+wrote the views of both grades from the ECO 2 tops and read them back:
+both levels pass, and every port budget of the 24 constraint files names
+the register that the sign-off picks (0 failures).

@@ -238,6 +238,42 @@ A run that decided something has a record of its own.
                                        register among them
    IM1   grade-top-picture    95b2d8f  the grade's top drawn from run C9's merged   ../doc/grade_1150.rst
                                        GDS (run A1's layout)
+   N0    core_reset (traced)  95b2d8f  release 1.0 at 869 ps: LAST reads 0 before   release_14.rst
+                                       CORE_RESET is set; trace of the crossing
+   N1    bench-periods        95b2d8f  first reset-edge checks: ECO 2 passes 24 of  bench_edges.rst
+                                       24; releases 1.0 and 1.1 fail core_reset
+   N2    bench-faults         95b2d8f  6 planted faults caught                      bench_edges.rst
+   N3    sign-off bench       95b2d8f  the three tops' bench fails core_reset       bench_edges.rst
+   N4    bench-periods        95b2d8f  after the short-reset change and the new     bench_edges.rst
+                                       checks: the same verdicts
+   N5    bench-faults         95b2d8f  20 planted faults caught                     bench_edges.rst
+   N6    bench-periods        95b2d8f  release 1.3's short-reset check kept: the    bench_edges.rst
+                                       same verdicts, 20 of 20 faults caught
+   N7    bench-periods        95b2d8f  after the bench's review (TB-10 to TB-21):   bench_edges.rst
+                                       ECO 2 24 of 24, 27 faults caught at both
+                                       periods
+   Z1    eco2-layout (trial)  95b2d8f  first edit, gate enable only: not a result   eco2.rst
+   Z2    eco2-final           95b2d8f  ECO 2 on release 1.1's top: 3 cells added,   eco2.rst
+                                       5 removed, 12 nets rerouted
+   Z3    grade-eco2-final     95b2d8f  ECO 2 on the grade's top: 2 added, 1         eco2.rst
+                                       removed, 8 nets rerouted
+   Z4    eco2-signoff         95b2d8f  SIGNOFF PASS, setup +60.7 ps, hold +7.2 ps   eco2.rst
+   Z5    grade-eco2-signoff   95b2d8f  SIGNOFF PASS, setup +72.6 ps, hold +8.9 ps   eco2.rst
+   Z6    eco2-checks          95b2d8f  flat +10.8 / +3.4 ps, 51 chains, four-state  eco2.rst
+                                       and targets pass
+   Z7    grade-eco2-checks    95b2d8f  flat +30.8 / +9.0 ps, 51 chains,             eco2.rst
+                                       four-state, targets and drop-in pass
+   Q1    sign-off, bench      95b2d8f  release 1.0's top with run N7's bench:       release_14.rst
+                                       core_reset fails, coverage and mutants
+                                       unjudged
+   Q2    sign-off, bench      95b2d8f  release 1.1's top: the same, listed          release_14.rst
+   Q3    sign-off, bench      95b2d8f  the grade's top without ECO 2: the same      release_14.rst
+   Q4    part sign-off        95b2d8f  partition through ECO 2's top: bench,        release_14.rst
+                                       coverage, mutants 28 of 30, 20 of 20
+   Q5    grade-eco2 sign-off  95b2d8f  Z5's figures again; no record row then       release_14.rst
+   H4    handoff-views        95b2d8f  ECO 2's top at 943 ps: read-back and budget  release_14.rst
+                                       check pass
+   H5    grade-handoff        95b2d8f  ECO 2's top of the grade: the same           release_14.rst
    ====  ===================  =======  ===========================================  ==================
 
 The trial runs name a copy of the functional constraints by ``SDC_FUNC``;
@@ -251,6 +287,9 @@ The sign-off bench no longer holds the checker, so runs MT2 to MT6 and MT9
 are not sign-off results.
 Runs MT3 to MT6 use a copy of the repository with one change made by hand
 in the RTL, as their record says.
+Runs N0 to N7, Z1 to Z7, Q1 to Q5, H4 and H5 are on release 1.1's RTL
+with ECO 2's patch (``eco/eco2_rtl.patch``) or, where their record says,
+on release 1.0's or 1.1's RTL, and use run C9's layouts as the base.
 Runs W1 to W4 were made on commit ``19c24a2`` with 4 threads.
 Runs W1 and W2 are the project's own window check on the RTL and on
 patched copies of it, and run W3 is the same check built in Verilator.

@@ -44,7 +44,7 @@ levels of the 1.15 GHz grade and ECO 2 on the grade's routed top.
 | 1.1 | `9850b86` | Clean rebuild C6 of `9850b86`: SIGNOFF PASS for the partition, the top of release 1.0 and the top of ECO 1 | ECO 1: the read-only register ITERS at address 0x05 (`doc/eco1.rst`, `runs/eco1.rst`) |
 | 1.2 (not signed off in full) | `bfec14a` | Clean rebuild C8 of `bfec14a`: SIGNOFF PASS for the partition and the tops of releases 1.0 and 1.1 with C6's figures, then `make signoff` stopped at a flat timing miss of ECO 1's top; in the same clone the grade's levels, built by `make handoff`, gave SIGNOFF PASS for the partition and SIGNOFF OPEN for the top (runs C8G and C8H, `runs/grade_1150.rst`) | The 1.15 GHz grade of release 1.1 (`doc/grade_1150.rst`, `runs/grade_1150.rst`); the 1.06 GHz grade as in release 1.1 |
 | 1.3 | `f1727e8` | Clean rebuild C9: one `make signoff` of `8115876` from a fresh clone gave SIGNOFF PASS for the partition and the top of release 1.0, the top of release 1.1 and both levels of the 1.15 GHz grade, with every own check on the three tops passing; `make handoff` of `f1727e8` in the same clone then built and read back the views of both grades | The testbench reads the status registers through core resets (`runs/release_13.rst`); flat timing and the tops' partition views on the sign-off's extraction (`runs/views_flat.rst`); the grade's top without run K3's setup margin (`runs/grade_1150.rst`, section 5) |
-| 1.4 (not yet signed off by a clean run) | none yet | Runs Z4 and Z6 on run C9's build: SIGNOFF PASS for ECO 2's top at 943 ps, and every check but the figure record passing for ECO 2's top at 869 ps, whose record row run Z7 wrote; every own check on both ECO 2 tops passes (`runs/release_14.rst`, `runs/eco2.rst`) | The register port at the edges of both resets: interface document sections 5.1 and 5.2, the testbench at both periods (`runs/bench_edges.rst`), ECO 2 on release 1.1's top and the grade's top (`doc/eco2.rst`); release 1.0's and 1.1's tops and the grade's top without ECO 2 keep their layouts, with the miss listed as their erratum |
+| 1.4 (not yet signed off by a clean run) | none yet | Runs Z4 and Z5 on run C9's build: SIGNOFF PASS for both ECO 2 tops; every own check on both passes (runs Z6 and Z7) (`runs/release_14.rst`, `runs/eco2.rst`) | The register port at the edges of both resets: interface document sections 5.1 and 5.2, the testbench at both periods (`runs/bench_edges.rst`), ECO 2 on release 1.1's top and the grade's top (`doc/eco2.rst`); release 1.0's and 1.1's tops and the grade's top without ECO 2 keep their layouts, with the miss listed as their erratum |
 
 Between `8115876` and `f1727e8` only documents, comments, the tools'
 list and the hand-off check changed; `make signoff` reads none of them but
@@ -132,31 +132,29 @@ section 5). The grade keeps every other target of the table above.
 
 ### ECO 2 (release 1.4)
 
-The figures below come from runs Z4 and Z6, the sign-off of the ECO 2
+The figures below come from runs Z4 and Z5, the sign-off of the ECO 2
 tops on run C9's build, and run N7 of the testbench
 (`runs/release_14.rst`, `runs/eco2.rst`, `runs/bench_edges.rst`). The
 partitions are those of C9.
 
 | Target | Limit | ECO 2's top, 943 ps | ECO 2's top, 869 ps | Run |
 |---|---|---|---|---|
-| Core clock, top | every corner | setup +60.7 / +152.0 / +205.3 ps, hold +18.5 / +12.2 / +7.2 ps (SS / TT / FF), the same in both modes | setup +72.6 / +167.1 / +218.5 ps, hold +23.6 / +15.4 / +8.9 ps, the same in both modes | Z4, Z6 |
-| Flat timing | as the release | setup +10.8 ps at SS, hold +3.4 ps at FF | setup +30.8 ps at SS, hold +9.0 ps at FF | Z4, Z6 checks |
-| Edit against the routed top | plan's goals | 3 cells added, 5 removed, 0 moved, 12 nets rerouted | 2 added, 1 removed, 0 moved, 8 nets rerouted | Z4, Z6 |
-| Static IR drop, power | 2.0% top | 0.974% VDD, 426.28 mW (estimate) | 1.042% VDD, 456.06 mW (estimate) | Z4, Z6 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | Z4, Z6 |
+| Core clock, top | every corner | setup +60.7 / +152.0 / +205.3 ps, hold +18.5 / +12.2 / +7.2 ps (SS / TT / FF), the same in both modes | setup +72.6 / +167.1 / +218.5 ps, hold +23.6 / +15.4 / +8.9 ps, the same in both modes | Z4, Z5 |
+| Flat timing | as the release | setup +10.8 ps at SS, hold +3.4 ps at FF | setup +30.8 ps at SS, hold +9.0 ps at FF | Z6, Z7 |
+| Edit against the routed top | plan's goals | 3 cells added, 5 removed, 0 moved, 12 nets rerouted | 2 added, 1 removed, 0 moved, 8 nets rerouted | Z4, Z5 |
+| Static IR drop, power | 2.0% top | 0.974% VDD, 426.28 mW (estimate) | 1.042% VDD, 456.06 mW (estimate) | Z4, Z5 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | Z4, Z5 |
 | Register port at the reset edges | interface document, sections 5.1 and 5.2 | every test passes at 943 and 869 ps; releases 1.0 and 1.1 fail core_reset | the same | N7 |
-| Planted faults | each fails the bench | 27 of 27 at both periods (`make bench-faults`), and ECO 2 undone fails both tops' sign-off bench | the same | N7, Z4, Z6 |
+| Planted faults | each fails the bench | 27 of 27 at both periods (`make bench-faults`), and ECO 2 undone fails both tops' sign-off bench | the same | N7, Z4, Z5 |
 
 ## Status
 
 Release 1.4 is built and signed off on run C9's build, but not yet by a
 clean run. On the layouts of C9, ECO 2 edited release 1.1's routed top
 (3 cells added, 5 removed, none moved, 12 nets rerouted) and the 1.15 GHz
-grade's (2 added, 1 removed, 8 nets rerouted). Run Z4 gave SIGNOFF PASS
-for ECO 2's top at 943 ps, with release 1.1's timing (setup +60.7 ps at
-SS, hold +7.2 ps at FF). Run Z6 passed every check of ECO 2's top at
-869 ps (setup +72.6 ps, hold +8.9 ps) but the figure record, whose row was
-missing and was then written by run Z7. Flat timing (+10.8 and +30.8 ps
+grade's (2 added, 1 removed, 8 nets rerouted). Runs Z4 and Z5 gave SIGNOFF PASS for both ECO 2 tops, with their base
+tops' timing (setup +60.7 and +72.6 ps at SS, hold +7.2 and +8.9 ps at
+FF). Flat timing (+10.8 and +30.8 ps
 setup at SS, +3.4 and +9.0 ps hold at FF), scan shift through 51 chains,
 the four-state simulation and the targets pass on both ECO 2 tops. The
 tops of releases 1.0 and 1.1 and the grade's top without ECO 2 fail the
