@@ -411,13 +411,17 @@ The items below were not checked, or were checked only in part.
 =================
 
 The views for the PHY are built by ``make handoff`` into ``build/handoff``.
-They are the views of release 1.1, whose top is the top of ECO 1
-(section 12), and of the partition, which the ECO leaves unchanged.
+From release 1.4 they are the views of ECO 2's top at 943 ps (section
+14), and of the partition, which neither ECO changes; ``make handoff``
+writes the 1.15 GHz grade's views from that grade's ECO 2 top into
+``build/handoff_1150``.
 The target takes the final stages of the ECO and of the partition as
 prerequisites and only writes views when they are up to date.
 ``make handoff-views`` writes the same folder from a finished build alone,
 and ``HANDOFF_TOP``, ``PART`` and ``HANDOFF`` may name other folders.
-``HANDOFF_TOP=build/ldpc_top`` gives the views of release 1.0.
+``HANDOFF_TOP=build/ldpc_top`` gives the views of release 1.0 and
+``HANDOFF_TOP=build/ldpc_top_eco1`` those of release 1.1, both with the
+erratum of section 14.
 Each view is then read back in a fresh session of the layout tool, one for
 each level, and a missing view or a failed read fails the target.
 The folder holds the views below, with ``<corner>`` one of slow, typical
@@ -617,3 +621,32 @@ chain of either grade crosses between the clocks.
 ``make handoff`` writes the grade's views into ``build/handoff_1150``,
 with the same files as section 11, and reads them back.
 
+14 Release 1.4
+==============
+
+Release 1.4 gives the register port's outcomes at the edges of both
+resets in register cycles (Congaree-LDPC Interface, sections 5.1 and 5.2).
+The PHY must hold ``rst_n`` low for at least 3 reg_clk cycles; after a
+shorter core reset the core is reset as usual, but the status read is not
+specified until the copies are renewed, at most 40 reg_clk cycles later.
+
+Releases 1.0 and 1.1, and the 1.15 GHz grade's top of release 1.2, miss
+one outcome.
+When a reply of the status crossing is in flight as a core reset begins,
+LAST can read 0x000 for one reg_clk cycle, two or three register cycles
+after the edge at which ``rst_n`` is first sampled low, where the
+interface allows only the value before the reset or 0x100.
+Firmware that reads LAST during a core reset of those releases can see
+it; BLOCKS, DROPS and ITERS read 0, their reset value, in that cycle.
+Their tops keep their layouts, and the sign-off lists the miss as their
+erratum.
+
+ECO 2 repairs it on release 1.1's routed top and on the grade's (ECO 2:
+Reply Word Kept Through a Core Reset).
+It adds 3 and 2 cells to the tops, removes 5 and 1, moves none and
+reroutes 12 and 8 nets; ports, pins, pin order, outline, placement, the
+clock tree, the supply layers and the port budgets are those of the tops
+that it edits, as each ECO top's frozen check shows (runs Z4 and Z5), so
+sections 2 to 9 and 13 hold unchanged.
+The sign-off's slack of each ECO 2 top is within 0.2 ps of the top that
+it edits (runs C9, Z4 and Z5).
