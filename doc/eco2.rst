@@ -167,6 +167,13 @@ The gate's enable has the whole clk cycle less the gate's setup, and the
 new cell sits beside the gate, so no setup repair is expected.
 Hold repair may add buffers on the new enable path only.
 
+As built (runs Z2 and Z3), the gate's enable moved to a net that both
+tops already carry with the value ``take & rst_n``, so it needed no cell.
+Release 1.1's top has two roots of the clear term, its own and ECO 1's
+copy for the 32 flops that ECO 1 added, and each gained an OR2 with
+``core_reset``; the grade's top has one.
+No repair ran on either top.
+
 5 Frozen Items and Goals
 ========================
 
