@@ -119,6 +119,10 @@ run C9's build with run N7's testbench: each fails or leaves unjudged only
 the items now listed. Run Q1 ran before the rows were written and ended
 SIGNOFF FAIL on exactly those items; runs Q2 and Q3, and a run of CI's
 checks of release 1.0's top, ended SIGNOFF PARTIAL with them open.
+Run Q6, the fault checks of release 1.1's top, caught four of its five
+planted faults; the fifth, ``eco1_copy_kept_in_reset``, is caught only by
+the core_reset test, which already fails there, so it is listed as not
+judged.
 The partitions are unchanged in every release, and their testbench now
 drives them through ECO 2's top; run Q4 passed the partition's bench,
 coverage and mutant checks that way (28 of 30 and 20 of 20, as in run
