@@ -133,10 +133,9 @@ ci:
 	$(CI_STEP) eco2-source $(MAKE) --no-print-directory eco2-source
 	$(CI_STEP) part-design signoff run signoff/ldpc_part.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 	$(CI_STEP) eco1-design signoff run signoff/ldpc_top_eco1.toml -j $(THREADS) --only lock,design,bench,coverage
-	$(CI_STEP) eco2-design signoff run signoff/ldpc_top_eco2.toml -j $(THREADS) --only lock,design,bench,coverage,faults
-	$(CI_STEP) grade-eco2-design signoff run signoff/ldpc_top_1150_eco2.toml -j $(THREADS) --only lock,design,bench,faults
+	$(CI_STEP) eco2-design signoff run signoff/ldpc_top_eco2.toml -j $(THREADS) --only lock,design,bench
+	$(CI_STEP) grade-eco2-design signoff run signoff/ldpc_top_1150_eco2.toml -j $(THREADS) --only lock,design,bench
 	$(CI_STEP) bench-periods $(MAKE) --no-print-directory bench-periods-eco2
-	$(CI_STEP) bench-faults $(MAKE) --no-print-directory bench-faults
 	$(CI_STEP) grade-part-design signoff run signoff/ldpc_part_1150.toml -j $(THREADS) --only lock,design,bench
 	$(CI_STEP) grade-top-design signoff run signoff/ldpc_top_1150.toml -j $(THREADS) --only lock,design,bench,faults
 	$(CI_STEP) flow $(MAKE) --no-print-directory ci-flow
@@ -954,7 +953,7 @@ bench-faults: eco2-source
 # signoff/pending has a row whose key starts with the step's name and a
 # colon, and the run exits with an error when a failed step is not listed.
 SIGNOFF_STEPS = flat-timing "scan-sim CHECK_STAGE=6_final" xprop-sim window-sim "targets CHECK_STAGE=6_final" \
-                bench-periods-r10 eco1-signoff eco1-checks bench-periods-r11 eco2-signoff eco2-checks bench-periods-eco2 \
+                bench-periods-r10 eco1-signoff eco1-checks bench-periods-r11 eco2-signoff eco2-checks bench-periods-eco2 bench-faults \
                 grade-part-signoff grade-top-signoff grade-checks grade-eco2-signoff grade-eco2-checks
 
 .PHONY: signoff

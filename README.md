@@ -224,8 +224,8 @@ Open, each listed in `signoff/pending` or in the records:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the RTL and bench at both levels (coverage, and the partition's mutants), the partition through global placement, equivalence, early sign-off, the floorplan check, the four-state and scan shift simulations and the slot-window check; for ECO 1, the patched sources and the sign-off of its RTL and bench with coverage; for ECO 2, its sources, the lock, design, bench and fault checks of both ECO 2 tops, the testbench at both periods on ECO 2's RTL and its 27 planted faults; for the 1.15 GHz grade, the lock, design and bench checks of both levels and the partition through global placement with its early sign-off |
-| `make signoff` | In order: both levels of release 1.0 to GDS with the ECO stage and their sign-off, the own checks on release 1.0's top and the testbench at both periods on its RTL; ECO 1 on the routed top with its sign-off and own checks and the testbench on release 1.1's RTL; ECO 2 on ECO 1's top with its sign-off, own checks and the testbench on ECO 2's RTL; then both levels of the 1.15 GHz grade and ECO 2 on the grade's top, each with its sign-off and own checks. Every step runs, the failed ones are named at the end with whether `signoff/pending` lists them, and the run fails only on an unlisted one |
+| `make ci` | The test command: sign-off of the RTL and bench at both levels (coverage, and the partition's mutants), the partition through global placement, equivalence, early sign-off, the floorplan check, the four-state and scan shift simulations and the slot-window check; for ECO 1, the patched sources and the sign-off of its RTL and bench with coverage; for ECO 2, its sources, the lock, design and bench checks of both ECO 2 tops and the testbench at both periods on ECO 2's RTL; for the 1.15 GHz grade, the lock, design and bench checks of both levels and the partition through global placement with its early sign-off |
+| `make signoff` | In order: both levels of release 1.0 to GDS with the ECO stage and their sign-off, the own checks on release 1.0's top and the testbench at both periods on its RTL; ECO 1 on the routed top with its sign-off and own checks and the testbench on release 1.1's RTL; ECO 2 on ECO 1's top with its sign-off, own checks, the testbench on ECO 2's RTL and its 27 planted faults at both periods; then both levels of the 1.15 GHz grade and ECO 2 on the grade's top, each with its sign-off and own checks. Every step runs, the failed ones are named at the end with whether `signoff/pending` lists them, and the run fails only on an unlisted one |
 | `make handoff` | The hand-off views of ECO 2's top at 943 ps into `build/handoff` and of ECO 2's top of the 1.15 GHz grade into `build/handoff_1150`, read back in fresh sessions, with every port budget checked against the sign-off's registers; `HANDOFF_TOP` names another build of the top |
 | `make grade-top` / `make grade-checks` | The 1.15 GHz grade's partition and top to GDS, and its flat timing, scan, four-state and target checks |
 | `make flat-timing` | The top and its eight partitions timed as one netlist, one session a mode and corner, on the parasitics that the sign-off extracts and with its port budget registers; `TOP=build/ldpc_top_eco1` for release 1.1 |
