@@ -756,15 +756,17 @@ targets-faults:
 # The testbench with a checker bound to each slot sequencer and one to each
 # partition's xchg_syn, which the sign-off bench may not hold because they
 # reach inside the design. The runs fill both slots, stop blocks early and
-# reset the core mid-block.
+# reset the core mid-block. They run on ECO 2's RTL and testbench, whose partitions are
+# those of every release, since the tops without ECO 2 fail core_reset.
 WINDOW         = $(CHECKS)/window
 WINDOW_TESTS   = converge hard core_reset
-WINDOW_SOURCE ?= rtl
+WINDOW_SOURCE ?= $(ECO2_SOURCE)/rtl
+WINDOW_BENCH  ?= $(ECO2_SOURCE)/tb/ldpc_tb.sv
 WINDOW_OUT    ?= $(WINDOW)/rtl
 WINDOW_RTL     = $(TOP_RTL) $(sort $(wildcard rtl/part_*.sv)) $(sort $(wildcard rtl/models/*.sv))
-window_sources = $(patsubst rtl/%,$(1)/%,$(WINDOW_RTL)) tb/ldpc_tb.sv tb/window_checks.sv
+window_sources = $(patsubst rtl/%,$(1)/%,$(WINDOW_RTL)) $(WINDOW_BENCH) tb/window_checks.sv
 
-window-sim:
+window-sim: eco2-source
 	$(call window_build,$(call window_sources,$(WINDOW_SOURCE)),$(WINDOW_OUT))
 	status=0; for test in $(WINDOW_TESTS); do \
 	    log=$(WINDOW_OUT)/$$test.log; \
@@ -778,11 +780,11 @@ window-sim:
 # the top's 4, 92 and 97 and the partition's 11. The checkers must fail on
 # mutants 92, 97 and 11. Mutant 4 is proved equivalent on its sequencer
 # (mutant-equiv), so its copy must pass.
-window_copy = rm -rf $(WINDOW)/$(1) && mkdir -p $(WINDOW)/$(1) && cp -r rtl $(WINDOW)/$(1)/ \
+window_copy = rm -rf $(WINDOW)/$(1) && mkdir -p $(WINDOW)/$(1) && cp -r $(ECO2_SOURCE)/rtl $(WINDOW)/$(1)/ \
     && patch -s -p1 -d $(WINDOW)/$(1) < tests/cases/$(1).patch
 window_mutant = $(MAKE) --no-print-directory window-sim WINDOW_SOURCE=$(WINDOW)/$(1)/rtl WINDOW_OUT=$(WINDOW)/$(1)
 
-window-sim-faults:
+window-sim-faults: eco2-source
 	$(call window_copy,mutant_92)
 	scripts/expect_failure mutant_92 'WINDOW FAIL.*u_part5\.u_seq_b' $(WINDOW)/mutant_92.log \
 	    $(call window_mutant,mutant_92)

@@ -128,6 +128,13 @@ drives them through ECO 2's top; run Q4 passed the partition's bench,
 coverage and mutant checks that way (28 of 30 and 20 of 20, as in run
 C9).
 
+The slot-window check (``make window-sim``) ran the testbench on release
+1.0's RTL, whose core_reset run now fails on the erratum (run CI11).
+It now runs on ECO 2's RTL and testbench, whose partitions are those of
+every release: in run W9 the three runs pass (576 slot starts in
+core_reset), mutants 92, 97 and 11 fail, and mutant 4 passes, as in run
+W8.
+
 6 Hand-off
 ==========
 

@@ -273,6 +273,10 @@ A run that decided something has a record of its own.
    Q5    grade-eco2 sign-off  95b2d8f  Z5's figures again; no record row then       release_14.rst
    Q6    sign-off, faults     95b2d8f  release 1.1's top: 4 of 5 faults caught;     release_14.rst
                                        the fifth only by the failing core_reset
+   W9    window-sim, faults   95b2d8f  ECO 2's RTL: 3 runs pass; mutants 92, 97     release_14.rst
+                                       and 11 caught, 4 passes
+   CI11  .ci/run              95b2d8f  fresh clone of b43a92f: 29 of 31 steps pass  release_14.rst
+                                       in 2,530 s; window checks fail on 1.0's RTL
    H4    handoff-views        95b2d8f  ECO 2's top at 943 ps: read-back and budget  release_14.rst
                                        check pass
    H5    grade-handoff        95b2d8f  ECO 2's top of the grade: the same           release_14.rst
@@ -289,7 +293,7 @@ The sign-off bench no longer holds the checker, so runs MT2 to MT6 and MT9
 are not sign-off results.
 Runs MT3 to MT6 use a copy of the repository with one change made by hand
 in the RTL, as their record says.
-Runs N0 to N7, Z1 to Z7, Q1 to Q6, H4 and H5 are on release 1.1's RTL
+Runs N0 to N7, Z1 to Z7, Q1 to Q6, W9, H4 and H5 are on release 1.1's RTL
 with ECO 2's patch (``eco/eco2_rtl.patch``) or, where their record says,
 on release 1.0's or 1.1's RTL, and use run C9's layouts as the base.
 Runs W1 to W4 were made on commit ``19c24a2`` with 4 threads.
