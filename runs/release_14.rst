@@ -142,3 +142,15 @@ Runs H4 and H5 (``make handoff`` on run C9's build with the ECO 2 tops)
 wrote the views of both grades from the ECO 2 tops and read them back:
 both levels pass, and every port budget of the 24 constraint files names
 the register that the sign-off picks (0 failures).
+
+7 CI
+====
+
+Run CI11, a fresh clone of ``b43a92f`` with an empty HOME, passed 29 of 31
+steps in 2,530 s; the slot-window checks failed on release 1.0's RTL
+(section 5).
+CI now keeps the lock, design and bench checks of both ECO 2 tops and the
+testbench at both periods, and ``make signoff`` runs the planted faults of
+the testbench.
+Run CI12, a fresh clone of ``49b9061``, passed 30 of 30 steps in 1,465 s,
+alone on the machine.

@@ -277,6 +277,8 @@ A run that decided something has a record of its own.
                                        and 11 caught, 4 passes
    CI11  .ci/run              95b2d8f  fresh clone of b43a92f: 29 of 31 steps pass  release_14.rst
                                        in 2,530 s; window checks fail on 1.0's RTL
+   CI12  .ci/run              95b2d8f  fresh clone of 49b9061: 30 of 30 steps pass  release_14.rst
+                                       in 1,465 s, alone
    H4    handoff-views        95b2d8f  ECO 2's top at 943 ps: read-back and budget  release_14.rst
                                        check pass
    H5    grade-handoff        95b2d8f  ECO 2's top of the grade: the same           release_14.rst

@@ -161,6 +161,9 @@ tops of releases 1.0 and 1.1 and the grade's top without ECO 2 fail the
 core_reset test where LAST reads 0 two or three register cycles after
 the reset's edge e; `signoff/pending` lists that as their erratum, which
 leaves their coverage and mutant runs unjudged.
+CI passes from a fresh clone of `49b9061` with an empty HOME, 30 steps in
+1,465 s (run CI12). The clean run of release 1.4, one `make signoff` from
+a fresh clone, is still to be made.
 
 Release 1.3 is signed off in one run. Run C9, one `make signoff` from a
 fresh clone of `8115876` with an empty build folder on 8 threads, gave
