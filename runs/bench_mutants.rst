@@ -69,7 +69,8 @@ copy and then against the RTL as it stands.
 Only a proof against the RTL that ends in the verdict equivalent counts as
 a proof; a difference or a proof without a verdict is no pass.
 The tool's own lines for each run are kept in ``tools/mutant_proofs.rst``.
-The runs were made on branch ``records`` from ``e604a42`` with 4 threads.
+The runs were made on the commits that followed
+``e604a42`` with 4 threads.
 
 .. table:: Proof runs
 
@@ -255,7 +256,7 @@ The issue is therefore the same in every state, and no check of the design
 can tell the mutant from it.
 Run MT15 (section 2) proves this with the equivalence tool.
 
-Runs W7 and W8 repeat the two targets on branch ``records`` from
+Runs W7 and W8 repeat the two targets on the commits that followed
 ``e604a42`` with 4 threads (``make window-sim CHECKS=build/rec_checks``,
 19 s, and ``make window-sim-faults CHECKS=build/rec_checks``, 37 s, with
 their builds).

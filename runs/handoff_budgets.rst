@@ -43,8 +43,9 @@ same line for line as C9's.
 3 Runs
 ======
 
-The runs were made on branch ``records`` from ``e604a42``, on C9's layouts
-in the shared build, with 8 threads.
+The runs were made on the commits that followed
+``e604a42``, on C9's layouts
+in the working build, with 8 threads.
 Each base stage reported "up to date" except as noted in section 5.
 
 .. table:: Runs

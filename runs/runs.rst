@@ -320,8 +320,8 @@ Runs R4b, D7, D8 and F7 were made in the working build with the flow of
 their record.
 Run C8G signed off the grade's levels that ``make handoff`` built in run
 C8's clone and build folder.
-Runs W7, W8, MT15 to MT18, H1 to H3 and IM1 were made on branch
-``records`` from ``e604a42``, on run C9's layouts, W7 to MT18 with 4
+Runs W7, W8, MT15 to MT18, H1 to H3 and IM1 were made on the commits that followed
+``e604a42``, on run C9's layouts, W7 to MT18 with 4
 threads and H1 to H3 with 8.
 Runs M1 to M3 and K1 to K8S were made in the working build with 8 threads,
 while the grade's scripts went from commit ``aaa2547`` to ``6d7c827``, on
