@@ -649,4 +649,4 @@ clock tree, the supply layers and the port budgets are those of the tops
 that it edits, as each ECO top's frozen check shows (runs Z4 and Z5), so
 sections 2 to 9 and 13 hold unchanged.
 The sign-off's slack of each ECO 2 top is within 0.2 ps of the top that
-it edits (runs C9, Z4 and Z5).
+it edits (runs C9, Z4 and Z5, and the clean run C10).

@@ -225,9 +225,10 @@ none of them by more than 0.1 ps.
 - The testbench in ECO 2's patched sources changed while run Z4 ran.
   Its bench, coverage and gate-level runs used the testbench before the
   reset-edge checks of release 1.4 (``38f0512``), and its fault runs used
-  the one with them; run Z5 used the latter throughout. The 1.06 GHz
-  top's bench, coverage and mutant runs have not been repeated with the
-  reset-edge checks.
+  the one with them; run Z5 used the latter throughout. The clean run
+  C10 repeated the 1.06 GHz top's bench, coverage, gate-level and mutant
+  runs with the final testbench: all pass, with Z4's figures
+  (``runs/release_14.rst``, section 8).
 - The four-state simulation read ``tests/xprop_tb.sv`` as it stood in the
   patched sources, without reads of the status registers right after
   both resets.

@@ -96,9 +96,9 @@ checks of both tops (runs Z6 and Z7).
 Run Q5, a second sign-off of the grade's ECO 2 top with run N7's
 testbench and without ``--record``, gave the same figures and failed only
 the figure record, which then had no row for that top.
-ECO 2's top at 943 ps has not yet run its gate-level and mutant checks
-with run N7's testbench; CI runs its bench, coverage and fault checks with
-it.
+Run Z4 did not run ECO 2's top at 943 ps through its gate-level and
+mutant checks with run N7's testbench; the clean run C10 did, and both
+pass (section 8).
 Against their base tops in run C9 (release 1.1's top: setup +60.7 /
 +152.0 / +205.3 ps, hold +18.4 / +12.2 / +7.2 ps; the grade's top: setup
 +72.5 / +167.3 / +218.5 ps, hold +23.6 / +15.4 / +8.9 ps), no slack moves
@@ -154,3 +154,112 @@ testbench at both periods, and ``make signoff`` runs the planted faults of
 the testbench.
 Run CI12, a fresh clone of ``49b9061``, passed 30 of 30 steps in 1,465 s,
 alone on the machine.
+Run CI13, a fresh clone of ``b42e8e5`` with an empty HOME, passed 30 of
+30 steps in 1,500 s, while run C10 ran beside it.
+
+8 Clean Run C10
+===============
+
+Run C10 is one ``make signoff THREADS=8`` from a fresh clone of
+``b42e8e5`` with an empty build folder, alone on the machine but for
+run CI13 in its first 25 minutes, followed by ``make handoff THREADS=8``
+in the same clone.
+It rebuilt release 1.0's levels, ECO 1 and ECO 2 on the routed tops,
+both levels of the 1.15 GHz grade and ECO 2 on the grade's top, each
+with its sign-off and own checks, the testbench at both periods on the
+three RTL sets, and the 27 planted faults of the testbench at both
+periods.
+
+.. code-block:: text
+
+   SIGNOFF PASS ldpc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN ldpc_top (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF OPEN ldpc_top_eco1 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, faults; not applicable: antenna, rebuilt, record
+   SIGNOFF PASS ldpc_top_eco2: 31 passed; not applicable: antenna, rebuilt, record
+   SIGNOFF PASS ldpc_part_1150: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN ldpc_top_1150 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF PASS ldpc_top_1150_eco2: 31 passed; not applicable: antenna, rebuilt, record
+   signoff: failed steps: bench-periods-r10, bench-periods-r11
+     bench-periods-r10: listed in signoff/pending
+     bench-periods-r11: listed in signoff/pending
+
+.. table:: Sign-off of run C10 (8 threads)
+
+   ======================  ========  ==================================  ==============================
+   Configuration           Checks    Setup / hold, SS, TT, FF (ps)       Open items
+   ======================  ========  ==================================  ==============================
+   ``ldpc_part``           28 pass   +37.8 / +178.7 / +223.9             none
+                                     +25.4 / +15.8 / +3.4                
+   ``ldpc_top``            26 pass   +63.2 / +152.4 / +206.1             erratum of 1.0: bench,
+                                     +26.3 / +16.3 / +9.1                coverage, mutants, gatesim
+   ``ldpc_top_eco1``       26 pass   +60.7 / +152.0 / +205.3             erratum of 1.1: the same,
+                                     +18.4 / +12.2 / +7.2                and one fault not judged
+   ``ldpc_top_eco2``       31 pass   +60.7 / +152.0 / +205.3             none
+                                     +18.5 / +12.2 / +7.2                
+   ``ldpc_part_1150``      28 pass   +48.8 / +100.4 / +119.1             none
+                                     +27.8 / +16.3 / +5.9                
+   ``ldpc_top_1150``       26 pass   +72.5 / +167.3 / +218.5             erratum of the grade: bench,
+                                     +23.6 / +15.4 / +8.9                coverage, mutants, gatesim
+   ``ldpc_top_1150_eco2``  31 pass   +72.6 / +167.1 / +218.5             none
+                                     +23.6 / +15.4 / +8.9                
+   ======================  ========  ==================================  ==============================
+
+Every timing figure equals run C9's (the partitions and the tops without
+ECO 2) or runs Z4 and Z5's (the ECO 2 tops), to the 0.1 ps that the
+reports give, and the ECO 2 tops' edits are again 3 added, 5 removed, 0
+moved, 12 nets rerouted and 2, 1, 0, 8.
+Hold is the worst of both modes at each corner.
+The power figures move (partition 52.56 to 52.51 mW, ECO 2's top 426.28
+to 425.86 mW, estimates), because the partition's workload now runs
+through ECO 2's top (run Q4).
+
+.. table:: Own checks of run C10 on the ECO 2 tops
+
+   ========================  =========================  =========================
+   Check                     ``ldpc_top_eco2``          ``ldpc_top_1150_eco2``
+   ========================  =========================  =========================
+   Flat timing, SS setup     +10.8 ps                   +30.8 ps
+   Flat timing, FF hold      +3.4 ps                    +9.0 ps
+   Scan shift                51 chains, 0 failures      51 chains, 0 failures
+   Four-state simulation     3 cases, 0 unknown         3 cases, 0 unknown
+   Targets                   8 of 8                     10 of 10 (with drop-in)
+   ========================  =========================  =========================
+
+The same own checks passed on the tops of releases 1.0 and 1.1 and on the
+grade's top without ECO 2 (flat timing +1.0 / +3.4, +10.8 / +3.4 and
++30.7 / +9.0 ps), and the slot-window check passed on ECO 2's RTL.
+The testbench passed its 12 tests at both periods on ECO 2's RTL, failed
+core_reset alone at both periods on the RTL of releases 1.0 and 1.1 (the
+listed steps ``bench-periods-r10`` and ``bench-periods-r11``), and
+``make bench-faults`` caught its 27 planted faults at both periods and
+its two bad test lists.
+
+The pictures that run C10 drew of the tops of releases 1.0 and 1.1 and of
+both ECO 2 tops are byte-equal to those in ``doc/images``, which were
+drawn from runs D5, C6, Z2 and Z3.
+
+Line and branch coverage of both ECO 2 tops read 99.7% and 99.6% in run
+C10: the reply word's reset branch (``top_status.sv``, lines 162 and
+163), which the patch keeps so that the word's input logic stays as it
+was, is no longer reached once the gate stays shut while ``rst_n`` is
+low.
+On both ECO 2 tops the sign-off's mutant check notes that survivors were
+not tried for equivalence, because its proof process exited with -9; the
+kernel's log shows a proof process of about 20 GB stopped for want of
+memory three times during the run.
+The check passes on the mutants that the bench caught (29 of 30 and 18 of
+20), and reports 2 others proved equivalent.
+
+``make handoff`` in the same clone (7 minutes) wrote both grades' views
+from the ECO 2 tops and read them back: 196 checks pass and none fails,
+and every port budget of the 24 constraint files names the register that
+the sign-off picks (0 failures for each grade).
+
+.. code-block:: text
+
+   handoff_check: ldpc_top: 0 failures
+   handoff_check: ldpc_part: 0 failures
+   handoff_references: 0 failures
+   handoff_check: ldpc_top: 0 failures
+   handoff_check: ldpc_part: 0 failures
+   handoff_references: 0 failures

@@ -282,6 +282,13 @@ A run that decided something has a record of its own.
    H4    handoff-views        95b2d8f  ECO 2's top at 943 ps: read-back and budget  release_14.rst
                                        check pass
    H5    grade-handoff        95b2d8f  ECO 2's top of the grade: the same           release_14.rst
+   C10   make signoff         95b2d8f  clean rebuild of b42e8e5 in 274 min:         release_14.rst
+                                       SIGNOFF PASS for both partitions and both
+                                       ECO 2 tops, the other tops open on their
+                                       listed erratum alone; every own check
+                                       passes; make handoff passes
+   CI13  .ci/run              95b2d8f  fresh clone of b42e8e5: 30 of 30 steps       release_14.rst
+                                       pass in 1,500 s, beside run C10
    ====  ===================  =======  ===========================================  ==================
 
 The trial runs name a copy of the functional constraints by ``SDC_FUNC``;

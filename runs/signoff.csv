@@ -10,7 +10,7 @@ ldpc_part,exceptions,3
 ldpc_part,hold_slack_ns,0.003373
 ldpc_part,max_delays_ns,0.943
 ldpc_part,period_ns,0.943
-ldpc_part,power_mw,52.5603
+ldpc_part,power_mw,52.5079
 ldpc_part,setup_slack_ns,0.037751
 ldpc_part,synth_cells,36321
 ldpc_part,timed_endpoints,60138
@@ -42,7 +42,7 @@ ldpc_top,exceptions,9
 ldpc_top,hold_slack_ns,0.009077
 ldpc_top,max_delays_ns,0.943
 ldpc_top,period_ns,0.943
-ldpc_top,power_mw,426.294
+ldpc_top,power_mw,425.875
 ldpc_top,setup_slack_ns,0.063193
 ldpc_top,synth_cells,4680
 ldpc_top,timed_endpoints,12046
@@ -90,7 +90,7 @@ ldpc_top_eco1,exceptions,9
 ldpc_top_eco1,hold_slack_ns,0.007192
 ldpc_top_eco1,max_delays_ns,0.943
 ldpc_top_eco1,period_ns,0.943
-ldpc_top_eco1,power_mw,426.282
+ldpc_top_eco1,power_mw,425.863
 ldpc_top_eco1,setup_slack_ns,0.060714
 ldpc_top_eco1,synth_cells,4967
 ldpc_top_eco1,timed_endpoints,12526
@@ -106,7 +106,7 @@ ldpc_top_eco2,exceptions,9
 ldpc_top_eco2,hold_slack_ns,0.007217
 ldpc_top_eco2,max_delays_ns,0.943
 ldpc_top_eco2,period_ns,0.943
-ldpc_top_eco2,power_mw,426.28
+ldpc_top_eco2,power_mw,425.861
 ldpc_top_eco2,setup_slack_ns,0.060715
 ldpc_top_eco2,synth_cells,4941
 ldpc_top_eco2,timed_endpoints,12526

@@ -44,18 +44,19 @@ levels of the 1.15 GHz grade and ECO 2 on the grade's routed top.
 | 1.1 | `9850b86` | Clean rebuild C6 of `9850b86`: SIGNOFF PASS for the partition, the top of release 1.0 and the top of ECO 1 | ECO 1: the read-only register ITERS at address 0x05 (`doc/eco1.rst`, `runs/eco1.rst`) |
 | 1.2 (not signed off in full) | `bfec14a` | Clean rebuild C8 of `bfec14a`: SIGNOFF PASS for the partition and the tops of releases 1.0 and 1.1 with C6's figures, then `make signoff` stopped at a flat timing miss of ECO 1's top; in the same clone the grade's levels, built by `make handoff`, gave SIGNOFF PASS for the partition and SIGNOFF OPEN for the top (runs C8G and C8H, `runs/grade_1150.rst`) | The 1.15 GHz grade of release 1.1 (`doc/grade_1150.rst`, `runs/grade_1150.rst`); the 1.06 GHz grade as in release 1.1 |
 | 1.3 | `f1727e8` | Clean rebuild C9: one `make signoff` of `8115876` from a fresh clone gave SIGNOFF PASS for the partition and the top of release 1.0, the top of release 1.1 and both levels of the 1.15 GHz grade, with every own check on the three tops passing; `make handoff` of `f1727e8` in the same clone then built and read back the views of both grades | The testbench reads the status registers through core resets (`runs/release_13.rst`); flat timing and the tops' partition views on the sign-off's extraction (`runs/views_flat.rst`); the grade's top without run K3's setup margin (`runs/grade_1150.rst`, section 5) |
-| 1.4 (not yet signed off by a clean run) | none yet | Runs Z4 and Z5 on run C9's build: SIGNOFF PASS for both ECO 2 tops; every own check on both passes (runs Z6 and Z7) (`runs/release_14.rst`, `runs/eco2.rst`) | The register port at the edges of both resets: interface document sections 5.1 and 5.2, the testbench at both periods (`runs/bench_edges.rst`), ECO 2 on release 1.1's top and the grade's top (`doc/eco2.rst`); release 1.0's and 1.1's tops and the grade's top without ECO 2 keep their layouts, with the miss listed as their erratum |
+| 1.4 | `b42e8e5` | Clean rebuild C10: one `make signoff` of `b42e8e5` from a fresh clone gave SIGNOFF PASS for both levels of each grade, the tops being ECO 2's, with every own check on both ECO 2 tops passing; the tops of releases 1.0 and 1.1 and the grade's top without ECO 2 ended SIGNOFF OPEN on their erratum alone, which `signoff/pending` lists; `make handoff` in the same clone built and read back both grades' views from the ECO 2 tops (`runs/release_14.rst`) | The register port at the edges of both resets: interface document sections 5.1 and 5.2, the testbench at both periods (`runs/bench_edges.rst`), ECO 2 on release 1.1's top and the grade's top (`doc/eco2.rst`); release 1.0's and 1.1's tops and the grade's top without ECO 2 keep their layouts, with the miss listed as their erratum |
 
 Between `8115876` and `f1727e8` only documents, comments, the tools'
 list and the hand-off check changed; `make signoff` reads none of them but
-a comment in one script. The commits after `f1727e8` change only
+a comment in one script. The commits after `b42e8e5` change only
 documents and run records. Releases 1.0 and 1.1 rebuild to the layouts that were signed off
-(the DEFs of C9 equal those of C8). Release 1.1 changes no port, pin,
+(the DEFs of C9 equal those of C8, and run C10 gives C9's timing, cell
+and area figures). Release 1.1 changes no port, pin,
 partition, port budget or existing register, and the ECO's frozen check
 holds its top to release 1.0's ports, pins, pin order, outline, placement,
 clock tree and M8 and M9 layers, with 75 removed cells and 96 new clock
-sinks listed as exceptions. Release 1.1's top is the 1.06 GHz grade's
-hand-off (`make handoff`); no ECO 2 was made.
+sinks listed as exceptions. From release 1.4, ECO 2's tops are both
+grades' hand-off (`make handoff`).
 
 A note on release 1.1: run C8's flat timing read -2.3 ps of hold at FF in
 the shift mode on ECO 1's top (`u_status.reply_status[84]` to
@@ -67,12 +68,16 @@ removed.
 
 ## Targets and results
 
-Every figure below comes from run C9, the clean rebuild of `8115876` with
-an empty build folder on 8 threads (records in `runs/`, mainly
-`runs/release_13.rst`, `runs/release_c2.rst` and `runs/eco1.rst`). C9
-rebuilt release 1.0 and then ECO 1 to the layouts of runs C3 and C6, and
-timed the tops with the partition's views on the sign-off's extraction,
-which moves their setup slack by less than 1 ps. The RTL of release 1.0 is
+Every figure below comes from run C10, the clean rebuild of `b42e8e5`
+with an empty build folder on 8 threads, unless the run column names
+run C9, the clean rebuild of `8115876` (records in `runs/`, mainly
+`runs/release_14.rst`, `runs/release_13.rst`, `runs/release_c2.rst` and
+`runs/eco1.rst`). C10 rebuilt release 1.0 and then ECO 1 with C9's
+timing, cell and area figures, and timed the tops with the partition's
+views on the sign-off's extraction. The tops of releases 1.0 and 1.1
+fail the core_reset test of release 1.4's testbench (their erratum), so
+their coverage and mutant figures are C9's, with release 1.3's
+testbench. The RTL of release 1.0 is
 `95b2d8f`; release 1.1 is that RTL with `eco/eco1_rtl.patch`. Where the
 two releases differ, the table gives 1.0 first and 1.1 after the arrow.
 The macros' only timing and power view is typical, so every timing, power
@@ -82,88 +87,99 @@ read from the sign-off's report of the level.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 943 ps, every corner | setup +37.8 / +178.7 / +223.9 ps, hold +25.4 / +15.8 / +3.4 ps (SS / TT / FF), the same in the functional and shift modes | C9 |
-| Core clock, top | 943 ps, every corner | setup +63.2 / +152.4 / +206.1 ps, hold +26.3 / +16.3 / +9.1 ps; 1.1: setup +60.7 / +152.0 / +205.3 ps, hold +18.4 / +12.2 / +7.2 ps; hold the same in both modes at both releases | C9 |
-| Flat timing, top with eight partitions | 943 ps | setup +1.0 ps (1.1: +10.8 ps) at SS on a scan output, hold +3.4 ps at FF inside a partition, both releases and modes; no scan link between the clocks; all 16 flag hops positive. On the sign-off's extraction and budget registers, one session a corner; runs C3 to C6 read +48.0 and +14.9 ps on ideal clocks, run C8 +1.7 and -2.3 ps on the flow's extraction | C9 |
-| Register clock, scan shift | 10 ns | shift setup +2.97 ns (1.1: +2.96 ns) or more, hold as above, at every corner | C9 |
-| LLR input, decoded output, register port | 380 ps, 425 ps, 5 ns | met (the sign-off's port budgets) | C9 |
-| Block interval | 320 cycles | 320 | C9, workload run |
-| Decode latency, last LLR to first word | 700 cycles | 671 (670 to 673 by design) | C9, workload run |
-| Iterations per block | 6 | 6 | C9, workload run |
-| Partition cells | about 26,000 estimated (limit 52,000) | 36,321 after synthesis, 42,652 placed | C9 |
-| Top cells | about 14,000 estimated (limit 28,000) | 4,680 → 4,967 after synthesis, 14,590 → 14,942 placed | C9 |
-| Decoder cells | about 222,000 estimated | 295,248 → 295,535 after synthesis, 355,806 → 356,158 placed; the estimate is corrected in the specification, section 6.3 | C9 |
-| ECO 1 | goals of its plan: 96 to 800 cells added, at most 150 removed, none moved, 1 to 1,500 nets rerouted | 427 added, 75 removed, 0 resized, 0 moved, 826 nets rerouted; frozen check 10 of 10 | C9 |
-| Macros | 13 a partition, 104 in all, no 64x256 | 13 a partition, 104; none withdrawn | C9, `make targets` |
-| Outline | 18,400 um2 partition, 177,000 um2 top | 18,384 um2 (145.80 x 126.09 um), 176,865 um2 (617.976 x 286.2 um) | C9 |
-| Partition utilization | 50% | 49.7% | C9 |
-| Channels between partitions | 12 um | 11.0 um | C9, `make targets` |
-| SLVT share | 32% of cells | 4.0% partition, 8.9% top (both releases) | C9, `make targets` |
-| Static IR drop | 1.0% partition, 2.0% top | 0.58% partition; top 0.97% VDD, 0.88% VSS, each partition at its own 52.6 mW (both releases) | C9 |
-| Power, workload | none | 52.6 mW a partition, 426.3 mW the decoder (both releases) | C9 |
-| DRC and routing | no marker | 0 router violations, deck clean at both levels and on ECO 1's top | C9 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; partition 28 of 30 and 20 of 20; top of 1.0 29 of 30 and 18 of 20; top of 1.1 29 of 30 and 18 of 20 | C9 |
-| Planted faults | each fails the bench | top of 1.0: 1 of 1 (a write to LAST that also writes CTRL); top of 1.1: 5 of 5 | C9 |
-| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, partition (28 checks), top of 1.0 (30 checks), top of 1.1 (31 checks) | C9 |
+| Core clock, partition | 943 ps, every corner | setup +37.8 / +178.7 / +223.9 ps, hold +25.4 / +15.8 / +3.4 ps (SS / TT / FF), the same in the functional and shift modes | C10 |
+| Core clock, top | 943 ps, every corner | setup +63.2 / +152.4 / +206.1 ps, hold +26.3 / +16.3 / +9.1 ps; 1.1: setup +60.7 / +152.0 / +205.3 ps, hold +18.4 / +12.2 / +7.2 ps; hold the same in both modes at both releases | C10 |
+| Flat timing, top with eight partitions | 943 ps | setup +1.0 ps (1.1: +10.8 ps) at SS on a scan output, hold +3.4 ps at FF inside a partition, both releases and modes; no scan link between the clocks; all 16 flag hops positive. On the sign-off's extraction and budget registers, one session a corner; runs C3 to C6 read +48.0 and +14.9 ps on ideal clocks, run C8 +1.7 and -2.3 ps on the flow's extraction | C10 |
+| Register clock, scan shift | 10 ns | shift setup +2.97 ns (1.1: +2.96 ns) or more, hold as above, at every corner | C10 |
+| LLR input, decoded output, register port | 380 ps, 425 ps, 5 ns | met (the sign-off's port budgets) | C10 |
+| Block interval | 320 cycles | 320 | C10, workload run |
+| Decode latency, last LLR to first word | 700 cycles | 671 (670 to 673 by design) | C10, workload run |
+| Iterations per block | 6 | 6 | C10, workload run |
+| Partition cells | about 26,000 estimated (limit 52,000) | 36,321 after synthesis, 42,652 placed | C10 |
+| Top cells | about 14,000 estimated (limit 28,000) | 4,680 → 4,967 after synthesis, 14,590 → 14,942 placed | C10 |
+| Decoder cells | about 222,000 estimated | 295,248 → 295,535 after synthesis, 355,806 → 356,158 placed; the estimate is corrected in the specification, section 6.3 | C10 |
+| ECO 1 | goals of its plan: 96 to 800 cells added, at most 150 removed, none moved, 1 to 1,500 nets rerouted | 427 added, 75 removed, 0 resized, 0 moved, 826 nets rerouted; frozen check 10 of 10 | C10 |
+| Macros | 13 a partition, 104 in all, no 64x256 | 13 a partition, 104; none withdrawn | C10, `make targets` |
+| Outline | 18,400 um2 partition, 177,000 um2 top | 18,384 um2 (145.80 x 126.09 um), 176,865 um2 (617.976 x 286.2 um) | C10 |
+| Partition utilization | 50% | 49.7% | C10 |
+| Channels between partitions | 12 um | 11.0 um | C10, `make targets` |
+| SLVT share | 32% of cells | 4.0% partition, 8.9% top (both releases) | C10, `make targets` |
+| Static IR drop | 1.0% partition, 2.0% top | 0.58% partition; top 0.97% VDD, 0.88% VSS, each partition at its own 52.5 mW (both releases) | C10 |
+| Power, workload | none | 52.5 mW a partition, 425.9 mW the decoder (both releases; C9 read 52.6 and 426.3 mW with the partition's workload through release 1.0's top) | C10 |
+| DRC and routing | no marker | 0 router violations, deck clean at both levels and on ECO 1's top | C10 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; partition 28 of 30 and 20 of 20 (C10); top of 1.0 29 of 30 and 18 of 20, top of 1.1 29 of 30 and 18 of 20, with release 1.3's testbench (C9), not judged in C10 on their erratum | C10, C9 |
+| Planted faults | each fails the bench | top of 1.0: 1 of 1 (a write to LAST that also writes CTRL); top of 1.1: 4 of 5, and `eco1_copy_kept_in_reset`, which only the failing core_reset test catches there, listed as not judged (5 of 5 in C9) | C10 |
+| Sign-off, every mode and corner | SIGNOFF PASS | partition SIGNOFF PASS (28 checks); tops of 1.0 and 1.1 SIGNOFF OPEN on their listed erratum alone (26 checks pass; bench, coverage, mutants and gate-level simulation open, and the faults on 1.1's), where C9 gave SIGNOFF PASS (30 and 31 checks) | C10, C9 |
 
 ### The 1.15 GHz grade
 
-Every figure below comes from run C9, in which `make signoff` built the
-grade's levels after the releases and signed them off. The grade's top is
+Every figure below comes from run C10, in which `make signoff` built the
+grade's levels after the releases and signed them off, unless the run
+column names run C9. The grade's top is
 run A1's layout, without run K3's setup margin (`runs/grade_1150.rst`,
 section 5). The grade keeps every other target of the table above.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 869 ps, every corner | setup +48.8 / +100.4 / +119.1 ps, hold +27.8 / +16.3 / +5.9 ps (SS / TT / FF); the FF figure is the shift mode's, where the functional mode reads +9.5 ps, and SS and TT are the same in both modes | C9 |
-| Core clock, top | 869 ps, every corner | setup +72.5 / +167.3 / +218.5 ps, hold +23.6 / +15.4 / +8.9 ps, the same in both modes | C9 |
-| Flat timing, top with eight partitions | 869 ps | setup +30.7 ps (func, SS, on a scan output), hold +9.0 ps (FF, both modes); no scan link between the clocks; all 16 flag hops positive, worst +156.1 ps setup at SS (u_part3, hop 2), +45.9 ps hold at FF (u_part5, hop 2) | C9 |
-| Drop-in for release 1.1 | same outline, pins, supply pins and pin order | outline 617.976 x 286.2 um, 266 pins and both supply pins each in place; partition 145.80 x 126.09 um with the same ports | C9, `make targets` |
-| Block interval, latency, iterations | 320, 700, 6 | 320, 672, 6 | C9, workload run |
-| Partition cells | limit 52,000 | 36,136 after synthesis, 42,553 placed | C9 |
-| Top cells | limit 28,000 | 5,090 after synthesis, 13,406 placed | C9 |
-| Partition utilization | 50% | 49.4% | C9 |
-| SLVT share | 32% of cells | 5.1% partition, 8.5% top | C9, `make targets` |
-| Static IR drop | 1.0% partition, 2.0% top | 0.615% VDD, 0.621% VSS partition; top 1.042% VDD, 0.946% VSS | C9 |
-| Power, workload | none | 56.23 mW a partition, 456.06 mW the decoder (estimates) | C9 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100%; partition 28 of 30 and 20 of 20; top 29 of 30 and 18 of 20 | C9 |
-| Planted faults | each fails the bench | 4 of 4 faults of ITERS at 869 ps, `eco1_copy_kept_in_reset` among them | C9 |
-| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, partition (28 checks), top (30 checks) | C9 |
+| Core clock, partition | 869 ps, every corner | setup +48.8 / +100.4 / +119.1 ps, hold +27.8 / +16.3 / +5.9 ps (SS / TT / FF); the FF figure is the shift mode's, where the functional mode reads +9.5 ps, and SS and TT are the same in both modes | C10 |
+| Core clock, top | 869 ps, every corner | setup +72.5 / +167.3 / +218.5 ps, hold +23.6 / +15.4 / +8.9 ps, the same in both modes | C10 |
+| Flat timing, top with eight partitions | 869 ps | setup +30.7 ps (func, SS, on a scan output), hold +9.0 ps (FF, both modes); no scan link between the clocks; all 16 flag hops positive, worst +156.1 ps setup at SS (u_part3, hop 2), +45.9 ps hold at FF (u_part5, hop 2) | C10 |
+| Drop-in for release 1.1 | same outline, pins, supply pins and pin order | outline 617.976 x 286.2 um, 266 pins and both supply pins each in place; partition 145.80 x 126.09 um with the same ports | C10, `make targets` |
+| Block interval, latency, iterations | 320, 700, 6 | 320, 672, 6 | C10, workload run |
+| Partition cells | limit 52,000 | 36,136 after synthesis, 42,553 placed | C10 |
+| Top cells | limit 28,000 | 5,090 after synthesis, 13,406 placed | C10 |
+| Partition utilization | 50% | 49.4% | C10 |
+| SLVT share | 32% of cells | 5.1% partition, 8.5% top | C10, `make targets` |
+| Static IR drop | 1.0% partition, 2.0% top | 0.615% VDD, 0.621% VSS partition; top 1.042% VDD, 0.946% VSS | C10 |
+| Power, workload | none | 56.23 mW a partition, 456.06 mW the decoder (estimates) | C10 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100%; partition 28 of 30 and 20 of 20 (C10); top 29 of 30 and 18 of 20 with release 1.3's testbench (C9), not judged in C10 on its erratum | C10, C9 |
+| Planted faults | each fails the bench | 4 of 4 faults of ITERS at 869 ps, `eco1_copy_kept_in_reset` among them | C10 |
+| Sign-off, every mode and corner | SIGNOFF PASS | partition SIGNOFF PASS (28 checks); top SIGNOFF OPEN on its listed erratum alone (26 checks pass; bench, coverage, mutants and gate-level simulation open), where C9 gave SIGNOFF PASS (30 checks) | C10, C9 |
 
 ### ECO 2 (release 1.4)
 
-The figures below come from runs Z4 and Z5, the sign-off of the ECO 2
-tops on run C9's build, and run N7 of the testbench
-(`runs/release_14.rst`, `runs/eco2.rst`, `runs/bench_edges.rst`). The
-partitions are those of C9.
+The figures below come from run C10, the clean rebuild of `b42e8e5`,
+which built ECO 2 on both grades' routed tops and gave the figures of
+runs Z4 to Z7 on C9's build again (`runs/release_14.rst`,
+`runs/eco2.rst`, `runs/bench_edges.rst`).
 
 | Target | Limit | ECO 2's top, 943 ps | ECO 2's top, 869 ps | Run |
 |---|---|---|---|---|
-| Core clock, top | every corner | setup +60.7 / +152.0 / +205.3 ps, hold +18.5 / +12.2 / +7.2 ps (SS / TT / FF), the same in both modes | setup +72.6 / +167.1 / +218.5 ps, hold +23.6 / +15.4 / +8.9 ps, the same in both modes | Z4, Z5 |
-| Flat timing | as the release | setup +10.8 ps at SS, hold +3.4 ps at FF | setup +30.8 ps at SS, hold +9.0 ps at FF | Z6, Z7 |
-| Edit against the routed top | plan's goals | 3 cells added, 5 removed, 0 moved, 12 nets rerouted | 2 added, 1 removed, 0 moved, 8 nets rerouted | Z4, Z5 |
-| Static IR drop, power | 2.0% top | 0.974% VDD, 426.28 mW (estimate) | 1.042% VDD, 456.06 mW (estimate) | Z4, Z5 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | Z4, Z5 |
-| Register port at the reset edges | interface document, sections 5.1 and 5.2 | every test passes at 943 and 869 ps; releases 1.0 and 1.1 fail core_reset | the same | N7 |
-| Planted faults | each fails the bench | 27 of 27 at both periods (`make bench-faults`), and ECO 2 undone fails both tops' sign-off bench | the same | N7, Z4, Z5 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (31 checks) | SIGNOFF PASS (31 checks) | C10 (Z4, Z5) |
+| Core clock, top | every corner | setup +60.7 / +152.0 / +205.3 ps, hold +18.5 / +12.2 / +7.2 ps (SS / TT / FF), the same in both modes | setup +72.6 / +167.1 / +218.5 ps, hold +23.6 / +15.4 / +8.9 ps, the same in both modes | C10 (Z4, Z5) |
+| Flat timing | as the release | setup +10.8 ps at SS, hold +3.4 ps at FF | setup +30.8 ps at SS, hold +9.0 ps at FF | C10 (Z6, Z7) |
+| Edit against the routed top | plan's goals | 3 cells added, 5 removed, 0 moved, 12 nets rerouted | 2 added, 1 removed, 0 moved, 8 nets rerouted | C10 (Z4, Z5) |
+| Static IR drop, power | 2.0% top | 0.973% VDD, 0.883% VSS, 425.86 mW (estimates; Z4 read 0.974% and 426.28 mW with the partition's workload through release 1.0's top) | 1.042% VDD, 0.946% VSS, 456.06 mW (estimates) | C10 (Z4, Z5) |
+| Coverage | 90% | 99.7% of lines, 99.6% of branches: the reply word's reset branch (`top_status.sv`, lines 162 and 163), kept so that the edit leaves the word's input logic as it was, is no longer reached, since the gate stays shut while `rst_n` is low | the same | C10 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | C10 (Z4, Z5) |
+| Register port at the reset edges | interface document, sections 5.1 and 5.2 | every test passes at 943 and 869 ps; releases 1.0 and 1.1 fail core_reset | the same | C10 (N7) |
+| Planted faults | each fails the bench | 27 of 27 at both periods (`make bench-faults`), and ECO 2 undone fails both tops' sign-off bench; 6 of 6 of each top's sign-off faults | the same | C10 (N7, Z4, Z5) |
 
 ## Status
 
-Release 1.4 is built and signed off on run C9's build, but not yet by a
-clean run. On the layouts of C9, ECO 2 edited release 1.1's routed top
-(3 cells added, 5 removed, none moved, 12 nets rerouted) and the 1.15 GHz
-grade's (2 added, 1 removed, 8 nets rerouted). Runs Z4 and Z5 gave SIGNOFF PASS for both ECO 2 tops, with their base
-tops' timing (setup +60.7 and +72.6 ps at SS, hold +7.2 and +8.9 ps at
-FF). Flat timing (+10.8 and +30.8 ps
-setup at SS, +3.4 and +9.0 ps hold at FF), scan shift through 51 chains,
-the four-state simulation and the targets pass on both ECO 2 tops. The
-tops of releases 1.0 and 1.1 and the grade's top without ECO 2 fail the
-core_reset test where LAST reads 0 two or three register cycles after
-the reset's edge e; `signoff/pending` lists that as their erratum, which
-leaves their coverage and mutant runs unjudged.
-CI passes from a fresh clone of `49b9061` with an empty HOME, 30 steps in
-1,465 s (run CI12). The clean run of release 1.4, one `make signoff` from
-a fresh clone, is still to be made.
+Release 1.4 is signed off in one run. Run C10, one `make signoff` from a
+fresh clone of `b42e8e5` with an empty build folder on 8 threads
+(274 minutes), gave SIGNOFF PASS for the partition and ECO 2's top at
+943 ps and for both levels of the 1.15 GHz grade, the top being the
+grade's ECO 2 top. ECO 2 edited release 1.1's routed top (3 cells added,
+5 removed, none moved, 12 nets rerouted) and the grade's (2 added, 1
+removed, 8 nets rerouted), with their base tops' timing (setup +60.7 and
++72.6 ps at SS, hold +7.2 and +8.9 ps at FF). Flat timing (+10.8 and
++30.8 ps setup at SS, +3.4 and +9.0 ps hold at FF), scan shift through 51
+chains, the four-state simulation and the targets pass on both ECO 2
+tops, and the testbench passes every test on ECO 2's RTL at 943 and
+869 ps and catches its 27 planted faults at both. The tops of releases
+1.0 and 1.1 and the grade's top without ECO 2 ended SIGNOFF OPEN: they
+fail the core_reset test where LAST reads 0 two or three register cycles
+after the reset's edge e, which `signoff/pending` lists as their erratum
+and which leaves their coverage and mutant runs unjudged; every own
+check on those tops passes. `make signoff` named as failed only steps
+that `signoff/pending` lists (the testbench on the RTL of releases 1.0
+and 1.1) and exited 0. `make handoff` in the same clone then built both
+grades' views from the ECO 2 tops and read them back, every port budget
+naming the register that the sign-off picks.
+CI passes from a fresh clone of `b42e8e5` with an empty HOME, 30 steps in
+1,500 s while run C10 ran beside it (run CI13).
 
 Release 1.3 is signed off in one run. Run C9, one `make signoff` from a
 fresh clone of `8115876` with an empty build folder on 8 threads, gave
