@@ -156,6 +156,8 @@ Run CI12, a fresh clone of ``49b9061``, passed 30 of 30 steps in 1,465 s,
 alone on the machine.
 Run CI13, a fresh clone of ``b42e8e5`` with an empty HOME, passed 30 of
 30 steps in 1,500 s, while run C10 ran beside it.
+Run CI14, a fresh clone of ``6e94489`` (the records of run C10), passed
+30 of 30 steps in 1,551 s, alone on the machine.
 
 8 Clean Run C10
 ===============

@@ -289,6 +289,8 @@ A run that decided something has a record of its own.
                                        passes; make handoff passes
    CI13  .ci/run              95b2d8f  fresh clone of b42e8e5: 30 of 30 steps       release_14.rst
                                        pass in 1,500 s, beside run C10
+   CI14  .ci/run              95b2d8f  fresh clone of 6e94489: 30 of 30 steps       release_14.rst
+                                       pass in 1,551 s, alone
    ====  ===================  =======  ===========================================  ==================
 
 The trial runs name a copy of the functional constraints by ``SDC_FUNC``;
