@@ -195,6 +195,8 @@ BLOCKS.DONE.
 A sample reads BLOCKS, then ITERS, then BLOCKS again, and is kept when the
 two BLOCKS reads agree, because ITERS and DONE change in the same core cycle
 and are copied together.
+Both samples are taken 40 reg_clk cycles or more after any register reset
+ends, with no core reset between them.
 The mean over an interval is the difference of two samples' ITERS, modulo
 2^32, over the difference of their DONE, modulo 2^16.
 Fewer than 65,536 blocks may be delivered between the two samples, so at
@@ -212,6 +214,7 @@ applies to that block.
 After a register reset, a block whose last beat comes 40 reg_clk cycles or
 more after the reset ends uses the reset value of CTRL; a block that starts
 during the reset or closer to its end may use the old or the reset value.
+At power-up, the old value is the reset value.
 A write closer to the last beat applies to that block or to the next one.
 A change of CTRL never affects a block that has started.
 
@@ -267,23 +270,26 @@ For such a reset, a read of a status register returns one copy, whole:
 
 .. table:: Reads of a status register around a core reset of 3 reg_clk cycles or more
 
-   ==================================================  ==========================================
-   Read taken                                          Returns
-   ==================================================  ==========================================
-   From edge e until 10 reg_clk cycles after e         The register's value before the reset, or
-                                                       its reset value; LAST reads one of the
-                                                       two, never another mix of CORE_RESET and
-                                                       the other fields
-   From 10 reg_clk cycles after e until the core       The reset value
-   leaves reset at f + 1
-   In the first reg_clk cycle after the reset          The reset value
-   After that                                          BLOCKS, DROPS and ITERS read 0 until the
-                                                       first block is counted or dropped; LAST
-                                                       reads 0x100 until the register domain
-                                                       sees the core out of reset, within 3
-                                                       reg_clk cycles of f + 1, and then 0 until
-                                                       the first block is counted
-   ==================================================  ==========================================
+   +--------------------------------------------------+--------------------------------------------+
+   | Read taken                                       | Returns                                    |
+   +==================================================+============================================+
+   | From edge e until 10 reg_clk cycles after e, or  | The register's value before the reset, or  |
+   | until the first reg_clk cycle after the reset if | its reset value; LAST reads one of the     |
+   | that comes first                                 | two, never another mix of CORE_RESET and   |
+   |                                                  | the other fields                           |
+   +--------------------------------------------------+--------------------------------------------+
+   | From 10 reg_clk cycles after e until the first   | The reset value                            |
+   | reg_clk cycle after the reset                    |                                            |
+   +--------------------------------------------------+--------------------------------------------+
+   | In the first reg_clk cycle after the reset       | The reset value                            |
+   +--------------------------------------------------+--------------------------------------------+
+   | After that                                       | BLOCKS, DROPS and ITERS read 0 until the   |
+   |                                                  | first block is counted or dropped; LAST    |
+   |                                                  | reads 0x100 until the register domain sees |
+   |                                                  | the core out of reset, within 3 reg_clk    |
+   |                                                  | cycles of f + 1, and then 0 until the      |
+   |                                                  | first block is counted                     |
+   +--------------------------------------------------+--------------------------------------------+
 
 The 10 reg_clk cycles count from clk edge e.
 The register domain holds its copies clear while it sees the core in reset,
@@ -310,6 +316,7 @@ A request in the cycle that begins at f + 1 is acknowledged: a read of CTRL
 then returns 0x371, one of ID returns the identifier, and one of a status
 register returns, whole, 0 or a copy renewed from the core, with
 CORE_RESET showing the core's state within 3 reg_clk cycles (section 4.2).
+The copies are renewed at most 40 reg_clk cycles after f + 1.
 Decoding is not affected: a beat in any cycle of the register reset, and in
 the first cycle after it, is taken as usual.
 
