@@ -835,7 +835,9 @@ mutant-equiv-fault:
 .PHONY: bench-periods bench-faults
 
 # Every test of the design's list at 943 and 869 ps on one RTL set and its
-# bench: release 1.0 (BENCH_SET=r10), release 1.1 (r11) or ECO 2 (eco2)
+# bench: release 1.0 (BENCH_SET=r10), release 1.1 (r11) or ECO 2 (eco2).
+# The sign-off's list holds 12 runs, its maximum, so the bench's own runs
+# after them are run here alone.
 BENCH           = $(CHECKS)/bench
 BENCH_SET      ?= eco2
 BENCH_PERIODS   = 0.943 0.869
@@ -846,6 +848,7 @@ BENCH_DESIGN    = designs/$(if $(filter r10,$(BENCH_SET)),ldpc_top,ldpc_top_eco1
 BENCH_TESTS     = $(shell python3 -c "import json, sys; \
     print(' '.join(arg.split('=', 1)[1] for arg in json.load(open(sys.argv[1]))['bench']['plusargs']))" $(BENCH_DESIGN))
 BENCH_ALL_TESTS = workload frame converge sixth params core_reset reg_reset overrun truncate registers backtoback hard
+BENCH_OWN_TESTS = output_reset
 bench_sources   = $(patsubst rtl/%,$(1)/rtl/%,$(WINDOW_RTL)) $(1)/tb/ldpc_tb.sv
 
 bench-periods: eco2-source
@@ -853,7 +856,7 @@ bench-periods: eco2-source
 	@[ "$(sort $(BENCH_TESTS))" = "$(sort $(BENCH_ALL_TESTS))" ] || \
 	    { echo "bench-periods: $(BENCH_DESIGN) lists '$(BENCH_TESTS)', not the bench's 12 tests"; false; }
 	$(call bench_build,$(call bench_sources,$(BENCH_ROOT_$(BENCH_SET))),$(BENCH)/$(BENCH_SET))
-	@status=0; for period in $(BENCH_PERIODS); do for test in $(BENCH_TESTS); do \
+	@status=0; for period in $(BENCH_PERIODS); do for test in $(BENCH_TESTS) $(BENCH_OWN_TESTS); do \
 	    log=$(BENCH)/$(BENCH_SET)/$$test.$$period.log; \
 	    if $(call bench_run,$(BENCH)/$(BENCH_SET),$$test,$$period) > $$log 2>&1 && grep -q '^BENCH PASS$$' $$log; then \
 	        echo "pass  $(BENCH_SET) $$period $$test"; \
