@@ -128,6 +128,7 @@ ci-flow: part-gplace
 # The CI steps, each recorded with its verdict and time
 CI_STEP = scripts/ci_step
 ci:
+	$(CI_STEP) r10-source $(MAKE) --no-print-directory r10-source
 	$(CI_STEP) top-design signoff run signoff/ldpc_top.toml -j $(THREADS) --only lock,design,bench,coverage,faults
 	$(CI_STEP) eco1-source $(MAKE) --no-print-directory eco1-source
 	$(CI_STEP) eco2-source $(MAKE) --no-print-directory eco2-source
@@ -398,9 +399,24 @@ views-vs-flat: top-final part-signoff-views
 
 .PHONY: eco1 eco1-source eco1-synth eco1-layout eco1-final eco1-signoff eco1-checks
 
-# The release's RTL and testbenches stay as they are. The ECO's changes are
-# patches, applied to a copy of the sources, and its layout is an edit of
-# the release's routed top.
+# The release's RTL and testbenches stay as they are, and release 1.0's
+# layout is built from them. Every simulation of release 1.0 and its
+# sign-off's RTL checks read a copy with the assertions' mend
+# (eco/assertions_rtl.patch), which changes no synthesized cell.
+R10_SOURCE  ?= build/r10_source
+R10_PATCHES  = eco/assertions_rtl.patch
+R10_TOP_RTL  = $(addprefix $(R10_SOURCE)/,rtl/ldpc_pkg.sv $(sort $(wildcard rtl/top_*.sv)) rtl/ldpc_top.sv rtl/ldpc_part.sv $(WRAPPERS))
+
+.PHONY: r10-source
+r10-source:
+	$(call stage,$(R10_SOURCE)/source.stamp,$(sort $(wildcard rtl/*.sv rtl/models/*.sv)) tb/ldpc_tb.sv tb/window_checks.sv tests/xprop_tb.sv $(R10_PATCHES), \
+	    $(R10_TOP_RTL) $(R10_SOURCE)/tb/ldpc_tb.sv, \
+	    rm -rf $(R10_SOURCE)/rtl $(R10_SOURCE)/tb $(R10_SOURCE)/tests && mkdir -p $(R10_SOURCE)/tests && \
+	    cp -r rtl tb $(R10_SOURCE)/ && cp tests/xprop_tb.sv $(R10_SOURCE)/tests/ && \
+	    for patch in $(R10_PATCHES); do patch -s -p1 -d $(R10_SOURCE) < $$patch; done)
+
+# The ECO's changes are patches, applied to that copy, and its layout is an
+# edit of the release's routed top.
 ECO            ?= build/ldpc_top_eco1
 ECO_SOURCE     ?= build/eco1_source
 ECO_PATCHES     = $(sort $(wildcard eco/eco1_*.patch))
@@ -409,11 +425,11 @@ ECO_SIGNOFF_OUT ?= build/signoff/ldpc_top_eco1
 
 eco1: eco1-final
 
-eco1-source:
-	$(call stage,$(ECO_SOURCE)/source.stamp,$(sort $(wildcard rtl/*.sv rtl/models/*.sv)) tb/ldpc_tb.sv tb/window_checks.sv tests/xprop_tb.sv $(ECO_PATCHES), \
+eco1-source: r10-source
+	$(call stage,$(ECO_SOURCE)/source.stamp,$(R10_SOURCE)/source.stamp $(ECO_PATCHES), \
 	    $(ECO_TOP_RTL) $(ECO_SOURCE)/tb/ldpc_tb.sv, \
-	    rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests && mkdir -p $(ECO_SOURCE)/tests && \
-	    cp -r rtl tb $(ECO_SOURCE)/ && cp tests/xprop_tb.sv $(ECO_SOURCE)/tests/ && \
+	    rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests && mkdir -p $(ECO_SOURCE) && \
+	    cp -r $(R10_SOURCE)/rtl $(R10_SOURCE)/tb $(R10_SOURCE)/tests $(ECO_SOURCE)/ && \
 	    for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch; done)
 
 eco1-synth: eco1-source
@@ -713,12 +729,12 @@ scan-sim-faults:
 	    $(call scan_sim,$(SCAN_FAULTS)/outputs_swapped.v,$(SCAN_FAULTS)/outputs_swapped,ldpc_part,0-5,clk)
 
 # Both resets from power-up, then each alone with the other domain unknown
-XPROP_SOURCES = $(TOP_RTL) $(sort $(wildcard rtl/part_*.sv)) $(MEMORY_MODEL) tests/xprop_tb.sv
+XPROP_SOURCES = $(R10_TOP_RTL) $(addprefix $(R10_SOURCE)/,$(sort $(wildcard rtl/part_*.sv)) $(MEMORY_MODEL) tests/xprop_tb.sv)
 xprop_case = $(call xprop_command,$(XPROP_SOURCES),$(2),$(3)) > $(CHECKS)/xprop/$(1).log 2>&1 \
     && grep -q '^XPROP PASS$$' $(CHECKS)/xprop/$(1).log && grep '^xprop:' $(CHECKS)/xprop/$(1).log \
     || { tail -n 20 $(CHECKS)/xprop/$(1).log; echo "xprop-sim: case $(1) failed"; false; }
 
-xprop-sim:
+xprop-sim: r10-source
 	@mkdir -p $(CHECKS)/xprop
 	$(call xprop_case,both,+case=both)
 	$(call xprop_case,core,+case=core)
@@ -841,7 +857,7 @@ mutant-equiv-fault:
 BENCH           = $(CHECKS)/bench
 BENCH_SET      ?= eco2
 BENCH_PERIODS   = 0.943 0.869
-BENCH_ROOT_r10  = .
+BENCH_ROOT_r10  = $(R10_SOURCE)
 BENCH_ROOT_r11  = $(ECO_SOURCE)
 BENCH_ROOT_eco2 = $(ECO2_SOURCE)
 BENCH_DESIGN    = designs/$(if $(filter r10,$(BENCH_SET)),ldpc_top,ldpc_top_eco1).json
@@ -874,7 +890,7 @@ bench-periods-r10 bench-periods-r11 bench-periods-eco2: bench-periods-%:
 # bench_fault.py), which the named run must fail with the given message.
 # Each fault is a target of its own in its own folder, so that two run at
 # once: $(call bench_fault,fault,folder of the fault,test,periods,message)
-# for ECO 2's RTL and bench, with release 1.0's as a sixth argument (.).
+# for ECO 2's RTL and bench, with release 1.0's as a sixth argument.
 BENCH_FAULTS     = $(BENCH)/faults
 BENCH_FAULT_JOBS = 2
 BENCH_FAULT_RUNS =
@@ -913,6 +929,9 @@ $(eval $(call bench_fault,register_reset_early,rtl,reg_reset,$(BENCH_PERIODS),^B
 $(eval $(call bench_fault,eco2_stop_en_not_sent,rtl,registers,$(BENCH_PERIODS),^BENCH FAIL.*final LAST: read [0-9a-f]+. expected 00000006))
 $(eval $(call bench_fault,iters_writes_stop_en,rtl,registers,$(BENCH_PERIODS),^BENCH FAIL.*CTRL after writes to unmapped addresses: read 00000240))
 
+# The assertions' mend taken out of the collector
+$(eval $(call bench_fault,assertions_unmended,rtl,output_reset,$(BENCH_PERIODS),a_run_length))
+
 # Faults of the bench's own placement and coverage checks, two of them also
 # in release 1.0's bench of three status registers
 $(eval $(call bench_fault,bench_one_parity,tb,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*bench: no read in register cycle [0-9]+ after edge e))
@@ -925,8 +944,8 @@ $(eval $(call bench_fault,bench_short_reset_at_minimum,tb,core_reset,$(BENCH_PER
 $(eval $(call bench_fault,bench_reset_edge_late,tb,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*bench: edge e of core reset [0-9]+ not in the register cycle after edge))
 $(eval $(call bench_fault,bench_register_reset_gap_off,tb,reg_reset,$(BENCH_PERIODS),^BENCH FAIL.*bench: register reset [0-9]+ did not begin in the core reset and end [0-9]+ register cycles after it))
 $(eval $(call bench_fault,bench_both_resets_one_parity,tb,reg_reset,$(BENCH_PERIODS),^BENCH FAIL.*bench: no read in register cycle [0-9]+ after a register reset that ended after a core reset))
-$(eval $(call bench_fault,bench_one_parity,tb,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*bench: no read in register cycle [0-9]+ after edge e,.))
-$(eval $(call bench_fault,bench_reset_edge_late,tb,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*bench: edge e of core reset [0-9]+ not in the register cycle after edge,.))
+$(eval $(call bench_fault,bench_one_parity,tb,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*bench: no read in register cycle [0-9]+ after edge e,$(R10_SOURCE)))
+$(eval $(call bench_fault,bench_reset_edge_late,tb,core_reset,$(BENCH_PERIODS),^BENCH FAIL.*bench: edge e of core reset [0-9]+ not in the register cycle after edge,$(R10_SOURCE)))
 
 # A design whose test list cannot be read, or holds one test
 BENCH_FAULT_RUNS += bench-fault-no-tests bench-fault-one-test

@@ -1,32 +1,32 @@
 {
   "top": "ldpc_top",
   "files": [
-    "rtl/ldpc_pkg.sv",
-    "rtl/ldpc_clock_gate.sv",
-    "rtl/ldpc_part.sv",
-    "rtl/ldpc_sram_64x28.sv",
-    "rtl/ldpc_sync.sv",
-    "rtl/ldpc_reset_seen.sv",
-    "rtl/ldpc_top.sv",
-    "rtl/part_check.sv",
-    "rtl/part_check_unit.sv",
-    "rtl/part_correct_unit.sv",
-    "rtl/part_hd.sv",
-    "rtl/part_load.sv",
-    "rtl/part_pipe.sv",
-    "rtl/part_post.sv",
-    "rtl/part_read_net.sv",
-    "rtl/part_seq.sv",
-    "rtl/part_write_net.sv",
-    "rtl/part_xor_perm.sv",
-    "rtl/top_collector.sv",
-    "rtl/top_control.sv",
-    "rtl/top_exchange.sv",
-    "rtl/top_loader.sv",
-    "rtl/top_port.sv",
-    "rtl/top_regs.sv",
-    "rtl/top_status.sv",
-    "rtl/top_syndrome.sv"
+    "build/r10_source/rtl/ldpc_pkg.sv",
+    "build/r10_source/rtl/ldpc_clock_gate.sv",
+    "build/r10_source/rtl/ldpc_part.sv",
+    "build/r10_source/rtl/ldpc_sram_64x28.sv",
+    "build/r10_source/rtl/ldpc_sync.sv",
+    "build/r10_source/rtl/ldpc_reset_seen.sv",
+    "build/r10_source/rtl/ldpc_top.sv",
+    "build/r10_source/rtl/part_check.sv",
+    "build/r10_source/rtl/part_check_unit.sv",
+    "build/r10_source/rtl/part_correct_unit.sv",
+    "build/r10_source/rtl/part_hd.sv",
+    "build/r10_source/rtl/part_load.sv",
+    "build/r10_source/rtl/part_pipe.sv",
+    "build/r10_source/rtl/part_post.sv",
+    "build/r10_source/rtl/part_read_net.sv",
+    "build/r10_source/rtl/part_seq.sv",
+    "build/r10_source/rtl/part_write_net.sv",
+    "build/r10_source/rtl/part_xor_perm.sv",
+    "build/r10_source/rtl/top_collector.sv",
+    "build/r10_source/rtl/top_control.sv",
+    "build/r10_source/rtl/top_exchange.sv",
+    "build/r10_source/rtl/top_loader.sv",
+    "build/r10_source/rtl/top_port.sv",
+    "build/r10_source/rtl/top_regs.sv",
+    "build/r10_source/rtl/top_status.sv",
+    "build/r10_source/rtl/top_syndrome.sv"
   ],
   "inc": [],
   "clocks": [
@@ -56,7 +56,7 @@
   "bench": {
     "top": "ldpc_tb",
     "files": [
-      "tb/ldpc_tb.sv"
+      "build/r10_source/tb/ldpc_tb.sv"
     ],
     "inc": [],
     "data": [

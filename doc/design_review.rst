@@ -270,6 +270,17 @@ The table lists every finding with its disposition.
      - Release 1.4: release 1.1's bench writes CTRL's complement in every field
        bit to ITERS.
      - registers run (run N7); fault iters_writes_stop_en.
+   * - PF-6
+     - A core reset of one clk cycle during a block's output stopped every
+       run with assertions on: the collector's a_run_length judged the
+       fall of dec_valid that the reset made, in the first cycle after
+       it, with its word count cleared.
+     - Serious
+     - The collector's assertions that look back a cycle judge only a
+       cycle whose previous cycle was out of reset
+       (eco/assertions_rtl.patch, on every release's RTL).
+     - output_reset run at both periods on every release's RTL (run C11);
+       bench fault assertions_unmended.
    * - EC-1
      - Filler cells are removed over the whole die and placed again, so a
        comparison that counts them would see hundreds of removed cells

@@ -116,5 +116,5 @@ reason = "write-data bits that no field of CTRL holds; the interface document sp
 # carry the complement of every CTRL field, so the registers run sees it.
 [[fault]]
 name  = "regs_last_writes_ctrl"
-build = "python3 tests/cases/regs_fault.py last_writes_ctrl"
+build = "python3 tests/cases/regs_fault.py last_writes_ctrl build/r10_source/rtl"
 fails = "bench"

@@ -164,6 +164,11 @@ FAULTS = {
          "    end else if (transfer & reg_write & (reg_addr == ADDR_ITERS)) begin\n"
          "      stop_en <= reg_wdata[0];\n"
          "    end else if (ctrl_write) begin\n      stop_en <= reg_wdata[0];")]),
+    # the collector's run length judged in the cycle after a reset, as
+    # before eco/assertions_rtl.patch
+    "assertions_unmended": ("top_collector.sv", [
+        ("    $past(rst_n) === 1'b1 && $fell(dec_valid) |-> run_words == 7'd64);",
+         "    $fell(dec_valid) |-> run_words == 7'd64);")]),
 
     # testbench: every reset read from the same parity of register cycles
     "bench_one_parity": ("ldpc_tb.sv", [

@@ -58,6 +58,16 @@ clock tree and M8 and M9 layers, with 75 removed cells and 96 new clock
 sinks listed as exceptions. From release 1.4, ECO 2's tops are both
 grades' hand-off (`make handoff`).
 
+The releases' RTL stays as it was frozen, and release 1.0's layout is
+built from it. Every simulation of every release and the sign-off's RTL
+checks read a copy with `eco/assertions_rtl.patch`, under which the
+collector's assertions that look back a cycle judge only a cycle whose
+previous cycle was out of reset, since a core reset may last one clk cycle
+(design review row PF-6). The ECOs' patches are applied to that copy. The
+patch holds only assertions, which synthesis leaves out: each level
+synthesized from the copy gives the netlist of the frozen RTL byte for
+byte, so no layout changes.
+
 A note on release 1.1: run C8's flat timing read -2.3 ps of hold at FF in
 the shift mode on ECO 1's top (`u_status.reply_status[84]` to
 `u_regs.status[84]`), and `signoff/pending` listed it in release 1.2. The
