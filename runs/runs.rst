@@ -291,6 +291,16 @@ A run that decided something has a record of its own.
                                        pass in 1,500 s, beside run C10
    CI14  .ci/run              95b2d8f  fresh clone of 6e94489: 30 of 30 steps       release_14.rst
                                        pass in 1,551 s, alone
+   AS1   output_reset         95b2d8f  the three RTL sets of aca1c18: fails on      assertions.rst
+                                       a_run_length without the assertions'
+                                       mend, passes with it, at both periods
+   C11   steps of make        95b2d8f  fresh clone of f743fe4, the steps side by    assertions.rst
+         signoff                       side: SIGNOFF PASS for both partitions and
+                                       both ECO 2 tops, the other tops open on
+                                       their listed erratum alone; netlists and
+                                       layouts unchanged; every own check passes
+   CI15  .ci/run              95b2d8f  fresh clone of f743fe4: 31 of 31 steps       assertions.rst
+                                       pass in 3,014 s, beside run C11
    ====  ===================  =======  ===========================================  ==================
 
 The trial runs name a copy of the functional constraints by ``SDC_FUNC``;

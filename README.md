@@ -48,8 +48,11 @@ levels of the 1.15 GHz grade and ECO 2 on the grade's routed top.
 
 Between `8115876` and `f1727e8` only documents, comments, the tools'
 list and the hand-off check changed; `make signoff` reads none of them but
-a comment in one script. The commits after `b42e8e5` change only
-documents and run records. Releases 1.0 and 1.1 rebuild to the layouts that were signed off
+a comment in one script. After `b42e8e5`, `f743fe4` changes the interface
+document at the resets (sections 4.2, 4.3, 5.1 and 5.2), adds the
+testbench's output_reset run and mends the assertions below, with no
+netlist or layout changed, and run C11 signed it off
+(`runs/assertions.rst`). Releases 1.0 and 1.1 rebuild to the layouts that were signed off
 (the DEFs of C9 equal those of C8, and run C10 gives C9's timing, cell
 and area figures). Release 1.1 changes no port, pin,
 partition, port budget or existing register, and the ECO's frozen check
@@ -82,13 +85,17 @@ Every figure below comes from run C10, the clean rebuild of `b42e8e5`
 with an empty build folder on 8 threads, unless the run column names
 run C9, the clean rebuild of `8115876` (records in `runs/`, mainly
 `runs/release_14.rst`, `runs/release_13.rst`, `runs/release_c2.rst` and
-`runs/eco1.rst`). C10 rebuilt release 1.0 and then ECO 1 with C9's
+`runs/eco1.rst`), or C11, which ran the sign-off again on `f743fe4`
+(`runs/assertions.rst`). C11 gave every C10 figure in the tables below
+again, but for the mutants of the ECO 2 tops, which the table of ECO 2
+gives. C10 rebuilt release 1.0 and then ECO 1 with C9's
 timing, cell and area figures, and timed the tops with the partition's
 views on the sign-off's extraction. The tops of releases 1.0 and 1.1
 fail the core_reset test of release 1.4's testbench (their erratum), so
 their coverage and mutant figures are C9's, with release 1.3's
 testbench. The RTL of release 1.0 is
-`95b2d8f`; release 1.1 is that RTL with `eco/eco1_rtl.patch`. Where the
+`95b2d8f`; release 1.1 is that RTL with `eco/eco1_rtl.patch`, and both
+are simulated with `eco/assertions_rtl.patch`. Where the
 two releases differ, the table gives 1.0 first and 1.1 after the arrow.
 The macros' only timing and power view is typical, so every timing, power
 and drop figure that involves them is an estimate. Each hold figure of the
@@ -161,11 +168,34 @@ runs Z4 to Z7 on C9's build again (`runs/release_14.rst`,
 | Edit against the routed top | plan's goals | 3 cells added, 5 removed, 0 moved, 12 nets rerouted | 2 added, 1 removed, 0 moved, 8 nets rerouted | C10 (Z4, Z5) |
 | Static IR drop, power | 2.0% top | 0.973% VDD, 0.883% VSS, 425.86 mW (estimates; Z4 read 0.974% and 426.28 mW with the partition's workload through release 1.0's top) | 1.042% VDD, 0.946% VSS, 456.06 mW (estimates) | C10 (Z4, Z5) |
 | Coverage | 90% | 99.7% of lines, 99.6% of branches: the reply word's reset branch (`top_status.sv`, lines 162 and 163), kept so that the edit leaves the word's input logic as it was, is no longer reached, since the gate stays shut while `rst_n` is low | the same | C10 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | C10 (Z4, Z5) |
-| Register port at the reset edges | interface document, sections 5.1 and 5.2 | every test passes at 943 and 869 ps; releases 1.0 and 1.1 fail core_reset | the same | C10 (N7) |
-| Planted faults | each fails the bench | 27 of 27 at both periods (`make bench-faults`), and ECO 2 undone fails both tops' sign-off bench; 6 of 6 of each top's sign-off faults | the same | C10 (N7, Z4, Z5) |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 (C11: 27 of 30, the proof that replaces equivalent mutants having run out of memory) | the same | C10 (Z4, Z5), C11 |
+| Register port at the reset edges | interface document, sections 5.1, 5.2 and 6 | all 13 runs pass at 943 and 869 ps, output_reset (a core reset one clk cycle long during the output) among them; releases 1.0 and 1.1 fail core_reset alone | the same | C11 |
+| Planted faults | each fails the bench | 28 of 28 at both periods (`make bench-faults`), the assertions' mend taken out among them, and ECO 2 undone fails both tops' sign-off bench; 6 of 6 of each top's sign-off faults | the same | C11 |
 
 ## Status
+
+Commit `f743fe4` is signed off by run C11, from a fresh clone with an
+empty build folder on 8 threads. It changes the interface document at the
+resets, adds the testbench's output_reset run (a core reset one clk cycle
+long during a block's output) and mends the collector's assertions in the
+RTL copy that every simulation reads (`eco/assertions_rtl.patch`, design
+review row PF-6). Every synthesized netlist made from the mended copies
+equals the earlier one byte for byte, and every final netlist, DEF and GDS
+is unchanged. C11 gave SIGNOFF PASS for both partitions and both ECO 2
+tops and SIGNOFF OPEN on the listed erratum alone for the other three
+tops, with run C10's timing, drop, power, cell and area figures; every own
+check passed; the testbench passed all 13 runs on ECO 2's RTL at 943 and
+869 ps and output_reset on every release's RTL, and caught its 28 planted
+faults at both periods, the mend taken out among them. C11 ran the steps
+of `make signoff` as separate makes side by side rather than as one
+`make signoff`, and three top sign-offs that ran out of memory that way
+were run again with fewer jobs (`runs/assertions.rst`). On both ECO 2 tops
+the mutant proof ran out of memory as well, so mutants 0 and 8, which
+C10's proof had replaced, stand as survivors (27 of 30 caught, against 29
+in C10; the limit is 26).
+CI passes from a fresh clone of `f743fe4` with an empty HOME, 31 steps in
+3,014 s while run C11 ran beside it
+(run CI15).
 
 Release 1.4 is signed off in one run. Run C10, one `make signoff` from a
 fresh clone of `b42e8e5` with an empty build folder on 8 threads
@@ -254,7 +284,7 @@ Open, each listed in `signoff/pending` or in the records:
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off of the RTL and bench at both levels (coverage, and the partition's mutants), the partition through global placement, equivalence, early sign-off, the floorplan check, the four-state and scan shift simulations and the slot-window check; for ECO 1, the patched sources and the sign-off of its RTL and bench with coverage; for ECO 2, its sources, the lock, design and bench checks of both ECO 2 tops and the testbench at both periods on ECO 2's RTL; for the 1.15 GHz grade, the lock, design and bench checks of both levels and the partition through global placement with its early sign-off |
-| `make signoff` | In order: both levels of release 1.0 to GDS with the ECO stage and their sign-off, the own checks on release 1.0's top and the testbench at both periods on its RTL; ECO 1 on the routed top with its sign-off and own checks and the testbench on release 1.1's RTL; ECO 2 on ECO 1's top with its sign-off, own checks, the testbench on ECO 2's RTL and its 27 planted faults at both periods; then both levels of the 1.15 GHz grade and ECO 2 on the grade's top, each with its sign-off and own checks. Every step runs, the failed ones are named at the end with whether `signoff/pending` lists them, and the run fails only on an unlisted one |
+| `make signoff` | In order: both levels of release 1.0 to GDS with the ECO stage and their sign-off, the own checks on release 1.0's top and the testbench at both periods on its RTL; ECO 1 on the routed top with its sign-off and own checks and the testbench on release 1.1's RTL; ECO 2 on ECO 1's top with its sign-off, own checks, the testbench on ECO 2's RTL and its 28 planted faults at both periods; then both levels of the 1.15 GHz grade and ECO 2 on the grade's top, each with its sign-off and own checks. Every step runs, the failed ones are named at the end with whether `signoff/pending` lists them, and the run fails only on an unlisted one |
 | `make handoff` | The hand-off views of ECO 2's top at 943 ps into `build/handoff` and of ECO 2's top of the 1.15 GHz grade into `build/handoff_1150`, read back in fresh sessions, with every port budget checked against the sign-off's registers; `HANDOFF_TOP` names another build of the top |
 | `make grade-top` / `make grade-checks` | The 1.15 GHz grade's partition and top to GDS, and its flat timing, scan, four-state and target checks |
 | `make flat-timing` | The top and its eight partitions timed as one netlist, one session a mode and corner, on the parasitics that the sign-off extracts and with its port budget registers; `TOP=build/ldpc_top_eco1` for release 1.1 |
